@@ -61,8 +61,9 @@ before decoding on reads).
   byte (DQ 8 to 15 for byte 1), then DBI. The first bit is shifted in first, as
   the most significant bit of a byte would be.
 * The code goes out on the byte's EDC pin in eight UIs, most significant bit
-  first. The EDC lane word of a burst holds the code of UIs 0 to 7 in bits 7
-  to 0 (bit 7 = code bit 7) and the code of UIs 8 to 15 in bits 15 to 8.
+  first. Like every lane word, the EDC lane word has UI ``i`` in bit ``i``, so
+  bit ``i`` (0 to 7) holds bit ``7-i`` of the code of UIs 0 to 7, and bit
+  ``8+i`` holds bit ``7-i`` of the code of UIs 8 to 15.
 
 Written as a byte string, the message for one code is the nine bits of each UI
 concatenated, UI 0 first, and packed into nine bytes most significant bit first.
@@ -87,7 +88,7 @@ first of the next.
 Write EDC returns on lanes 18 and 19 with the same slips. For a write burst
 whose UI 0 is at ``phy_wrdata`` in cycle ``t``, the EDC word holding code bit 7
 of UIs 0 to 7 (EDC UI 0) is at ``phy_rddata`` in cycle ``t + EDC_LAT`` at bit
-``SLIP[18]`` (byte 0) or ``SLIP[19]`` (byte 1). Read CRC uses the same lanes
+``SLIP[18]`` (byte 0) or ``SLIP[19]`` (byte 1). EDC UI 0 carries code bit 7. Read CRC uses the same lanes
 and lies in the burst exactly as the DQ lanes do.
 
 Ports of the top, ``dgb_top``
@@ -207,7 +208,9 @@ Stall
 it within four cycles: if the stall is 1 at the port in cycle ``t``, the
 controller sends no write burst and no read enable on that channel in cycles
 ``t+4`` onwards, until it sees the stall at 0 again. Writes and read enables
-sent in cycles ``t`` to ``t+3`` are accepted and not lost.
+sent in cycles ``t`` to ``t+3`` are accepted and not lost. A controller that
+sends later than that breaks the rule: its transfers are still accepted, but
+the history may then lose an unchecked or kept slot.
 
 The partition raises the stall for any of these reasons:
 
@@ -215,7 +218,7 @@ The partition raises the stall for any of these reasons:
   newest slot);
 * 46 or more slots hold bursts whose EDC has not passed, which leaves room for
   the bursts that can still arrive within the honour window and the stations
-  (at most 14), and keeps the two slots before the oldest unchecked burst;
+  (at most 13), and keeps the two slots before the oldest unchecked burst;
 * the datapath reset sequence is running;
 * ``rst_n`` is active or was released less than 64 cycles ago.
 
@@ -305,7 +308,9 @@ the top port. A burst that reaches the FIFO in the cycle of its own pop goes
 straight to the output register.
 
 ``RD_LAT`` is programmed to the same value on every channel, so that the latest
-channel's burst is popped as it arrives. A channel whose burst arrives ``k``
+channel's burst is popped as it arrives: ``RD_LAT = L + 2``, where ``L`` is the
+number of cycles from ``dfi_rddata_en`` at the top port to the latest channel's
+first word at ``phy_rddata``. A channel whose burst arrives ``k``
 cycles earlier holds it ``k`` cycles. With back-to-back reads, a skew of up to
 D cycles is absorbed. A burst that finds all D entries full is discarded and
 sets ``STATUS.FIFO_OVERFLOW``. A pop that finds neither an entry nor an arriving
@@ -330,7 +335,9 @@ through the stations in the same cycle.
 
 After release, each channel keeps its stall at 1 for 64 cycles, counted at the
 partition, so that read bursts still in flight from before the reset are
-discarded. The controller's read round trip must be shorter than that.
+discarded. The controller's read round trip, from ``dfi_rddata_en`` at the top
+port to the last word of its burst at ``phy_rddata``, must be shorter than
+that.
 ``cfg_req_ready`` rises in the second cycle after release.
 
 Datapath reset
@@ -341,7 +348,7 @@ and nothing else:
 
 #. The stall is raised.
 #. The sequence waits ``DRAIN`` cycles, which must cover the stations, the
-   honour window and the write pipeline (at least 14).
+   honour window and the write pipeline (at least 16).
 #. It waits until no read enable is outstanding, or 255 cycles, after which it
    sets ``STATUS.READ_DRAIN_TIMEOUT`` and goes on.
 #. The datapath is held in reset for two cycles. The slot number and history

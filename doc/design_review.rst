@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only faults that they
+could show with a failing case. Rows 1 to 14 are their findings. Rows 15 to
+18 were found later, also by reading the plan. The plan and ``interface.rst``
+carry every fix below, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 8 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - A write shift of 48 UI (3 cycles) delayed replays as well, so the first
+       replayed burst left 10 cycles after its EDC, against a limit of 8.
+     - serious
+     - The whole cycles of the shift delay new bursts ahead of the replay
+       select. Replays skip them and keep only the UI part.
+     - ``+test=retry`` at ``WR_SHIFT`` 0 and 63, measuring the loop
+   * - 2
+     - At an EDC slip of 4, the code's last four bits arrive in the next lane
+       word, one edge later, which made the loop 8 with no margin left.
+     - serious
+     - The pipeline counts the second word, and the RAM data passes the
+       replay select and DBI encoder without a register, so the loop is 7 at
+       every slip and shift.
+     - ``+test=retry`` at EDC slips 0 and 15, figure ``retry_loop_cycles``
+   * - 3
+     - Bursts 100 and 101 pass and 102 fails. With passed slots freed, the
+       ECO's start at 100 is clamped to 102, and 101 is never replayed.
+     - serious
+     - The RAMs keep a history of the last 64 bursts. A slot is overwritten
+       only after its EDC passed, and ``HISTORY.VALID`` bounds how far back a
+       replay may start.
+     - ``+test=retry`` reads the two bursts before a failing one, ECO tests
+       at n = 0, n = 1, across the wrap and in mid-traffic
+   * - 4
+     - Slot 5 keeps failing past a limit of 3. It is never replayed and never
+       passes, the history fills, and the stall stays up for good.
+     - serious
+     - The burst is retired. Its slot goes to ``RETIRED_SLOT``,
+       ``STATUS.RETIRED`` is set, and it counts as passed.
+     - ``+test=retry`` with a burst whose EDC always fails, checking the
+       sticky error and the traffic after it
+   * - 5
+     - A datapath reset taking effect at the partition in cycle r shows as a
+       stall at the top port only from r + 2, so bursts sent in r and r + 1
+       are lost. ``rst_n`` had the same gap at station 0.
+     - serious
+     - Station 0's stall and valid registers take ``rst_n`` from the port.
+       The datapath reset raises the stall, drains the stations and the
+       honour window, resets, and lowers the stall after release.
+     - ``+test=resets``, each reset alone in mid-traffic and an access in the
+       first cycle after it
+   * - 6
+     - A read enable arrives during a datapath reset and is dropped. Its data
+       arrives after release and is stored, so every later read returns the
+       burst before its own.
+     - serious
+     - The FIFO stores a burst only against a counted outstanding read
+       enable. Reset clears the count, and an unmatched burst is discarded
+       and sets ``STATUS.READ_UNMATCHED``.
+     - ``+test=resets`` with reads in flight, then reads from the first cycle
+       after release
+   * - 7
+     - Writes and reads at full rate together need the EDC lanes for both
+       directions in every cycle, so one check starves and the history fills
+       in 64 cycles.
+     - serious
+     - DQ is half-duplex, so the EDC lanes carry write EDC or read CRC. A
+       write whose EDC meets read data counts as a mismatch and sets
+       ``STATUS.EDC_COLLISION``. The workload measures each direction in its
+       own phase.
+     - ``+test=workload``, and ``+test=retry`` with a deliberate collision
+   * - 8
+     - With the output register counted as storage, D = 4 and a skew of 4
+       leave five bursts waiting in the earliest channel before its first
+       pop, one more than fits.
+     - serious
+     - The latest channel's burst bypasses the entries into the output
+       register, so D entries hold D cycles of skew.
+     - ``+test=align`` at skews D and D + 1, the second flagging
+       ``STATUS.FIFO_OVERFLOW``
+   * - 9
+     - Bandwidth figures named in Gb/s against a minimum of 272 would pass at
+       one burst in four per channel (544 Gb/s, 68 GB/s).
+     - serious
+     - The figures are ``write_bytes_per_ns`` and ``read_bytes_per_ns``
+       (GB/s), held to 272 in the locked limits.
+     - ``+test=workload`` prints both
+   * - 10
+     - At a slip of 5 the aligned burst exists only one edge after the second
+       word. The latency is 6 + D to the partition pins and 12 at the top for
+       D = 4, one more than counted.
+     - medium
+     - The plan counts 6 + D plus two stations and keeps the bypass. A third
+       station would use the last cycle of margin.
+     - ``+test=align`` at skew D and slip 15, figures
+       ``read_latency_cycles`` and ``align_fifo_depth``
+   * - 11
+     - Pins in lane-number order put DBI 0 and EDC 0 (lanes 16 and 18) at
+       the north end, 80 to 156 um from DQ 0 to 7, across byte 1's half.
+     - medium
+     - Every edge carries byte 0's pins (DQ 0 to 7, DBI 0, EDC 0) in the
+       south half and byte 1's in the north half.
+     - floorplan check in CI (pin order and sides)
+   * - 12
+     - The partition had sideband ports although the sideband was routed over
+       it on M6, and no port carried the training buses that the M6
+       reservation is for.
+     - medium
+     - The sideband links and the training buses (``phy_train_ctrl``,
+       ``phy_train_status``) are top nets that cross the partitions on the
+       reserved M6 tracks. The partition has no pins for them.
+     - ``+test=config`` with sideband and training accesses, floorplan check
+       of the top's M6 reservation
+   * - 13
+     - 46% at synthesis on 78 x 156 um grows to about 50% with port and hold
+       buffers, taps and the clock tree, and further with repair, while the
+       check judges the placed design.
+     - medium
+     - Utilization is counted on the placed partition, and the outline is
+       82 x 164 um.
+     - floorplan check on the placed database, figure reported again on the
+       final one
+   * - 14
+     - A first synthesis of 21,000 cells would push the FIFO depth to 6 only
+       to reach the 22,000-cell estimate.
+     - none
+     - No change. The requirements make the depth the sizing parameter within
+       2 to 6. The skew absorbed and the latency limit move with it, and the
+       specification states both for the chosen depth.
+     - ``+test=align`` at skews D and D + 1 at the chosen depth
+   * - 15
+     - The controller issues a read right after a write. The write's EDC
+       fails, and the replayed burst goes out on DQ while the DRAM is
+       returning the read data.
+     - serious
+     - The controller keeps read data off DQ from a write until that write's
+       EDC outcome has reached it, and during a replay. The stall also stops
+       read enables.
+     - ``+test=retry`` and ``+test=random`` with a controller model that
+       follows the rule, checking that no replay meets read data
+   * - 16
+     - Slot 10 fails and the controller assumes the replay starts there. Once
+       the ECO starts it at slot 8, the data of slot 8 is written to the
+       address of slot 10, and every later replayed burst lands two addresses
+       off, with no error shown.
+     - serious
+     - Each replayed burst is marked at the top port by ``dfi_replay_valid``
+       and ``dfi_replay_slot`` in the cycle its UI 0 is at ``phy_wrdata``.
+       The controller issues one write command per mark, in order.
+     - ``+test=retry`` checks every mark against the reference model
+   * - 17
+     - With EDC late and the history full, new bursts overwrite the two slots
+       before the oldest unchecked burst, and a replay that starts two bursts
+       earlier sends stale data.
+     - serious
+     - The stall is raised at 46 unchecked slots. That leaves room for the 13
+       bursts still in flight, and the two slots before the oldest unchecked
+       burst are never overwritten.
+     - ``+test=retry`` with repeated failures at ``EDC_LAT`` 31 until the
+       stall holds at the threshold, checking the two kept slots
+   * - 18
+     - A read is sent just before a reset. Its data returns after release and
+       is matched to the first new read enable, which then returns the old
+       burst as valid data.
+     - serious
+     - The datapath reset waits until no read enable is outstanding before it
+       resets. After ``rst_n`` the stall stays up for 64 cycles, so old data
+       arrives with no enable outstanding and is discarded.
+     - ``+test=resets`` with reads in flight at each reset and reads from the
+       first cycle the stall allows

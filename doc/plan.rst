@@ -1,0 +1,731 @@
+Mundilfari-DGB plan
+===================
+
+Mundilfari-DGB is the data gearbox between a GDDR6 memory controller and eight
+x16 PHY hard macros. Each channel moves one 32-byte burst per cycle in each
+direction at 1.0625 GHz (941 ps), so the eight channels carry 272 GB/s each
+way. The design is built in ASAP7 with OpenROAD-flow-scripts in two levels. A
+channel partition, ``dgb_channel``, is hardened once and placed eight times
+around a spine. The top, ``dgb_top``, holds the spine's pipeline stations, the
+configuration router and the reset distribution.
+
+What is seen at the ports and in the registers is specified in
+``interface.rst``, which wins wherever the two documents differ. This document
+describes the structure behind it: the pipeline, the floorplan, the clock and
+power plan, and the derivation of the main sizes and margins.
+
+The block and its two levels
+----------------------------
+
+A partition contains four units. The write path turns the four DFI phases of a
+burst into 18 PHY lane words, applying the write latency shift, DC bus
+inversion (DBI) and CRC-8. The read path aligns the 20 returned lanes, checks
+the read CRC, decodes DBI and brings every channel to one read latency in an
+alignment FIFO. The retry controller keeps the last 64 write bursts in four
+64x64 two-port RAMs, compares the returned write EDC with the expected codes
+and replays failed bursts. The register block holds the settings and runs the
+datapath reset sequence.
+
+The top connects the controller's ports on its south edge to the partitions
+through two pipeline stations per channel and direction, routes configuration
+packets from the management link to the channels, the PHY sideband links and
+its own registers, and distributes ``rst_n``.
+
+The partition is synthesized, placed and signed off on its own, with its
+hierarchy kept. No constant or logic may cross its boundary, because all eight
+instances must remain copies of one master (*Synthesis Boundary
+Optimization*, sections 2 and 4). For the same reason the partition has no
+channel number port and no parameter that the top sets. Even channels sit left
+of the spine in orientation MY and odd channels right of it in R0, so the
+master must close in both orientations.
+
+Names
+-----
+
+===============================  ==================================================
+What                             Name
+===============================  ==================================================
+Top level                        ``dgb_top``, ``signoff/dgb_top.toml``,
+                                 ``designs/dgb_top.json``
+Partition master                 ``dgb_channel``, ``signoff/dgb_channel.toml``,
+                                 ``designs/dgb_channel.json``
+Partition instances              ``u_channel0`` to ``u_channel7``, channel 2k left
+                                 of the spine (MY), 2k+1 right (R0), pair k counted
+                                 from the controller end
+Clock port and SDC clock         port ``clk``, clock ``core_clk`` in every mode
+Modes                            ``func`` (941 ps, ``scan_en`` and ``test_mode``
+                                 at 0), ``shift`` (10 ns, both at 1)
+Reset                            ``rst_n``, active low, synchronous at both levels
+Top port prefixes                ``dfi_``, ``phy_``, ``cfg_``, ``scan_``,
+                                 ``test_mode``
+Retry memory                     ``fakeregfile_64x64`` (8.36 x 28 um, two ports)
+                                 behind ``dgb_retry_ram``
+Clock gate                       ``ICGx*_ASAP7_75t_R`` behind ``dgb_clock_gate``
+Alignment FIFO depth             ``ALIGN_FIFO_DEPTH`` (D), 2 to 6, planned 4
+===============================  ==================================================
+
+The locked limits use the same names, so the SDC names the clock ``core_clk``
+and defines exactly the modes ``func`` and ``shift``.
+
+Data format
+-----------
+
+A DFI burst is four phases of 64 bits and carries 16 unit intervals (UI) of
+the 16 DQ pins. UI ``u`` of DQ ``d`` is DFI bit ``64*(u/4) + 16*(u%4) + d``. A
+PHY lane word carries 16 UIs of one pin with UI 0 in bit 0. Write lanes 0 to 15
+are DQ and lanes 16 and 17 are DBI of bytes 0 and 1. Read lanes add EDC 0 and 1
+as lanes 18 and 19. The transposition is therefore a renaming, and apart from
+registers only the inversion and the UI shift lie between a DFI bit and its
+lane bit.
+
+A byte is sent inverted in a UI when it holds more than four zeros, and its
+DBI pin (active low) is then 0. Each byte lane carries two CRC-8 codes per
+burst, one for UIs 0 to 7 and one for UIs 8 to 15, each over the 72 bits of
+eight DQ pins and the DBI pin as they appear on the pins. The bit order,
+initial value and EDC placement are given in ``interface.rst``, and worked
+examples follow at the end of this document.
+
+Partition pipeline
+------------------
+
+Every partition input is captured by a register at its pin and every output
+comes from one. The edge numbers below count from the capturing register at
+the pin (edge 1).
+
+The write-latency shift (``WR_SHIFT``, 0 to 63 UI) is split in two. Its whole
+cycles, ``c = WR_SHIFT[5:4]``, delay new bursts before the replay select, and
+its UI part, ``WR_SHIFT[3:0]``, is applied at the output. Replayed bursts
+therefore skip the cycle delay and keep the UI offset.
+
+====================  ==========================================================
+Edge                  Write path, new burst
+====================  ==========================================================
+1                     DFI input register, enable check
+2 to 1 + c            cycle-delay stages (none when c = 0)
+2 + c                 RAM write, replay select and DBI encode register
+3 + c                 CRC-8 and transposition
+4 + c                 UI shift into the PHY output register
+====================  ==========================================================
+
+A burst thus reaches ``phy_wrdata`` 4 + c cycles after the partition pin, and
+6 + c cycles after the top port.
+
+====  =============================================  ==============================================
+Edge  Read path                                      Retry loop
+====  =============================================  ==============================================
+1     PHY input register (20 lanes)                  first EDC word in the PHY input register
+2     second word                                    second EDC word
+3     slip alignment (0 to 15 UI per lane)           EDC alignment and compare, mismatch registered
+4     CRC check, DBI decode                          decision, with the RAM sampling its read
+                                                     address and the replay select registered
+5     FIFO write, or bypass to the output            RAM data (unregistered) through replay select
+                                                     and DBI encode
+6     DFI output register                            CRC-8 and transposition
+7                                                    UI shift, PHY output register
+====  =============================================  ==============================================
+
+Every alignment stage waits for the second word, because a burst or code that
+starts at a nonzero slip or UI offset spans two lane words. The retry loop has
+no register of its own between the decision and the replay select. The RAM's
+address latch is the decision register, and the RAM's read data goes through
+the replay select and DBI encoder into the same register that new bursts use.
+
+Retry protocol
+--------------
+
+Every accepted write burst takes the next of 64 slots, numbered from 0 after
+each reset, and its unencoded data is written to that slot. When the burst
+leaves the PHY output register, its four expected codes and its slot number
+enter the EDC check queue. The write EDC returns ``EDC_LAT`` cycles later, is
+captured over two words, aligned by the slips of lanes 18 and 19, and compared.
+A burst passes when all four codes match.
+
+On a mismatch for slot n the channel raises ``dfi_retry_stall`` and replays
+go-back-N. Slots n, n+1 and onward up to the newest accepted slot are read
+from the RAMs and sent again in order, one per cycle, each marked at the top
+port by ``dfi_replay_valid`` and ``dfi_replay_slot``. Bursts that the
+controller sends within its honour window are still accepted, take their
+slots and are replayed in turn, so none is dropped. EDC results still due for
+slots after n from before the replay are discarded, since those bursts go
+again. Replayed bursts are checked like any other, and the stall falls when
+the replay has sent the newest slot.
+
+The RAMs form a history rather than a free list. A slot is overwritten only
+after its burst's EDC has passed, the two slots before the oldest unchecked
+burst are kept as well, and a saturating count of bursts since the last reset
+(``HISTORY.VALID``) tells how far back the history is valid. This is what lets
+a replay start two bursts before the failing one.
+
+A burst that fails more often than ``RETRY_LIMIT`` allows is retired. Its slot
+number goes to ``RETIRED_SLOT``, ``STATUS.RETIRED`` is set, and it counts as
+passed, so the history moves on and the channel never hangs on one burst.
+
+Where two events meet on one slot or lane, the outcome is fixed as follows.
+
+==============================================  ====================================================
+Events                                          Outcome
+==============================================  ====================================================
+replay read of the slot written in that cycle   the replay waits one cycle
+mismatch during a replay                        the replay is abandoned and restarts from the slot
+                                                that failed, and its results still due are
+                                                discarded
+write EDC due while read data is on the lanes   the write's check counts as a mismatch and
+                                                ``STATUS.EDC_COLLISION`` is set
+history full of unchecked bursts                the stall is raised at 46 unchecked slots, so the
+                                                bursts still in flight and the two kept slots fit
+==============================================  ====================================================
+
+The protocol is model-checked in Murphi before the retry RTL is written, with
+one model of the messages and one of the retry pipeline cycle by cycle, using
+the tables above.
+
+Top
+---
+
+Spine stations
+~~~~~~~~~~~~~~
+
+The spine carries, for each channel, DFI write data, write enables and read
+enables up, and read data, read valid, read CRC error, retry stall and the
+replay marks down. Every channel has two stations in each direction. Station 0
+sits in the DFI band at the controller end and station 1 beside the channel's
+partition. Because the count is the same for every channel, read latency,
+write latency and stall timing are the same too. If placed timing of the
+farthest pair ever needs a third station, every channel gets it.
+
+Station registers on stall and ready paths reset to the value that accepts
+nothing, valid bits reset to 0, and data registers have no reset.
+
+Configuration router
+~~~~~~~~~~~~~~~~~~~~
+
+The router sits at the north end of the spine, next to the ``cfg_`` ports. It
+keeps one request outstanding and returns one response word per request, so
+responses come in request order. Its targets are the eight channel register
+blocks, the eight PHY sideband links and its own registers, which also drive
+the PHY training buses. Each channel link and each sideband link is a 32-bit
+valid/ready pair in each direction with a two-entry skid buffer in every
+station it passes. The training bus is quasi-static and is registered once in
+the channel's station.
+
+The sideband links and training buses are top nets. They leave the spine at
+their channel's pair and cross the partition on the reserved M6 tracks to the
+PHY edge, so the partition has no pins for them.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered in the DFI band and passes through the same number of
+stations as the data, so every partition leaves reset in the same cycle. Each
+partition registers it once more at its pin. Station 0's stall and valid
+registers take ``rst_n`` straight from the port, so the DFI ports refuse
+transfers from the first edge of the reset. After release each partition
+keeps its stall for 64 cycles, so that read bursts from before the reset are
+discarded, and the stall at the port falls only when the partition's own stall
+has come back through the stations.
+
+Each channel also has a datapath reset in its register block. It raises the
+stall, waits for the stations, the honour window and the write pipeline to
+drain and for outstanding read enables to be matched, resets the write, read
+and retry logic of that channel, and lowers the stall after release.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is 82 um wide and 164 um tall in R0. Its west edge faces the
+spine and holds the DFI, configuration, clock, reset and scan pins. Its east
+edge faces the PHY and holds the PHY lane pins. All signal pins are on M4 and
+in lane order on both edges, so lane d's DFI bits on the west edge sit at the
+same height as lane d's PHY bits on the east edge. Byte 0 (DQ 0 to 7, DBI 0,
+EDC 0) fills the south half and byte 1 the north half. Each lane's data thus
+flows straight across, and only the DBI and CRC logic of a byte gathers bits
+vertically, within its own half. Pins that belong to no lane (enables, valids,
+stall, replay marks, configuration, clock, reset and scan) sit at mid-height
+between the byte halves, where the clock pin is.
+
+The four retry RAMs stand in one column about 20 um from the west edge, one in
+each quarter of the height, with their pins facing west toward the DFI
+registers. Macro m holds lanes 4m to 4m+3 for all 16 UIs, so it lies in the
+same quarter as those lanes' pins. A 28 um macro centred in a 41 um quarter
+leaves 13 um between neighbouring macros.
+
+The partition routes M1 to M6. One third of the M6 tracks is kept free for the
+top by routing blockages in evenly spaced horizontal bands, and the
+partition's M6 straps lie between the bands. Of the 164 / 0.064 = 2,562 M6
+tracks across the partition's height, 854 are kept free. One channel's
+sideband and training buses need 84 of them, and the rest serve the top's
+jogs from M7 into the spine.
+
+Top
+~~~
+
+The top is 260 um wide and 700 um tall. A DFI band 24 um tall runs along the
+south edge and holds station 0 of every channel, with the ``dfi_`` ports,
+``clk`` and ``rst_n`` on the south edge in channel and lane order. Above it
+the four pairs stack with 6 um plain channels between them, within the limit
+of 10 um. The spine, 92 um wide, runs up the middle to the north edge, where
+the ``cfg_``, ``scan_`` and ``test_mode`` ports are. The ``phy_`` ports of each channel lie on the west or
+east die edge, 2 um from its partition's PHY edge.
+
+The top routes up to M7. Vertical DFI buses for the upper pairs may run on M7
+over the partitions, and the top's horizontal jogs and the sideband and
+training buses use the reserved M6 tracks.
+
+Clock and power
+---------------
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, between the pins of channels
+3 and 4, and runs up the spine as a trunk with one tap per pair. The tap sits at the height of the two partitions'
+clock pins, which are at the middle of their west edges, and also serves the
+pair's station 1 registers. Station 0 is fed near the root in the DFI band.
+Each partition balances its own tree from its clock pin.
+
+The top's tree delivers the clock to each partition pin earlier than to its
+own station registers by the partition's insertion delay, as the partition's
+timing views report it. Partition registers and top registers then see the
+same edge at the same time. In the partition's own constraints, the port
+budgets are referred to that time, one insertion delay after the edge at the
+clock pin. Skew between a top station and the partition registers it talks to
+stays within 5% of the period, 47 ps, in flat timing (*Physically Aware
+Synthesis and Hierarchical Design*, section 4).
+
+Registers with an enable in banks of 64 bits or more are clock gated through
+``dgb_clock_gate``, whose test enable is ``scan_en``.
+
+Power grid
+~~~~~~~~~~
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and supply pins on
+M6. The top has M8 and M9 straps over the whole die, fed from an assumed bump
+array on M9, with vias through M7 onto the partition pins and onto the spine's
+own M5 and M6 straps. Each retry RAM is taken at 1.5 mW, 6 mW per partition
+and 48 mW for the 32 RAMs.
+
+Static IR drop is limited to 3% per rail, shared between the levels as
+derived below.
+
+Test
+----
+
+Both levels use full scan with ASAP7's SDFH flops, inserted and stitched by the
+flow's own scripts in placement order. Synchronous resets keep every register
+scannable. The partition has eight chains of about 1,100 flops *(estimate)*. The
+top brings all 64 partition chains to its own ports and adds eight chains
+through its own registers, 72 chains in all. Chains ``8c`` to ``8c+7`` run
+through ``u_channel<c>``, and chains 64 to 71 through the top. Shift runs at
+10 ns. While ``test_mode`` is 1 the retry RAM write enables are held off.
+
+Sizes and margins
+-----------------
+
+Figures marked *(estimate)* rest on the plan's cell counts, the kit's layer
+resistance and capacitance with the slow-corner Liberty tables, or the retry
+RAM's typical-only timing model. Wire delays use an Elmore estimate of a
+repeated wire at the best repeater spacing. At the slow corner with LVT
+``BUFx8`` repeaters this gives about 0.46 ps/um on M7 and 0.60 ps/um on M5,
+with repeaters every 180 um on M7. A scan flop (``SDFHx2``, LVT) has about
+76 ps of clock-to-output and 24 ps of setup.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area (taps and fill left out) plus macro area,
+over the core area, counted on the placed partition. The outline is sized so
+that the placed partition, with scan flops, port and hold buffers and repair,
+is at 46%.
+
+==================================================  ===============================
+Item                                                Value
+==================================================  ===============================
+cells at synthesis                                  22,000 *(estimate)*
+mean cell area                                      0.217 um² *(estimate)*
+standard-cell area at synthesis                     4,770 um²
+growth through placement, about a tenth             x 1.10, giving 5,250 um²
+retry RAMs, 4 x 8.36 x 28 um                        936 um²
+placed cells and macros                             6,186 um²
+core area at 46%                                    6,186 / 0.46 = 13,448 um²
+2:1 outline                                         82 x 164 um
+utilization at synthesis                            (4,770 + 936) / 13,448 = 42%
+==================================================  ===============================
+
+When the first synthesis reports the cell area ``A``, the width becomes
+``sqrt((1.10 A + 936) / (2 x 0.46))`` and the height twice that, rounded up to
+whole rows (0.27 um) and sites (0.054 um). After the first placement, the
+measured growth replaces the factor 1.10. The outline is then fixed.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The counts come from the port tables in ``interface.rst``.
+
+==========  ====================================================================  =====
+Edge        Ports                                                                 Pins
+==========  ====================================================================  =====
+west        ``dfi_wrdata``, ``dfi_wrdata_en``, ``dfi_rddata_en`` (in)             264
+west        ``dfi_rddata``, ``dfi_rddata_valid``, ``dfi_rddata_crc_error``,       269
+            ``dfi_retry_stall``, ``dfi_replay_valid``, ``dfi_replay_slot`` (out)
+west        configuration link, 34 in and 34 out                                  68
+west        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,          20
+            ``scan_out``
+west        total                                                                 621
+east        ``phy_wrdata``, ``phy_wrdata_en`` (out)                               304
+east        ``phy_rddata``, ``phy_rddata_valid`` (in)                             321
+east        total                                                                 625
+==========  ====================================================================  =====
+
+A 164 um edge has 164 / 0.048 = 3,416 M4 tracks. With a free track between
+neighbouring pins there are 1,708 places, so the west edge is 36% full and
+the east edge 37%. On the west edge, 8 lanes x 32 DFI bits = 256 pins fill
+each byte half and the other 109 sit at mid-height.
+
+Top south edge
+~~~~~~~~~~~~~~
+
+The south edge carries 8 x 533 = 4,264 ``dfi_`` pins, plus ``clk`` and
+``rst_n``, 4,266 in all. South-edge pins need vertical layers.
+
+===========================  =====================  =========================
+Layer (pitch)                Tracks on 260 um       Places, one track apart
+===========================  =====================  =========================
+M5 (0.048 um)                5,416                  2,708
+M7 (0.064 um)                4,062                  2,031
+M5 and M7                    9,478                  4,739
+===========================  =====================  =========================
+
+Neither layer alone holds 4,266 pins at two-track spacing, and both together
+are 90% full, so the pins use both M5 and M7. The edge could not be
+narrower than 4,266 / (1/0.096 + 1/0.128) = 234 um. Each channel's slice of
+32.5 um holds its 533 pins in 591 places.
+
+The PHY pins of one channel, 709 with the sideband and training buses, lie on
+the die edge beside its partition. That stretch has 1,708 places on M4, so it
+is 42% full. The north edge holds 214 pins.
+
+Top outline and spine
+~~~~~~~~~~~~~~~~~~~~~
+
+The width is two partitions, their 2 um to the die edge and the spine:
+2 + 82 + 92 + 82 + 2 = 260 um, which also covers the 234 um that the south
+edge needs. The height is the DFI band, four pairs and three channels, with
+2 um left at the north edge: 24 + 4 x 164 + 3 x 6 + 2 = 700 um.
+
+The spine's width is not set by cell area. Station 1 of a pair is 2 x 533 flops,
+about 400 um² against 15,000 um² of spine beside the pair. Its width is set by
+the vertical wiring. The busiest cross-section is at the bottom of pair 0,
+where all 4,264 DFI wires pass. Above pair k the count falls by the 1,066 DFI
+wires of that pair and rises by its 336 link, training and scan wires, which
+come down from the north.
+
+=================================================  ===========
+Vertical tracks at the bottom of pair 0            Tracks
+=================================================  ===========
+spine M5, 92 / 0.048                               1,916
+spine M7, 92 / 0.064                               1,437
+M7 over the two partitions, 2 x 82 / 0.064         2,562
+total                                              5,915
+=================================================  ===========
+
+The spine alone (3,353 tracks) cannot carry 4,264 wires, so the plan relies on
+M7 over the partitions. With it the worst cross-section is 72% full
+*(estimate)*, before vias for the power grid. The first top global route
+confirms the spine width and the band height.
+
+The DFI band holds 4,264 station 0 flops of about 0.38 um² each, 1,616 um² in
+a band of 260 x 24 = 6,240 um² (26%), plus hold buffers on the DFI inputs.
+
+Station count
+~~~~~~~~~~~~~
+
+The longest hop runs from station 0 in the DFI band to station 1 of pair 3.
+Its wire goes up about 680 um and across up to 140 um, from the channel's
+slice of the south edge to the spine, 820 um in all.
+
+=================================================  ===============
+Farthest hop, two stations                         ps
+=================================================  ===============
+wire, 820 um x 0.46 ps/um                          377
+5% OCV on the wire                                 19
+clock-to-output and setup                          100
+total                                              496 *(estimate)*
+available, 941 - 28                                913
+margin                                             417
+=================================================  ===============
+
+Two stations close with a wide margin. A single station would put the
+partition pins of pair 3 about 870 um from station 0. By the same estimate
+that is 870 x 0.46 x 1.05 + 76 = 496 ps, or 88% of the 565 ps that the
+partition budget leaves outside. The budgeting method keeps 40% of that share
+in reserve, so one station is not enough.
+
+A third station would cost one cycle in each direction on every channel. The
+read latency would reach 13 at D = 4 with no margin at any depth, the write
+latency would become 7 + c, and the stall round trip would grow by two
+cycles, which takes two of the three spare slots above the stall threshold.
+It would also add 4,264 flops, about 30% of the top's estimate.
+
+The long hops need repeaters about every 180 um, roughly two per DFI wire on
+average, about 8,500 buffers over the eight channels *(estimate)*. They are not
+part of the 14,000-cell estimate, which counts the synthesized top, and they
+fit within the 28,000-cell ceiling.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets follow the method of *Physically Aware Synthesis and Hierarchical
+Design*, section 3. A path across a boundary runs register to register, here
+with no logic between, so the whole period less uncertainty is interconnect
+budget. The method gives 60% of it to the real wire and keeps 40% in reserve.
+On the west edge the wire is outside the partition, since a top station
+anywhere in the 92 um spine lies up to 90 um from the pins it serves, while
+the pin register inside sits at the pin. The top therefore gets the 60% share
+as the partition's input and output delay, and the partition keeps 40%.
+
+======  ====================================  ===========================  ========================
+Edge    Pins                                  Outside (input and output    Inside, less 28 ps
+                                              delay)                       uncertainty
+======  ====================================  ===========================  ========================
+west    DFI, configuration, reset, scan       0.60 x 941 = 565 ps          941 - 565 - 28 = 348 ps
+east    PHY lanes                             424 ps + 2 um of wire        941 - 424 - 28 = 489 ps
+======  ====================================  ===========================  ========================
+
+The inside share on the west edge, 376 ps before uncertainty, is the same 40%
+that the top keeps inside its own DFI ports. The estimates leave both sides
+with room. Outside, a station's clock-to-output (76 ps) and a ``BUFx4``
+driving 90 um of M5 (65 ps), with OCV, take about 150 ps of 565 ps. Inside, a
+port buffer and setup take about 60 ps of 348 ps.
+
+On the east edge the partition sees the top's PHY budget of 424 ps plus the
+2 um of M4 between its pin and the top port. That wire is 0.4 fF and 41 ohm,
+well under 1 ps, so the east pins are constrained at 424 ps with 0.4 fF added
+to the port load. In shift mode every port has 3 ns, as at the top. After the
+first synthesis the arrival at each port is compared with its budget, and a
+difference of more than 15% sends us back to the budget.
+
+Retry loop
+~~~~~~~~~~
+
+The retry loop runs from the first EDC word at the partition pin to the first
+replayed burst at the PHY pins. Per the pipeline table, the word is captured at
+edge 1 and the replayed burst at edge 7, so the loop is 7 cycles at every slip
+and shift, against 8. Replays skip the cycle delay of the write shift, so
+``WR_SHIFT`` does not enter the count.
+
+The loop is 7 only because the RAM's address latch is the decision register
+and its read data is not registered again. A register there would put the loop
+at 8, the limit, and leave the late ECO no room.
+
+======================================================  ===========================
+Edge 5, the loop's longest stage                        ps
+======================================================  ===========================
+available, 941 - 28                                     913
+RAM access (typical-only model)                         218 *(estimate)*
+setup                                                   24
+replay select and DBI encode, 8 LVT levels              320 *(estimate)*
+left for the wire from the RAMs and margin              351
+======================================================  ===========================
+
+The macro's model is characterized only at the typical corner, so this stage
+is judged again when a slow-corner figure for the access exists.
+
+Decision-stage reserve
+~~~~~~~~~~~~~~~~~~~~~~
+
+The late ECO starts a replay two bursts before the failing one, never before
+the first burst since reset. It adds a subtract of 2 from the registered
+failing slot and a clamp to the start slot, ahead of the RAM's read address.
+The subtract is a borrow across bits 5 to 1, two levels deep (a NOR of the
+lower bits, then an XOR). The clamp forces the result to slot 0 while the
+history has not yet wrapped and the failing slot is below 2. Its select comes
+from registered values in parallel, so it adds one AND level. In LVT at the
+slow corner these three levels take about 52 + 41 + 36 = 129 ps, and the
+decision stage keeps 150 ps of setup slack at sign-off to cover them with
+some wire. The start slot is computed in one place, from the registered
+failing slot and ``HISTORY.VALID``, so the ECO changes only that logic.
+
+Read latency
+~~~~~~~~~~~~
+
+The latest channel's burst is popped as it arrives. From the PHY pins it takes
+6 cycles to the partition's DFI pins (read path edges 1 to 6) and 2 more
+through the stations. The earliest channel waits up to D cycles longer.
+
+=====================================  ===============================
+Path                                   Cycles
+=====================================  ===============================
+PHY pins to partition DFI pins         6
+waiting in the FIFO, earliest channel  D
+stations down                          2
+total                                  6 + D + 2 = 12 at D = 4
+limit                                  13 at D = 4, one more or less
+                                       per entry
+=====================================  ===============================
+
+The limit is 9 + D, so every depth from 2 to 6 keeps one cycle of margin. The
+locked limit holds ``read_latency_cycles - align_fifo_depth`` to 9.
+
+FIFO depth
+~~~~~~~~~~
+
+``RD_LAT`` is set so that the latest channel's burst reaches the FIFO in the
+cycle of its own pop and goes straight to the output register. A channel
+whose bursts arrive k cycles earlier holds each one k cycles. With back-to-back
+reads one burst arrives and one leaves in every cycle, so k bursts wait at
+once, and D entries absorb a skew of D. The example is D = 4 with the earliest
+channel 4 cycles ahead, bursts 0, 1, 2 and onward arriving from cycle 0.
+
+=====  ==============  ==========  ===========================
+Cycle  Arrives         Popped      Held after the cycle
+=====  ==============  ==========  ===========================
+0      burst 0                     1
+1      burst 1                     2
+2      burst 2                     3
+3      burst 3                     4
+4      burst 4         burst 0     4
+5      burst 5         burst 1     4
+=====  ==============  ==========  ===========================
+
+At a skew of 5 the first pop comes in cycle 5, so five bursts are held after
+cycle 4 and the fifth overflows. Without the bypass, the latest channel's
+burst would also take an entry, and D entries would absorb only D - 1 cycles.
+The testbench runs skews of D and D + 1.
+
+Stall threshold
+~~~~~~~~~~~~~~~
+
+The threshold must leave room for every burst that can still arrive after the
+partition decides to stall, and for the two kept slots. Counting one burst per
+cycle, those bursts are:
+
+=================================================  =======
+Stage                                              Bursts
+=================================================  =======
+partition stall output register                    1
+two stations down                                  2
+honour window at the controller                    4
+two stations up                                    2
+DFI input register                                 1
+cycle-delay stages, up to                          3
+total                                              13
+=================================================  =======
+
+At 46 unchecked slots, 46 + 13 = 59 slots can hold unchecked bursts, and with
+the two kept slots 61 of 64 are in use. The highest safe threshold would be
+64 - 2 - 13 = 49, so 46 leaves three slots spare.
+
+Full rate must not trip the threshold. A slot counts as unchecked from its RAM
+write, 2 cycles before its UI 0 is at ``phy_wrdata``, until the decision edge,
+4 cycles after its EDC arrives. That is ``EDC_LAT + 6`` cycles, so at one
+burst per cycle and the largest ``EDC_LAT`` of 31, 37 slots are unchecked in
+steady state, 9 below the threshold.
+
+IR drop split
+~~~~~~~~~~~~~
+
+Static IR drop is limited to 3% per rail for a cell in a partition. The
+partition's sign-off measures only the drop from its M6 pins to its cells, and
+the top's only the drop from the bumps to the partition pins and its own
+cells. A cell in a partition sees both, so the drops add, and the 3% is shared
+out as 1% to the partition and 2% to the top. At the typical 0.70 V of the
+power analysis that is 7 mV + 14 mV = 21 mV. The top takes the larger share
+because its grid carries the current of all eight partitions and the spine
+from the bumps down through M9, M8 and the via stacks, while a partition's
+grid only spreads its own current from the M6 pins above its rows.
+
+SLVT budget
+~~~~~~~~~~~
+
+At most 28% of the cells at each level may be SLVT. An SLVT gate is about 18%
+faster than its LVT version at the slow corner. In the partition, the stages
+that would take SLVT first are the retry loop's replay select and DBI encode
+(about 1,300 cells), the write CRC-8 (about 1,100), the decision logic (about
+200) and the read CRC check with DBI decode (about 1,450). Even if all of
+these went SLVT, 4,050 cells are 18% of 22,000 *(estimate)*, which leaves 10
+points for repair on the wire-bound transposition. At the top, the long hops
+close in LVT with the margin shown above, so SLVT is needed only for local
+repair.
+
+Worked examples
+---------------
+
+Data bus inversion
+~~~~~~~~~~~~~~~~~~
+
+The example takes byte 0 (DQ 0 to 7) of one burst, with DQ d at bit d of the
+data byte. UI u of byte 0 is ``dfi_wrdata[64*(u/4) + 16*(u%4) + 7 : 64*(u/4)
++ 16*(u%4)]``, so UIs 0 to 3 are bits 7:0, 23:16, 39:32 and 55:48. With
+``CTRL.WR_DBI_EN`` at 1:
+
+====  =========  =====  =========  =====
+UI    Data       Zeros  Pins       DBI
+====  =========  =====  =========  =====
+0     0x00       8      0xFF       0
+1     0x01       7      0xFE       0
+2     0x0F       4      0x0F       1
+3     0x07       5      0xF8       0
+4     0xFF       0      0xFF       1
+5     0xA5       4      0xA5       1
+6     0x80       7      0x7F       0
+7     0x3C       4      0x3C       1
+8     0x12       6      0xED       0
+9     0x34       5      0xCB       0
+10    0x56       4      0x56       1
+11    0x78       4      0x78       1
+12    0x9A       4      0x9A       1
+13    0xBC       3      0xBC       1
+14    0xDE       2      0xDE       1
+15    0xF0       4      0xF0       1
+====  =========  =====  =========  =====
+
+UIs 2, 5, 7, 10, 11, 12 and 15 hold exactly four zeros and are not inverted.
+The resulting lane words, at ``WR_SHIFT`` 0, are 0x0375 for lane 0 (DQ 0) and
+0xFCB4 for lane 16 (DBI 0). On a read with ``CTRL.RD_DBI_EN`` at 1, the bytes
+whose DBI pin is 0 are inverted back, which gives the Data column again.
+
+CRC-8
+~~~~~
+
+Each message is written as nine bytes, the nine bits of each UI (DQ 0 to 7,
+then DBI) concatenated from UI 0 and packed most significant bit first. The
+last column shows the code as it leaves on the EDC pin in its eight UIs, UI 0
+first, which is the code's most significant bit first.
+
+=====================================  ======================  ======  ==========
+Case                                   Message                 Code    EDC pin
+=====================================  ======================  ======  ==========
+catalogue check, "123456789"           0x313233343536373839    0xF4    11110100
+all pins 0                             0x000000000000000000    0x00    00000000
+all pins 1                             0xFFFFFFFFFFFFFFFFFF    0xD8    11011000
+UI 0 DQ 0 alone at 1                   0x800000000000000000    0x34    00110100
+UI 7 DBI alone at 1                    0x000000000000000001    0x07    00000111
+example above, UIs 0 to 7, DBI on      0xFF3FBC23EFFD2FF879    0xB6    10110110
+example above, UIs 8 to 15, DBI on     0xB7699AA3D599EDEE1F    0xAC    10101100
+example above, UIs 0 to 7, DBI off     0x00C07C3C1FFD2C0679    0xD5    11010101
+example above, UIs 8 to 15, DBI off    0x48965AA3D599EDEE1F    0xB7    10110111
+data all 0, DBI on (pins 0xFF, DBI 0)  0xFF7FBFDFEFF7FBFDFE    0x1D    00011101
+=====================================  ======================  ======  ==========
+
+With DBI off, the DBI pin is 1 in every UI. The two single-bit cases pin down
+the bit order. The first message bit is shifted in first, and a 1 in the last
+bit alone gives the polynomial itself.
+
+The codes were computed with a short bit-serial model of the rule in
+``interface.rst``. They were checked by running the same CRC over the nine
+packed message bytes, which gives 0xF4 for the catalogue string, and by
+dividing each message times x^8 by the polynomial 0x107. The testbench checks
+the same values.
+
+Status
+------
+
+No synthesis, placement or timing run has been made yet, so every figure
+marked *(estimate)* above awaits the first runs. The cell area and the growth
+through placement come from the first synthesis and placement of the
+partition, the spine's track use and repeater count from the first top global
+route, the hop delays and port arrivals from the first placed timing, and the
+RAM access from a slow-corner model of the macro.
