@@ -154,9 +154,10 @@ carry every fix below, and no requirement was eased.
        address of slot 10, and every later replayed burst lands two addresses
        off, with no error shown.
      - serious
-     - Each replayed burst is marked at the top port by ``dfi_replay_valid``
-       and ``dfi_replay_slot`` in the cycle its UI 0 is at ``phy_wrdata``.
-       The controller issues one write command per mark, in order.
+     - Every burst that leaves, new or replayed, is marked at the top port by
+       ``dfi_wrdata_sent`` and ``dfi_wrdata_slot`` in the cycle its UI 0 is
+       at ``phy_wrdata``. The controller issues one write command per mark,
+       in order, and none when it sends a burst.
      - ``+test=retry`` checks every mark against the reference model
    * - 17
      - With EDC late and the history full, new bursts overwrite the two slots

@@ -36,10 +36,10 @@ Replays
   Every accepted write burst takes the next of 64 slots, counted from 0 after
   each reset of the channel (``rst_n`` or its datapath reset). The controller
   keeps the command of each slot. For every burst marked by
-  ``dfi_replay_valid``, it issues a write command for the slot given on
-  ``dfi_replay_slot``, in the order marked. It must not assume that a replay
-  starts at the failing burst, because the history allows a start up to two
-  bursts earlier.
+  ``dfi_wrdata_sent``, new or replayed, it issues a write command for the slot
+  given on ``dfi_wrdata_slot``, in the order marked, and it issues none when
+  it sends a burst. It must not assume that a replay starts at the failing
+  burst, because the history allows a start up to two bursts earlier.
 
 Read scheduling
   The controller keeps read data off DQ from the cycle in which it sends a

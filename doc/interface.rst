@@ -105,8 +105,8 @@ Port                       Dir   Width       Meaning
 ``dfi_wrdata``             in    8 x 256     write burst
 ``dfi_wrdata_en``          in    8 x 4       per phase; 1111 sends a burst
 ``dfi_retry_stall``        out   8 x 1       stop sending writes and read enables
-``dfi_replay_valid``       out   8 x 1       a replayed burst is at the PHY pins
-``dfi_replay_slot``        out   8 x 6       its slot number
+``dfi_wrdata_sent``        out   8 x 1       a burst's UI 0 is at the PHY pins
+``dfi_wrdata_slot``        out   8 x 6       its slot number
 ``dfi_rddata_en``          in    8 x 4       per phase; 1111 requests a burst
 ``dfi_rddata``             out   8 x 256     read burst
 ``dfi_rddata_valid``       out   8 x 4       all four bits equal
@@ -145,19 +145,20 @@ Ports of the partition, ``dgb_channel``
 The partition has the DFI and PHY ports of one channel with the same names and
 meanings as the top (one slice each), and in addition:
 
-=========================  ====  ======  ============================================
-Port                       Dir   Width   Meaning
-=========================  ====  ======  ============================================
-``clk``, ``rst_n``         in    1       as at the top; ``rst_n`` comes from the spine
-``cfg_req_data``           in    32      configuration link from the router
-``cfg_req_valid``          in    1
-``cfg_req_ready``          out   1
-``cfg_rsp_data``           out   32      response word to the router
-``cfg_rsp_valid``          out   1
-``cfg_rsp_ready``          in    1
-``scan_en``, ``test_mode`` in    1
-``scan_in``, ``scan_out``  in/out 8      eight chains
-=========================  ====  ======  ============================================
+============================  ====  ======  ==============================================
+Port                          Dir   Width   Meaning
+============================  ====  ======  ==============================================
+``clk``, ``rst_n``            in    1       as at the top; ``rst_n`` comes from the spine
+``cfg_req_data``              in    32      configuration link from the router
+``cfg_req_valid``             in    1
+``cfg_req_ready``             out   1
+``cfg_rsp_data``              out   32      response word to the router
+``cfg_rsp_valid``             out   1
+``cfg_rsp_ready``             in    1
+``scan_en``, ``test_mode``    in    1
+``scan_in``                   in    8       eight chains
+``scan_out``                  out   8
+============================  ====  ======  ==============================================
 
 It has no sideband or training ports, no channel number and no parameter that
 the top sets. Every input is captured by a register at the pin and every output
@@ -176,7 +177,7 @@ Path                                                        Cycles
 ==========================================================  ==============
 ``dfi_wrdata`` to the burst's UI 0 at ``phy_wrdata``        6 + ``WR_SHIFT[5:4]``
 EDC UI 0 at ``phy_rddata`` to the first replayed burst      7
-``dfi_replay_valid`` to that burst's UI 0 at ``phy_wrdata`` 0 (same cycle)
+``dfi_wrdata_sent`` to that burst's UI 0 at ``phy_wrdata``  0 (same cycle)
 ``dfi_rddata_en`` to ``dfi_rddata_valid``                   ``RD_LAT`` + 6
 ``phy_rddata`` first word to DFI output, latest channel     8
 ``phy_rddata`` first word to DFI output, earliest channel   8 + ``ALIGN_FIFO_DEPTH``
@@ -191,7 +192,8 @@ sends nothing. Any other value is a protocol error: the cycle sends nothing and
 ``STATUS.WR_EN_ERROR`` is set.
 
 Every accepted burst takes the next slot of a 64-slot history, numbered from 0
-after each reset (``rst_n`` or the datapath reset) and wrapping after 63. Its
+after each reset (``rst_n`` or the datapath reset) and wrapping after 63. The
+slot number is taken when the burst is written to the history. Its
 unencoded data is kept in the slot. The burst is then inverted (DBI),
 coded (CRC-8) and sent, ``6 + WR_SHIFT[5:4]`` cycles after the port.
 Replayed bursts skip the ``WR_SHIFT[5:4]`` whole-cycle delay and keep the UI
@@ -200,6 +202,14 @@ offset ``WR_SHIFT[3:0]``.
 Bursts leave in the order in which they were accepted, except that a replay
 sends its bursts again, in slot order, ahead of any burst that has not yet been
 sent.
+
+Every burst that leaves, new or replayed, is marked at the top port by
+``dfi_wrdata_sent`` and ``dfi_wrdata_slot`` in the cycle in which its UI 0 is
+at ``phy_wrdata``. The controller issues exactly one write command for each
+mark, in the order marked, and none when it sends a burst. The PHY pairs write
+data with commands in order. A controller that commands bursts as it sends
+them would pair a replayed burst with the command of a later one, and one that
+infers the timing of new bursts would miss the cycle in which a replay waits.
 
 Stall
 ~~~~~
@@ -216,7 +226,8 @@ The partition raises the stall for any of these reasons:
 
 * a replay is in progress (from the decision until the replay has sent the
   newest slot);
-* 46 or more slots hold bursts whose EDC has not passed, which leaves room for
+* 46 or more slots hold bursts whose EDC has not passed (the registered count,
+  so the stall follows it one cycle later), which leaves room for
   the bursts that can still arrive within the honour window and the stations
   (at most 13), and keeps the two slots before the oldest unchecked burst;
 * the datapath reset sequence is running;
@@ -241,27 +252,29 @@ aligned by the slips of lanes 18 and 19 and compared. ``EDC_LAT`` may be 1 to
 A mismatch on slot ``n`` starts a go-back-N replay:
 
 #. The stall is raised.
-#. Slots ``n``, ``n+1`` and so on, up to the newest accepted slot, are read
-   from the history and sent again, one per cycle. The first goes out 7 cycles
-   after the first EDC word (EDC UI 0) was at the partition pins, at every slip
-   and shift. Each replayed burst is marked at the top port by
-   ``dfi_replay_valid`` and ``dfi_replay_slot`` in the cycle in which its UI 0
-   is at ``phy_wrdata``.
+#. Slots ``n``, ``n+1`` and so on, up to the newest slot, are read from the
+   history and sent again, one per cycle. The newest slot is the last one
+   written before the decision edge. A burst written in the decision cycle
+   itself leaves as a new burst. The first replayed burst goes out 7 cycles
+   after the first EDC word (EDC UI 0) was at the partition pins, at every
+   slip and shift.
 #. Bursts that arrive during the replay are written to their slots and
    replayed in turn. A slot is never read in the cycle in which it is written;
    the replay then waits one cycle.
 #. EDC results still due for bursts sent before the replay began, for slots
-   after ``n``, are discarded, since those bursts go again.
-#. The replay ends after the newest slot has been sent, and the stall falls if
-   no other reason holds it.
+   after ``n``, are discarded, since those bursts go again. A burst takes a
+   one-bit generation tag in the edge in which it enters the replay select
+   register, and the tag travels with it to the EDC check. The decision
+   toggles the tag, so a burst selected in the decision edge keeps the old one
+   and its result is discarded. Discarded results leave the retry count alone.
+#. The replay ends in the edge in which its read pointer equals the slot
+   counter and no burst is being written. The stall falls if no other reason
+   holds it.
 
 Replayed bursts are checked like any other. A mismatch during a replay abandons
 it and starts a new one from the slot that failed, and results still due from
 the abandoned replay are discarded.
 
-The controller issues a write command for each burst marked by
-``dfi_replay_valid``, in the order marked. The PHY pairs write data with
-commands in order.
 
 Retry limit
 ~~~~~~~~~~~
@@ -328,7 +341,7 @@ Resets
 
 ``rst_n`` is active low and synchronous. While it is 0, and from the first edge
 at which it is sampled 0, every ``dfi_retry_stall`` is 1, every
-``dfi_rddata_valid`` and ``dfi_replay_valid`` is 0, ``cfg_req_ready`` and
+``dfi_rddata_valid`` and ``dfi_wrdata_sent`` is 0, ``cfg_req_ready`` and
 ``phy_sb_rx_ready`` are 0, and ``cfg_rsp_valid`` and ``phy_sb_tx_valid`` are
 0. Registers take their reset values. The reset reaches every partition
 through the stations in the same cycle.

@@ -142,8 +142,9 @@ A burst passes when all four codes match.
 
 On a mismatch for slot n the channel raises ``dfi_retry_stall`` and replays
 go-back-N. Slots n, n+1 and onward up to the newest accepted slot are read
-from the RAMs and sent again in order, one per cycle, each marked at the top
-port by ``dfi_replay_valid`` and ``dfi_replay_slot``. Bursts that the
+from the RAMs and sent again in order, one per cycle. Every burst that leaves, new or replayed, is marked at the
+top port by ``dfi_wrdata_sent`` and ``dfi_wrdata_slot``, and the controller
+issues one write command per mark. Bursts that the
 controller sends within its honour window are still accepted, take their
 slots and are replayed in turn, so none is dropped. EDC results still due for
 slots after n from before the replay are discarded, since those bursts go
@@ -369,7 +370,7 @@ Edge        Ports                                                               
 ==========  ====================================================================  =====
 west        ``dfi_wrdata``, ``dfi_wrdata_en``, ``dfi_rddata_en`` (in)             264
 west        ``dfi_rddata``, ``dfi_rddata_valid``, ``dfi_rddata_crc_error``,       269
-            ``dfi_retry_stall``, ``dfi_replay_valid``, ``dfi_replay_slot`` (out)
+            ``dfi_retry_stall``, ``dfi_wrdata_sent``, ``dfi_wrdata_slot`` (out)
 west        configuration link, 34 in and 34 out                                  68
 west        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,          20
             ``scan_out``
