@@ -1,0 +1,105 @@
+// One spine stage of a channel's DFI signals, in both directions
+// Enables toward the partition are cleared by the reset that travels with the
+// data, so a station refuses exactly the cycles in which rst_n was low at the
+// port. Stall and valid bits toward the controller are held at their reset
+// values while any reset input is low, which keeps them covered until the
+// stage behind them has itself been reset. Burst data loads only with its
+// enable or valid, through a clock gate, and has no reset.
+module dgb_station_dfi (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         reset_in_n,
+  input  logic         hold_n,
+  output logic         reset_out_n,
+
+  input  logic [255:0] dfi_wrdata_in,
+  input  logic [3:0]   dfi_wrdata_en_in,
+  input  logic [3:0]   dfi_rddata_en_in,
+  output logic [255:0] dfi_wrdata_out,
+  output logic [3:0]   dfi_wrdata_en_out,
+  output logic [3:0]   dfi_rddata_en_out,
+
+  input  logic [255:0] dfi_rddata_in,
+  input  logic [3:0]   dfi_rddata_valid_in,
+  input  logic         dfi_rddata_crc_error_in,
+  input  logic         dfi_retry_stall_in,
+  input  logic         dfi_replay_valid_in,
+  input  logic [5:0]   dfi_replay_slot_in,
+  output logic [255:0] dfi_rddata_out,
+  output logic [3:0]   dfi_rddata_valid_out,
+  output logic         dfi_rddata_crc_error_out,
+  output logic         dfi_retry_stall_out,
+  output logic         dfi_replay_valid_out,
+  output logic [5:0]   dfi_replay_slot_out
+);
+
+  logic down_reset_n;
+  logic wrdata_load;
+  logic wrdata_clk;
+  logic rddata_load;
+  logic rddata_clk;
+
+  // Reset distribution
+  always_ff @(posedge clk) begin
+    reset_out_n <= reset_in_n;
+  end
+
+  // Toward the partition
+  always_ff @(posedge clk) begin
+    if (!reset_in_n) begin
+      dfi_wrdata_en_out <= 4'b0000;
+      dfi_rddata_en_out <= 4'b0000;
+    end else begin
+      dfi_wrdata_en_out <= dfi_wrdata_en_in;
+      dfi_rddata_en_out <= dfi_rddata_en_in;
+    end
+  end
+
+  assign wrdata_load = |dfi_wrdata_en_in;
+
+  dgb_clock_gate u_wrdata_gate (
+    .clk         (clk),
+    .enable      (wrdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (wrdata_clk)
+  );
+
+  always_ff @(posedge wrdata_clk) begin
+    dfi_wrdata_out <= dfi_wrdata_in;
+  end
+
+  // Toward the controller
+  assign down_reset_n = reset_in_n && reset_out_n && hold_n;
+
+  always_ff @(posedge clk) begin
+    if (!down_reset_n) begin
+      dfi_retry_stall_out <= 1'b1;
+      dfi_rddata_valid_out <= 4'b0000;
+      dfi_rddata_crc_error_out <= 1'b0;
+      dfi_replay_valid_out <= 1'b0;
+    end else begin
+      dfi_retry_stall_out <= dfi_retry_stall_in;
+      dfi_rddata_valid_out <= dfi_rddata_valid_in;
+      dfi_rddata_crc_error_out <= dfi_rddata_crc_error_in;
+      dfi_replay_valid_out <= dfi_replay_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dfi_replay_slot_out <= dfi_replay_slot_in;
+  end
+
+  assign rddata_load = |dfi_rddata_valid_in;
+
+  dgb_clock_gate u_rddata_gate (
+    .clk         (clk),
+    .enable      (rddata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rddata_clk)
+  );
+
+  always_ff @(posedge rddata_clk) begin
+    dfi_rddata_out <= dfi_rddata_in;
+  end
+
+endmodule
