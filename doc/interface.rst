@@ -164,6 +164,13 @@ It has no sideband or training ports, no channel number and no parameter that
 the top sets. Every input is captured by a register at the pin and every output
 comes from one.
 
+Because both ends of the partition's configuration link are registered at its
+pins, the partition learns of a transfer one cycle after it. It therefore
+shows ``cfg_req_ready`` at most every second cycle, and shows
+``cfg_rsp_valid`` for one cycle and again every second cycle until the word
+is taken. A word still moves only in a cycle in which valid and ready are
+both 1, so a receiver that counts such cycles sees every word once.
+
 Timing between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
