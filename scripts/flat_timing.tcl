@@ -1,0 +1,77 @@
+# Flat timing of dgb_top with every partition linked from its own netlist, one mode and one corner
+# Run from the repository root by scripts/flat_timing.sh, which sets the FLAT_* variables.
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+# Cells, macros and both levels' netlists
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_CHANNEL_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design dgb_top
+
+set partitions [get_cells -filter "ref_name == dgb_channel" *]
+set partition_names [lsort [lmap partition $partitions { get_full_name $partition }]]
+puts "FLAT partitions: [llength $partitions] ($partition_names)"
+if {[llength $partitions] != 8} {
+  error "expected eight dgb_channel instances in dgb_top"
+}
+
+# Parasitics, the partition's once for each instance
+if {$::env(FLAT_CHANNEL_SPEF) ne ""} {
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(FLAT_CHANNEL_SPEF)
+  }
+}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+
+# Constraints of the mode; the clock is propagated once the tree exists
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+source constraints/dgb_top/$mode.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(FLAT_CASE)]} {
+  source $::env(FLAT_CASE)
+}
+
+# Setup at the slow corner, hold at the fast one
+set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set fields {-fields {slew capacitance fanout} -digits 1 -format full_clock_expanded}
+
+proc worst {label paths} {
+  if {[llength $paths] == 0} {
+    puts "FLAT $label: no constrained path"
+    return
+  }
+  set path [lindex $paths 0]
+  set slack [sta::format_time [$path slack] 1]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts "FLAT $label: slack $slack ps from $from to $to"
+}
+
+# Worst path anywhere, across a partition boundary and inside a partition
+set boundary {}
+foreach pin [get_pins -of_objects $partitions] {
+  if {[get_name $pin] ne "clk"} {
+    lappend boundary $pin
+  }
+}
+set inside [get_cells [lmap name $partition_names { string cat $name /* }]]
+
+worst "$mode $corner $check worst" [find_timing_paths -path_delay $delay]
+worst "$mode $corner $check crossing" [find_timing_paths -path_delay $delay -through $boundary]
+worst "$mode $corner $check inside" [find_timing_paths -path_delay $delay -from $inside -to $inside]
+puts "FLAT $mode $corner $check total negative slack [format %.1f [total_negative_slack -$delay]] ps"
+puts "FLAT $mode $corner $check failing endpoints [llength [find_timing_paths -path_delay $delay -slack_max -0.0 -group_path_count 100000 -endpoint_path_count 1]]"
+
+puts "\nWorst paths across a partition boundary"
+report_checks -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 {*}$fields
+puts "\nWorst path inside a partition"
+report_checks -path_delay $delay -from $inside -to $inside {*}$fields
