@@ -321,7 +321,7 @@ arrives while the count is 0 is discarded and sets ``STATUS.READ_UNMATCHED``.
 
 The burst is aligned by the lane slips, its four CRC codes are checked
 (``CTRL.RD_CRC_EN``), it is decoded (``CTRL.RD_DBI_EN``), and it enters the
-alignment FIFO of ``ALIGN_FIFO_DEPTH`` entries (D). Each read enable, delayed by
+alignment FIFO of ``ALIGN_FIFO_DEPTH`` entries (D, which is 2 in this design). Each read enable, delayed by
 ``RD_LAT`` cycles, pops one burst to the DFI output register, so
 ``dfi_rddata_valid`` is 1111 exactly ``RD_LAT + 6`` cycles after the enable at
 the top port. A burst that reaches the FIFO in the cycle of its own pop goes
@@ -334,8 +334,11 @@ first word at ``phy_rddata``. A channel whose burst arrives ``k``
 cycles earlier holds it ``k`` cycles. With back-to-back reads, a skew of up to
 D cycles is absorbed. A burst that finds all D entries full is discarded and
 sets ``STATUS.FIFO_OVERFLOW``. A pop that finds neither an entry nor an arriving
-burst gives ``dfi_rddata_valid`` 0000, consumes the enable, and sets
-``STATUS.FIFO_UNDERFLOW``.
+burst gives ``dfi_rddata_valid`` 0000 and sets ``STATUS.FIFO_UNDERFLOW``. Its
+enable is no longer counted as outstanding, so its burst, if it comes later,
+is discarded as unmatched unless another enable is outstanding. ``RD_LAT``
+resets to 0, at which every pop underflows, so it must be programmed before
+the first read.
 
 ``dfi_rddata_crc_error`` is 1 with a valid burst when any of its four read
 codes mismatched, and 0 otherwise.
@@ -376,7 +379,11 @@ and nothing else:
 #. Two cycles after release the stall falls.
 
 Every burst accepted before the stall reached the controller is sent to the
-PHY before the reset. The register block, the configuration link and the other
+PHY before the reset, and every read enable accepted before it gets its burst
+before the reset, unless the read wait times out. A sequence started during a
+replay does not wait for the replay. Bursts that the replay has not yet sent
+when the datapath is reset are lost, so software starts the sequence only
+while ``dfi_retry_stall`` shows no replay, for example with the channel idle. The register block, the configuration link and the other
 channels keep running. ``DP_RESET`` reads 1 while the sequence runs.
 
 Configuration

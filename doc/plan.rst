@@ -61,7 +61,7 @@ Top port prefixes                ``dfi_``, ``phy_``, ``cfg_``, ``scan_``,
 Retry memory                     ``fakeregfile_64x64`` (8.36 x 28 um, two ports)
                                  behind ``dgb_retry_ram``
 Clock gate                       ``ICGx*_ASAP7_75t_R`` behind ``dgb_clock_gate``
-Alignment FIFO depth             ``ALIGN_FIFO_DEPTH`` (D), 2 to 6, planned 4
+Alignment FIFO depth             ``ALIGN_FIFO_DEPTH`` (D), 2 to 6, set to 2
 ===============================  ==================================================
 
 The locked limits use the same names, so the SDC names the clock ``core_clk``
@@ -562,9 +562,9 @@ Path                                   Cycles
 PHY pins to partition DFI pins         6
 waiting in the FIFO, earliest channel  D
 stations down                          2
-total                                  6 + D + 2 = 12 at D = 4
+total                                  6 + D + 2 = 10 at D = 2
 limit                                  13 at D = 4, one more or less
-                                       per entry
+                                       per entry, so 11 at D = 2
 =====================================  ===============================
 
 The limit is 9 + D, so every depth from 2 to 6 keeps one cycle of margin. The
@@ -595,6 +595,15 @@ At a skew of 5 the first pop comes in cycle 5, so five bursts are held after
 cycle 4 and the fifth overflows. Without the bypass, the latest channel's
 burst would also take an entry, and D entries would absorb only D - 1 cycles.
 The testbench runs skews of D and D + 1.
+
+The depth is the design's sizing parameter. The first synthesis at D = 4
+(``runs/channel_synth_01.rst``) gave 32,548 cells against the estimate of
+22,000, so D is set to 2, the depth within the accepted range that comes
+nearest the estimate. Each entry is a 256-bit register with its CRC flag and
+the bypass and head multiplexers, so two entries fewer remove about 520 flops
+and their multiplexers. With D = 2 the FIFO absorbs two cycles of
+channel-to-channel skew, and the read latency is 10 cycles against a limit of
+11.
 
 Stall threshold
 ~~~~~~~~~~~~~~~

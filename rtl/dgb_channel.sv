@@ -1,6 +1,6 @@
 // Channel partition of the data gearbox
 module dgb_channel #(
-  parameter int ALIGN_FIFO_DEPTH = 4
+  parameter int ALIGN_FIFO_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,8 +11,8 @@ module dgb_channel #(
   input  logic [255:0] dfi_wrdata,
   input  logic [3:0]   dfi_wrdata_en,
   output logic         dfi_retry_stall,
-  output logic         dfi_replay_valid,
-  output logic [5:0]   dfi_replay_slot,
+  output logic         dfi_wrdata_sent,
+  output logic [5:0]   dfi_wrdata_slot,
   input  logic [3:0]   dfi_rddata_en,
   output logic [255:0] dfi_rddata,
   output logic [3:0]   dfi_rddata_valid,
@@ -168,8 +168,8 @@ module dgb_channel #(
     .cfg_edc_check_en  (cfg_edc_check_en),
     .stall_request     (stall_request),
     .dfi_retry_stall   (dfi_retry_stall),
-    .dfi_replay_valid  (dfi_replay_valid),
-    .dfi_replay_slot   (dfi_replay_slot),
+    .dfi_wrdata_sent  (dfi_wrdata_sent),
+    .dfi_wrdata_slot   (dfi_wrdata_slot),
     .phy_wrdata        (phy_wrdata),
     .phy_wrdata_en     (phy_wrdata_en),
     .evt_retired       (evt_retired),

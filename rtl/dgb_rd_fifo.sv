@@ -73,7 +73,7 @@ module dgb_rd_fifo #(
 
   // An underflowing pop uses up its enable, so the late burst is not matched
   // to the next one.
-  assign consume = matched | (underflow & enables_unmatched);
+  assign consume = matched | (underflow & (enables_unmatched | enable_request));
 
   assign evt_read_unmatched = arrival_valid_q & ~enables_unmatched;
   assign evt_fifo_overflow = matched & ~pop & fifo_full;

@@ -4,7 +4,7 @@
 // the read enable, delayed by RD_LAT, pops them. PHY pin to DFI pin takes six
 // cycles for a burst that is popped as it arrives.
 module dgb_rd_path #(
-  parameter int ALIGN_FIFO_DEPTH = 4
+  parameter int ALIGN_FIFO_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -26,14 +26,14 @@ module dgb_station_channel (
   input  logic [3:0]   dfi_rddata_valid_in,
   input  logic         dfi_rddata_crc_error_in,
   input  logic         dfi_retry_stall_in,
-  input  logic         dfi_replay_valid_in,
-  input  logic [5:0]   dfi_replay_slot_in,
+  input  logic         dfi_wrdata_sent_in,
+  input  logic [5:0]   dfi_wrdata_slot_in,
   output logic [255:0] dfi_rddata_out,
   output logic [3:0]   dfi_rddata_valid_out,
   output logic         dfi_rddata_crc_error_out,
   output logic         dfi_retry_stall_out,
-  output logic         dfi_replay_valid_out,
-  output logic [5:0]   dfi_replay_slot_out,
+  output logic         dfi_wrdata_sent_out,
+  output logic [5:0]   dfi_wrdata_slot_out,
 
   // Configuration link, router side
   input  logic [31:0]  router_cfg_req_data,
@@ -99,14 +99,14 @@ module dgb_station_channel (
     .dfi_rddata_valid_in      (dfi_rddata_valid_in),
     .dfi_rddata_crc_error_in  (dfi_rddata_crc_error_in),
     .dfi_retry_stall_in       (dfi_retry_stall_in),
-    .dfi_replay_valid_in      (dfi_replay_valid_in),
-    .dfi_replay_slot_in       (dfi_replay_slot_in),
+    .dfi_wrdata_sent_in      (dfi_wrdata_sent_in),
+    .dfi_wrdata_slot_in       (dfi_wrdata_slot_in),
     .dfi_rddata_out           (dfi_rddata_out),
     .dfi_rddata_valid_out     (dfi_rddata_valid_out),
     .dfi_rddata_crc_error_out (dfi_rddata_crc_error_out),
     .dfi_retry_stall_out      (dfi_retry_stall_out),
-    .dfi_replay_valid_out     (dfi_replay_valid_out),
-    .dfi_replay_slot_out      (dfi_replay_slot_out)
+    .dfi_wrdata_sent_out     (dfi_wrdata_sent_out),
+    .dfi_wrdata_slot_out      (dfi_wrdata_slot_out)
   );
 
   // Configuration link buffers

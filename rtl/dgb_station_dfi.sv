@@ -23,14 +23,14 @@ module dgb_station_dfi (
   input  logic [3:0]   dfi_rddata_valid_in,
   input  logic         dfi_rddata_crc_error_in,
   input  logic         dfi_retry_stall_in,
-  input  logic         dfi_replay_valid_in,
-  input  logic [5:0]   dfi_replay_slot_in,
+  input  logic         dfi_wrdata_sent_in,
+  input  logic [5:0]   dfi_wrdata_slot_in,
   output logic [255:0] dfi_rddata_out,
   output logic [3:0]   dfi_rddata_valid_out,
   output logic         dfi_rddata_crc_error_out,
   output logic         dfi_retry_stall_out,
-  output logic         dfi_replay_valid_out,
-  output logic [5:0]   dfi_replay_slot_out
+  output logic         dfi_wrdata_sent_out,
+  output logic [5:0]   dfi_wrdata_slot_out
 );
 
   logic down_reset_n;
@@ -76,17 +76,17 @@ module dgb_station_dfi (
       dfi_retry_stall_out <= 1'b1;
       dfi_rddata_valid_out <= 4'b0000;
       dfi_rddata_crc_error_out <= 1'b0;
-      dfi_replay_valid_out <= 1'b0;
+      dfi_wrdata_sent_out <= 1'b0;
     end else begin
       dfi_retry_stall_out <= dfi_retry_stall_in;
       dfi_rddata_valid_out <= dfi_rddata_valid_in;
       dfi_rddata_crc_error_out <= dfi_rddata_crc_error_in;
-      dfi_replay_valid_out <= dfi_replay_valid_in;
+      dfi_wrdata_sent_out <= dfi_wrdata_sent_in;
     end
   end
 
   always_ff @(posedge clk) begin
-    dfi_replay_slot_out <= dfi_replay_slot_in;
+    dfi_wrdata_slot_out <= dfi_wrdata_slot_in;
   end
 
   assign rddata_load = |dfi_rddata_valid_in;

@@ -23,8 +23,8 @@ module dgb_wr_encode
   output logic [31:0]                encoded_dbi,
   output logic [5:0]                 encoded_slot,
   output logic [GENERATION_BITS-1:0] encoded_generation,
-  output logic                       dfi_replay_valid,
-  output logic [5:0]                 dfi_replay_slot
+  output logic                       dfi_wrdata_sent,
+  output logic [5:0]                 dfi_wrdata_slot
 );
 
   // Replay select
@@ -82,11 +82,11 @@ module dgb_wr_encode
   // two spine stations make up on the way to the controller.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dfi_replay_valid <= 1'b0;
-      dfi_replay_slot <= 6'd0;
+      dfi_wrdata_sent <= 1'b0;
+      dfi_wrdata_slot <= 6'd0;
     end else begin
-      dfi_replay_valid <= next_valid;
-      dfi_replay_slot <= select_slot;
+      dfi_wrdata_sent <= next_valid;
+      dfi_wrdata_slot <= select_slot;
     end
   end
 

@@ -37,8 +37,8 @@ module dgb_wr_path
   output logic [GENERATION_BITS-1:0] coded_generation,
 
   // Burst marks and PHY write pins
-  output logic                       dfi_replay_valid,
-  output logic [5:0]                 dfi_replay_slot,
+  output logic                       dfi_wrdata_sent,
+  output logic [5:0]                 dfi_wrdata_slot,
   output logic [287:0]               phy_wrdata,
   output logic [15:0]                phy_wrdata_en,
 
@@ -83,8 +83,8 @@ module dgb_wr_path
     .encoded_dbi        (encoded_dbi),
     .encoded_slot       (encoded_slot),
     .encoded_generation (encoded_generation),
-    .dfi_replay_valid   (dfi_replay_valid),
-    .dfi_replay_slot    (dfi_replay_slot)
+    .dfi_wrdata_sent   (dfi_wrdata_sent),
+    .dfi_wrdata_slot    (dfi_wrdata_slot)
   );
 
   // CRC-8 and transposition

@@ -32,8 +32,8 @@ module dgb_wr_side
 
   // DFI and PHY outputs
   output logic         dfi_retry_stall,
-  output logic         dfi_replay_valid,
-  output logic [5:0]   dfi_replay_slot,
+  output logic         dfi_wrdata_sent,
+  output logic [5:0]   dfi_wrdata_slot,
   output logic [287:0] phy_wrdata,
   output logic [15:0]  phy_wrdata_en,
 
@@ -87,8 +87,8 @@ module dgb_wr_side
     .coded_edc        (coded_edc),
     .coded_slot       (coded_slot),
     .coded_generation (coded_generation),
-    .dfi_replay_valid (dfi_replay_valid),
-    .dfi_replay_slot  (dfi_replay_slot),
+    .dfi_wrdata_sent (dfi_wrdata_sent),
+    .dfi_wrdata_slot  (dfi_wrdata_slot),
     .phy_wrdata       (phy_wrdata),
     .phy_wrdata_en    (phy_wrdata_en),
     .evt_wr_en_error  (evt_wr_en_error)
