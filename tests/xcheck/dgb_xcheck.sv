@@ -33,8 +33,8 @@ module dgb_xcheck #(
 
   // Outputs
   logic [CHANNELS-1:0]     dfi_retry_stall;
-  logic [CHANNELS-1:0]     dfi_replay_valid;
-  logic [6*CHANNELS-1:0]   dfi_replay_slot;
+  logic [CHANNELS-1:0]     dfi_wrdata_sent;
+  logic [6*CHANNELS-1:0]   dfi_wrdata_slot;
   logic [256*CHANNELS-1:0] dfi_rddata;
   logic [4*CHANNELS-1:0]   dfi_rddata_valid;
   logic [CHANNELS-1:0]     dfi_rddata_crc_error;
@@ -60,8 +60,8 @@ module dgb_xcheck #(
       .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .scan_in (8'h00), .scan_out (scan_out[7:0]),
       .dfi_wrdata (dfi_wrdata), .dfi_wrdata_en (dfi_wrdata_en),
-      .dfi_retry_stall (dfi_retry_stall), .dfi_replay_valid (dfi_replay_valid),
-      .dfi_replay_slot (dfi_replay_slot), .dfi_rddata_en (dfi_rddata_en),
+      .dfi_retry_stall (dfi_retry_stall), .dfi_wrdata_sent (dfi_wrdata_sent),
+      .dfi_wrdata_slot (dfi_wrdata_slot), .dfi_rddata_en (dfi_rddata_en),
       .dfi_rddata (dfi_rddata), .dfi_rddata_valid (dfi_rddata_valid),
       .dfi_rddata_crc_error (dfi_rddata_crc_error),
       .phy_wrdata (phy_wrdata), .phy_wrdata_en (phy_wrdata_en),
@@ -77,8 +77,8 @@ module dgb_xcheck #(
       .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .scan_in (72'h0), .scan_out (scan_out),
       .dfi_wrdata (dfi_wrdata), .dfi_wrdata_en (dfi_wrdata_en),
-      .dfi_retry_stall (dfi_retry_stall), .dfi_replay_valid (dfi_replay_valid),
-      .dfi_replay_slot (dfi_replay_slot), .dfi_rddata_en (dfi_rddata_en),
+      .dfi_retry_stall (dfi_retry_stall), .dfi_wrdata_sent (dfi_wrdata_sent),
+      .dfi_wrdata_slot (dfi_wrdata_slot), .dfi_rddata_en (dfi_rddata_en),
       .dfi_rddata (dfi_rddata), .dfi_rddata_valid (dfi_rddata_valid),
       .dfi_rddata_crc_error (dfi_rddata_crc_error),
       .phy_wrdata (phy_wrdata), .phy_wrdata_en (phy_wrdata_en),
@@ -116,7 +116,7 @@ module dgb_xcheck #(
 
   always @(negedge clk) begin
     sample(0, "dfi_retry_stall", dfi_retry_stall, HANDSHAKE_KNOWN);
-    sample(1, "dfi_replay_valid", dfi_replay_valid, HANDSHAKE_KNOWN);
+    sample(1, "dfi_wrdata_sent", dfi_wrdata_sent, HANDSHAKE_KNOWN);
     sample(2, "dfi_rddata_valid", dfi_rddata_valid, HANDSHAKE_KNOWN);
     sample(3, "dfi_rddata_crc_error", dfi_rddata_crc_error, HANDSHAKE_KNOWN);
     sample(4, "phy_wrdata_en", phy_wrdata_en, PHY_KNOWN);
