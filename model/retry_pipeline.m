@@ -127,7 +127,7 @@ var
   has_victim: boolean;
   victim: Id;
 
--- modular helpers
+-- modular slot arithmetic
 
 function slot_of(i: Id): Slot;
 begin
