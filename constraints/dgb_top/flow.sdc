@@ -1,0 +1,20 @@
+# Implementation constraints of dgb_top: functional timing with scan_en and test_mode left free,
+# so that placement and repair also see the shift paths. Sign-off holds them per mode.
+
+set core_period 941
+set dfi_delay 376
+set phy_delay 424
+set cfg_delay 471
+set test_delay 471
+
+source constraints/dgb_top/clocks.sdc
+source constraints/dgb_top/boundary.sdc
+source constraints/dgb_top/dfi.sdc
+source constraints/dgb_top/phy.sdc
+source constraints/dgb_top/cfg.sdc
+source constraints/dgb_top/test.sdc
+
+# scan_en and test_mode hold one value in each mode that sign-off times, so their own paths are never
+# timed there. Their setup paths are left out of repair here, where they would otherwise ask for a
+# 941 ps net across the die to every clock gate and partition.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -1,0 +1,61 @@
+# ORFS settings of dgb_top, by stage. Paths are from the project root, where the flow runs.
+
+export DESIGN_NAME = dgb_top
+export DESIGN_NICKNAME = dgb_top
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export TOP_FLOW_DIR := $(TOP_ROOT)/flow/dgb_top
+
+# Partition views, from the partition's abstract unless make passes others
+CHANNEL_VIEWS ?= $(TOP_ROOT)/build/dgb_channel/views
+CHANNEL_LEF ?= $(CHANNEL_VIEWS)/dgb_channel.lef
+CHANNEL_LIB_SLOW ?= $(CHANNEL_VIEWS)/dgb_channel_slow.lib
+CHANNEL_LIB_FAST ?= $(CHANNEL_VIEWS)/dgb_channel_fast.lib
+
+# Synthesis
+TOP_VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_ROOT)/designs/dgb_top.json"))["files"]))'))
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = dgb_channel
+export SDC_FILE = $(TOP_ROOT)/constraints/dgb_top/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(wildcard $(CHANNEL_LEF))
+export ADDITIONAL_LIBS = $(wildcard $(CHANNEL_LIB_SLOW))
+
+# Both corners in every OpenROAD stage; the partition's views come with them
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_LIB_FAST)
+
+# Floorplan
+export DIE_AREA = 0 0 260 700
+export CORE_AREA = 0.540 0.540 259.416 699.300
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Timing-driven global placement stalled in its repair of the long spine nets (over 25 minutes in one
+# call), so placement follows the regions and wire length, and timing is repaired after it.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 0
+
+# The stock report after each stage took over 25 minutes at this size; flow/dgb_top/report_timing.tcl reports instead.
+export SKIP_REPORT_METRICS = 1
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buffer_ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/clear_partitions.tcl
+
+# Clock tree: port budgets follow the tree, so the SDC is read again before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15

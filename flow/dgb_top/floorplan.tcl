@@ -1,0 +1,130 @@
+# Floorplan of dgb_top: partitions, ports and station regions, all found by query.
+# Sourced by the flow after the die and the tracks exist (FOOTPRINT_TCL).
+
+source [file join [file dirname [info script]] floorplan_lib.tcl]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+# Partitions
+set channel_master [[ord::get_db] findMaster dgb_channel]
+set channel_width [ord::dbu_to_microns [$channel_master getWidth]]
+set channel_height [ord::dbu_to_microns [$channel_master getHeight]]
+set band_height 24.0
+set plain_channel 6.0
+set phy_gap 2.0
+
+set partitions [dgb_partitions]
+if { [dict size $partitions] != 8 } {
+  utl::error FLW 901 "expected 8 dgb_channel instances, found [dict size $partitions]"
+}
+
+set stack_top [expr { $band_height + 4 * $channel_height + 3 * $plain_channel }]
+if { $stack_top > $die_height - 0.5 } {
+  utl::error FLW 902 "four pairs of $channel_height um partitions end at $stack_top um, above the die"
+}
+
+# Channel 2k is mirrored west of the spine and 2k+1 stays R0 east of it, pair k counted from the south.
+dict for {channel inst} $partitions {
+  set pair [expr { $channel / 2 }]
+  set y [expr { $band_height + $pair * ($channel_height + $plain_channel) }]
+  if { $channel % 2 == 0 } {
+    set x $phy_gap
+    set orient MY
+  } else {
+    set x [expr { $die_width - $phy_gap - $channel_width }]
+    set orient R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+set spine_lx [dgb_um [[[dict get $partitions 0] getBBox] xMax]]
+set spine_ux [dgb_um [[[dict get $partitions 1] getBBox] xMin]]
+utl::info FLW 903 "spine from $spine_lx to $spine_ux um ([expr { $spine_ux - $spine_lx }] um wide)"
+
+# DFI ports on the south edge
+# Each half of the edge serves its own column: the nearest pair at the die corner and the farthest next to
+# the spine, with lanes in the order of the partition pins, so that the buses fan out without crossing.
+set south_slots [dgb_edge_slots bottom {M5 M7} 0.0 $die_width 2]
+set south_order {}
+foreach channel {0 2 4 6} {
+  lappend south_order {*}[dgb_ports_by_partition_pin $channel dfi_ [dict get $partitions $channel] increasing]
+}
+lappend south_order clk rst_n
+foreach channel {7 5 3 1} {
+  lappend south_order {*}[dgb_ports_by_partition_pin $channel dfi_ [dict get $partitions $channel] decreasing]
+}
+dgb_place_in_slots $south_order $south_slots
+utl::info FLW 904 "[llength $south_order] ports on [llength $south_slots] south slots"
+
+# PHY lanes opposite their partition, each at the height of the partition pin it drives or reads
+dict for {channel inst} $partitions {
+  set count [dgb_place_phy_lanes $channel $inst]
+  utl::info FLW 905 "channel $channel: $count PHY lane ports level with the partition pins"
+}
+
+# Sideband and training ports on the M6 tracks that the partition keeps free for them
+dict for {channel inst} $partitions {
+  set count [dgb_place_phy_sideband $channel $inst]
+  utl::info FLW 906 "channel $channel: $count sideband and training ports in the free M6 bands"
+}
+
+# Configuration, scan and test ports at the north end of the spine
+# Scan chains of the west column come first with the farthest pair outermost, the east column mirrors them.
+set north_order {}
+foreach channel {6 4 2 0} {
+  lappend north_order {*}[dgb_scan_ports $channel]
+}
+lappend north_order {*}[dgb_port_bits {cfg_req_data cfg_req_valid cfg_req_ready cfg_rsp_data cfg_rsp_valid cfg_rsp_ready}]
+lappend north_order scan_en test_mode {*}[dgb_scan_ports 8]
+foreach channel {1 3 5 7} {
+  lappend north_order {*}[dgb_scan_ports $channel]
+}
+set north_slots [dgb_edge_slots top {M5} [expr { $spine_lx + 2.0 }] [expr { $spine_ux - 2.0 }] 4]
+dgb_place_in_slots $north_order $north_slots
+utl::info FLW 907 "[llength $north_order] ports on [llength $north_slots] north slots"
+
+set unplaced [dgb_unplaced_ports]
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 908 "ports left unplaced: [lrange $unplaced 0 9]"
+}
+
+# Station regions
+# Station 0 of a channel sits in the DFI band under its own ports, and station 1 in a strip of the spine
+# beside its partition, so that the long spine wire is the only long wire of a channel. Each region
+# holds the station's registers and the logic in front of them.
+set logic_depth 8
+set station_width 24.0
+dict for {channel inst} $partitions {
+  lassign [dgb_port_span [dgb_port_bits [list dfi_wrdata dfi_rddata] $channel]] span_lx span_ux
+  set station0 [dgb_station0_cells $channel]
+  dgb_region station0_ch$channel [list $span_lx 0.54 $span_ux $band_height] \
+    [concat $station0 [dgb_fanin_logic $station0 $logic_depth]]
+
+  set box [$inst getBBox]
+  if { $channel % 2 == 0 } {
+    set strip_lx [expr { [dgb_um [$box xMax]] + $::env(MACRO_ROWS_HALO_X) }]
+    set strip_ux [expr { $strip_lx + $station_width }]
+  } else {
+    set strip_ux [expr { [dgb_um [$box xMin]] - $::env(MACRO_ROWS_HALO_X) }]
+    set strip_lx [expr { $strip_ux - $station_width }]
+  }
+  set station1 [dgb_station1_cells $channel $inst]
+  dgb_region station1_ch$channel [list $strip_lx [dgb_um [$box yMin]] $strip_ux [dgb_um [$box yMax]]] \
+    [concat $station1 [dgb_fanin_logic $station1 $logic_depth]]
+  utl::info FLW 909 "channel $channel: [llength $station0] station 0 and [llength $station1] station 1 registers"
+}
+
+# The configuration router stays at the north end of the spine beside the cfg_ ports. Its link buffers
+# are then one spine wire from each station 1, and its own request decode stays short. Its logic goes
+# with it: gates that take a station's ready are otherwise pulled halfway down the spine.
+set router_depth 40.0
+set router_cells [dgb_module_registers [dgb_registers_from [dgb_port_net cfg_req_valid] forward 3]]
+set die_top [dgb_um [[$block getCoreArea] yMax]]
+dgb_region router [list [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }] [expr { $die_top - $router_depth }] \
+  [expr { $spine_ux - $::env(MACRO_ROWS_HALO_X) }] $die_top] [concat $router_cells [dgb_fanin_logic $router_cells $logic_depth]]
+utl::info FLW 913 "router: [llength $router_cells] registers at the north end of the spine"

@@ -1,0 +1,20 @@
+# Setup and hold of a dgb_top database at each corner, with placement parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(DGB_REPORT_ODB) $::env(DGB_REPORT_SDC)
+estimate_parasitics -placement
+
+set report [open $::env(DGB_REPORT_OUT) w]
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} check {setup hold} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    puts $report [format "%-5s %-5s WNS %8.1f ps  TNS %12.1f ps" $corner $check $worst $total]
+  }
+}
+close $report
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $::env(DGB_REPORT_OUT).setup
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $::env(DGB_REPORT_OUT).hold

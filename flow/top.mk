@@ -1,0 +1,92 @@
+# dgb_top through OpenROAD-flow-scripts into build/dgb_top.
+# Each stage has a stamp holding the checksums of its inputs. The stamp is rewritten only when
+# a checksum changes, so a stage reruns when the content of its inputs changes, not their dates.
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_DIR := build/dgb_top
+TOP_WORK := $(abspath $(TOP_DIR))
+TOP_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/base
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_CORES ?= 4
+
+# Partition views and RTL; make can be given others while the partition or the RTL is not ready.
+# Once the partition has views it enters synthesis as its Liberty cell, and only the RTL files that the
+# top itself uses are read; before that, synthesis reads the partition's RTL as a black box.
+CHANNEL_VIEWS ?= $(abspath build/dgb_channel/views)
+TOP_VERILOG_FILES ?= $(shell python3 scripts/top_rtl_files.py $(if $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib),--partition-views))
+TOP_CHANNEL_VIEWS = $(CHANNEL_VIEWS)/dgb_channel.lef $(CHANNEL_VIEWS)/dgb_channel_slow.lib $(CHANNEL_VIEWS)/dgb_channel_fast.lib
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list goes on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/dgb_top/config.mk) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
+	CHANNEL_VIEWS=$(CHANNEL_VIEWS) TOP_VERILOG_FILES="$(abspath $(TOP_VERILOG_FILES))" \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+TOP_SDC := $(sort $(wildcard constraints/dgb_top/*.sdc))
+TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) scripts/top_rtl_files.py flow/dgb_top/config.mk $(TOP_SDC) $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib)
+TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v flow/dgb_top/config.mk $(TOP_SDC) $(TOP_CHANNEL_VIEWS) \
+	flow/dgb_top/floorplan.tcl flow/dgb_top/floorplan_lib.tcl flow/dgb_top/pdn.tcl flow/dgb_top/post_pdn.tcl
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_top/buffer_ports.tcl \
+	flow/dgb_top/post_global_place.tcl flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl
+
+# Checksums of the named files and of the settings that reach the flow
+define top_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) && echo '$(TOP_DONT_USE) $(TOP_CORES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-congestion top-check-floorplan top-early top-clean FORCE
+
+$(TOP_STAMPS)/synth.sha: FORCE
+	$(call top_stamp,$(TOP_SYNTH_INPUTS))
+
+$(TOP_STAMPS)/floorplan.sha: $(TOP_DIR)/synth.v FORCE
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha FORCE
+	$(call top_stamp,$(TOP_PLACE_INPUTS))
+
+# Synthesis, with the partitions as black boxes
+$(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha
+	rm -f $(TOP_RESULTS)/1_*
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# Partitions, ports, station regions, taps and power grid
+$(TOP_DIR)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	rm -f $(TOP_RESULTS)/2_*
+	$(TOP_ORFS) do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# Placement of the top's own cells with setup repair, then timing at both corners
+$(TOP_DIR)/placed.odb: $(TOP_STAMPS)/place.sha $(TOP_DIR)/floorplan.odb
+	rm -f $(TOP_RESULTS)/3_*
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
+	$(TOP_ORFS) DGB_REPORT_ODB=3_6_place_repair_timing.odb DGB_REPORT_SDC=3_place.sdc \
+		DGB_REPORT_OUT=$(TOP_WORK)/placed_timing.rpt RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl) \
+		RUN_LOG_NAME_STEM=3_7_timing run
+
+# Global route of the placed top, to read the congestion of the spine and the DFI band
+top-congestion: $(TOP_DIR)/placed.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/dgb_top/global_route_probe.tcl) RUN_LOG_NAME_STEM=5_0_congestion_probe run
+
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-place: $(TOP_DIR)/placed.odb
+
+# Floorplan targets held on the placed top
+top-check-floorplan: $(TOP_DIR)/placed.odb
+	DGB_CHECK_DB=$(TOP_DIR)/placed.odb openroad -exit -no_init -threads $(TOP_CORES) -no_splash scripts/check_top_floorplan.tcl
+
+top-early: $(TOP_DIR)/placed.odb
+	signoff run signoff/dgb_top.toml --early $(TOP_DIR)/placed.odb --out build/signoff/dgb_top.early
+
+top-clean:
+	rm -rf $(TOP_DIR)
+
+FORCE:

@@ -1,0 +1,12 @@
+run,level,stage,parasitics,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct,slvt_pct
+channel_synth_01,dgb_channel,synthesis,none,179.2,0,,,,4414,32548,42.5,11.3
+channel_place_01,dgb_channel,placement,placement,56.7,0,-2.4,,,4922,32551,46.5,7.0
+channel_cts_01 first run,dgb_channel,clock tree,placement,33.6,0,-41.0,,,6068,45983,55.6,5.2
+channel_cts_01 first run,dgb_channel,global route,global route,30.5,0,12.8,0,,6131,46850,56.1,5.1
+channel_cts_01 second run,dgb_channel,placement,placement,58.0,0,-2.4,,,4888,32510,46.2,8.0
+channel_cts_01 second run,dgb_channel,clock tree,placement,42.6,0,-38.2,,,5565,39435,51.6,6.9
+channel_cts_01 second run,dgb_channel,global route,global route,27.4,0,6.9,0,,5590,39779,51.8,6.8
+channel_synth_02,dgb_channel,synthesis,none,191.3,0,,,,4136,30779,,11.2
+channel_place_02,dgb_channel,placement,placement,42.7,0,-2.4,,,4605,30871,46.1,6.8
+channel_place_02,dgb_channel,clock tree,placement,26.1,0,-28.5,,,5230,37382,51.3,5.8
+channel_place_02,dgb_channel,global route,global route,30.0,0,8.1,0,,5258,37755,51.5,5.8

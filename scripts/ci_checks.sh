@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Checks run on every landing; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED"
+    fi
+}
+
+# signoff prints its verdict last; PARTIAL is the best an --only or --early run can give
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+mkdir -p build/ci
+
+# sources, testbench and mutants
+step "top: lock, design, bench, mutants" \
+    signoff_step build/ci/function_top.log signoff/dgb_top.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_function_top
+step "channel: lock, design, bench" \
+    signoff_step build/ci/function_channel.log signoff/dgb_channel.toml \
+    --only lock,design,bench --out build/signoff/ci_function_channel
+
+# partition through global placement, with its own checks
+step "channel: flow through global placement" make channel-ci
+step "channel: floorplan and scan targets" make channel-check-floorplan
+step "channel: early constraints and taps" \
+    signoff_step build/ci/early_channel.log signoff/dgb_channel.toml \
+    --early build/dgb_channel/ci/placed.odb --out build/signoff/ci_early_channel
+
+# top on its synthesized netlist
+step "top: synthesis" make top-synth
+step "top: early constraints" \
+    signoff_step build/ci/early_top.log signoff/dgb_top.toml \
+    --early build/dgb_top/synth.v --out build/signoff/ci_early_top
+
+if [ "$failed" -gt 0 ]; then
+    printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
