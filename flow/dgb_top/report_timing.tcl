@@ -18,3 +18,5 @@ close $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $::env(DGB_REPORT_OUT).setup
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $::env(DGB_REPORT_OUT).hold
+report_checks -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
+  -format summary > $::env(DGB_REPORT_OUT).summary
