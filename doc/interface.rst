@@ -271,9 +271,10 @@ A mismatch on slot ``n`` starts a go-back-N replay:
 #. EDC results still due for bursts sent before the replay began, for slots
    after ``n``, are discarded, since those bursts go again. A burst takes a
    one-bit generation tag in the edge in which it enters the replay select
-   register, and the tag travels with it to the EDC check. The decision
-   toggles the tag, so a burst selected in the decision edge keeps the old one
-   and its result is discarded. Discarded results leave the retry count alone.
+   register, and the tag travels with it to the EDC check. A decision
+   that starts a replay toggles the tag, so a burst selected in that edge
+   keeps the old one and its result is discarded. A retirement that starts no
+   replay leaves the tag alone. Discarded results leave the retry count alone.
 #. The replay ends in the edge in which its read pointer equals the slot
    counter and no burst is being written. The stall falls if no other reason
    holds it.

@@ -733,9 +733,17 @@ the same values.
 Status
 ------
 
-No synthesis, placement or timing run has been made yet, so every figure
-marked *(estimate)* above awaits the first runs. The cell area and the growth
-through placement come from the first synthesis and placement of the
-partition, the spine's track use and repeater count from the first top global
-route, the hop delays and port arrivals from the first placed timing, and the
-RAM access from a slow-corner model of the macro.
+The first runs have replaced some of the estimates above. The partition's
+synthesis and placement (``runs/channel_synth_02.rst`` and
+``runs/channel_place_02.rst``) fixed the outline at 79.164 x 158.22 um, a
+little smaller than the 82 x 164 um estimated here, because a cell came out
+smaller than assumed. At FIFO depth 2 the partition has 30,779 cells at
+synthesis, 46.1% utilization once placed, and +42.7 ps of setup slack at the
+slow corner with placement parasitics. The decision stage has +300.7 ps, twice
+the 150 ps kept for the late change. The port budgets, the retry loop of 7
+cycles and the read latency of 10 cycles at D = 2 hold as derived.
+
+The figures still marked *(estimate)* await the runs that measure them: the
+spine's track use and repeater count need the first top global route, the
+hop delays need the top placed on the partition's own views, and the RAM
+access rests on the macro's typical-only model, derated by 10%.
