@@ -167,8 +167,11 @@ carry every fix below, and no requirement was eased.
      - The stall is raised at 46 unchecked slots. That leaves room for the 13
        bursts still in flight, and the two slots before the oldest unchecked
        burst are never overwritten.
-     - ``+test=retry`` with repeated failures at ``EDC_LAT`` 31 until the
-       stall holds at the threshold, checking the two kept slots
+     - ``+test=retry`` (``history_limit``) with repeated failures at
+       ``EDC_LAT`` 31, checking that the unchecked count never passes 62,
+       so the kept slots are never overwritten. Under legal traffic the count
+       reaches 46 only during a replay, so the threshold stall is not seen
+       alone, and the kept slots cannot be read at the ports before the ECO.
    * - 18
      - A read is sent just before a reset. Its data returns after release and
        is matched to the first new read enable, which then returns the old

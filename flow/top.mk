@@ -16,16 +16,21 @@ CHANNEL_VIEWS ?= $(abspath build/dgb_channel/views)
 TOP_VERILOG_FILES ?= $(shell python3 scripts/top_rtl_files.py $(if $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib),--partition-views))
 TOP_CHANNEL_VIEWS = $(CHANNEL_VIEWS)/dgb_channel.lef $(CHANNEL_VIEWS)/dgb_channel_slow.lib $(CHANNEL_VIEWS)/dgb_channel_fast.lib
 
+# Without the partition's views, synthesis reads the partition's RTL as a black box, and that RTL
+# names the retry RAM, which then needs its Liberty cell.
+TOP_BLACK_BOX_LIBS := $(if $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib),,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib)
+
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/dgb_top/config.mk) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
 	CHANNEL_VIEWS=$(CHANNEL_VIEWS) TOP_VERILOG_FILES="$(abspath $(TOP_VERILOG_FILES))" \
-	DONT_USE_CELLS="$(TOP_DONT_USE)"
+	DONT_USE_CELLS="$(TOP_DONT_USE)" $(if $(TOP_BLACK_BOX_LIBS),ADDITIONAL_LIBS=$(TOP_BLACK_BOX_LIBS))
 
 TOP_SDC := $(sort $(wildcard constraints/dgb_top/*.sdc))
-TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) scripts/top_rtl_files.py flow/dgb_top/config.mk $(TOP_SDC) $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib)
+TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) scripts/top_rtl_files.py flow/dgb_top/config.mk $(TOP_SDC) $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib) \
+	flow/dgb_top/synth_canonicalize.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v flow/dgb_top/config.mk $(TOP_SDC) $(TOP_CHANNEL_VIEWS) \
 	flow/dgb_top/floorplan.tcl flow/dgb_top/floorplan_lib.tcl flow/dgb_top/pdn.tcl flow/dgb_top/post_pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_top/buffer_ports.tcl \
@@ -34,7 +39,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_t
 # Checksums of the named files and of the settings that reach the flow
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) && echo '$(TOP_DONT_USE) $(TOP_CORES)'; } > $@.new
+	@{ sha256sum $(1) && echo '$(TOP_DONT_USE) $(TOP_CORES)$(if $(TOP_BLACK_BOX_LIBS), $(TOP_BLACK_BOX_LIBS))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -52,7 +57,7 @@ $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha FORCE
 # Synthesis, with the partitions as black boxes
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha
 	rm -f $(TOP_RESULTS)/1_*
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys $(if $(TOP_BLACK_BOX_LIBS),,do-1_synth)
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
 # Partitions, ports, station regions, taps and power grid

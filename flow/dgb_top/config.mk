@@ -18,6 +18,8 @@ TOP_VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json; p
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = dgb_channel
+
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_canonicalize.tcl
 export SDC_FILE = $(TOP_ROOT)/constraints/dgb_top/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNER = WC
@@ -55,6 +57,10 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buffer_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/clear_partitions.tcl
+
+# Setup repair after placement works on the worst tenth of the violating endpoints; repair of all of
+# them made no visible progress in 15 minutes at this size.
+export TNS_END_PERCENT = 10
 
 # Clock tree: port budgets follow the tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1

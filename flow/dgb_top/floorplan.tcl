@@ -93,16 +93,30 @@ if { [llength $unplaced] > 0 } {
   utl::error FLW 908 "ports left unplaced: [lrange $unplaced 0 9]"
 }
 
+# Placement regions
+# Each region holds registers and the logic in front of them, eight levels deep.
+set logic_depth 8
+set core_ly [dgb_um [[$block getCoreArea] yMin]]
+
+# Router region
+# The configuration router stays at the north end of the spine beside the cfg_ ports. Its link buffers
+# are then one spine wire from each station 1, and its own request decode stays short. Its logic goes
+# with it: gates that take a station's ready are otherwise pulled halfway down the spine.
+set router_depth 40.0
+set router_cells [dgb_module_registers [dgb_registers_from [dgb_port_net cfg_req_valid] forward 3]]
+set die_top [dgb_um [[$block getCoreArea] yMax]]
+dgb_region router [list [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }] [expr { $die_top - $router_depth }] \
+  [expr { $spine_ux - $::env(MACRO_ROWS_HALO_X) }] $die_top] [concat $router_cells [dgb_fanin_logic $router_cells $logic_depth]]
+utl::info FLW 913 "router: [llength $router_cells] registers at the north end of the spine"
+
 # Station regions
 # Station 0 of a channel sits in the DFI band under its own ports, and station 1 in a strip of the spine
-# beside its partition, so that the long spine wire is the only long wire of a channel. Each region
-# holds the station's registers and the logic in front of them.
-set logic_depth 8
+# beside its partition, so that the long spine wire is the only long wire of a channel.
 set station_width 24.0
 dict for {channel inst} $partitions {
   lassign [dgb_port_span [dgb_port_bits [list dfi_wrdata dfi_rddata] $channel]] span_lx span_ux
   set station0 [dgb_station0_cells $channel]
-  dgb_region station0_ch$channel [list $span_lx 0.54 $span_ux $band_height] \
+  dgb_region station0_ch$channel [list $span_lx $core_ly $span_ux $band_height] \
     [concat $station0 [dgb_fanin_logic $station0 $logic_depth]]
 
   set box [$inst getBBox]
@@ -118,13 +132,3 @@ dict for {channel inst} $partitions {
     [concat $station1 [dgb_fanin_logic $station1 $logic_depth]]
   utl::info FLW 909 "channel $channel: [llength $station0] station 0 and [llength $station1] station 1 registers"
 }
-
-# The configuration router stays at the north end of the spine beside the cfg_ ports. Its link buffers
-# are then one spine wire from each station 1, and its own request decode stays short. Its logic goes
-# with it: gates that take a station's ready are otherwise pulled halfway down the spine.
-set router_depth 40.0
-set router_cells [dgb_module_registers [dgb_registers_from [dgb_port_net cfg_req_valid] forward 3]]
-set die_top [dgb_um [[$block getCoreArea] yMax]]
-dgb_region router [list [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }] [expr { $die_top - $router_depth }] \
-  [expr { $spine_ux - $::env(MACRO_ROWS_HALO_X) }] $die_top] [concat $router_cells [dgb_fanin_logic $router_cells $logic_depth]]
-utl::info FLW 913 "router: [llength $router_cells] registers at the north end of the spine"

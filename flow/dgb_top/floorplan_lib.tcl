@@ -421,7 +421,8 @@ proc dgb_module_registers { seeds } {
 }
 
 # Combinational cells in the fan-in of the given registers' data and enable pins, up to depth levels
-# back, stopping at registers, ports and macros
+# back, stopping at registers, ports and macros. A cell that reads a port stays free, since it belongs
+# beside the port rather than beside any one group of registers.
 proc dgb_fanin_logic { registers depth } {
   set found {}
   set frontier {}
@@ -444,6 +445,15 @@ proc dgb_fanin_logic { registers depth } {
         }
         set inst [$iterm getInst]
         if { [[$inst getMaster] isBlock] || [dgb_is_register $inst] || [dict exists $found [$inst getName]] } {
+          continue
+        }
+        set reads_port 0
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0 } {
+            set reads_port 1
+          }
+        }
+        if { $reads_port } {
           continue
         }
         dict set found [$inst getName] $inst
