@@ -10,3 +10,4 @@ channel_synth_02,dgb_channel,synthesis,none,191.3,0,,,,4136,30779,,11.2
 channel_place_02,dgb_channel,placement,placement,42.7,0,-2.4,,,4605,30871,46.1,6.8
 channel_place_02,dgb_channel,clock tree,placement,26.1,0,-28.5,,,5230,37382,51.3,5.8
 channel_place_02,dgb_channel,global route,global route,30.0,0,8.1,0,,5258,37755,51.5,5.8
+top_place_03,dgb_top,placement,placement,-529.8,-72722.7,11.9,,,,71407,,

@@ -60,3 +60,40 @@ so the grid took the tracks that the partitions keep for the top's buses. The gr
 straps only at a macro's own obstructions, and the free bands have none. The power grid script now
 puts an M6 obstruction over each partition while the grid is generated and removes it afterwards
 (``flow/dgb_top/post_pdn.tcl``), so the M6 straps stop at the spine and the band.
+
+On the placed database of ``top_place_03`` every check passed, with exit status 0::
+
+    PASS partition_2: u_channel2 MY FIRM at (2.0, 194.16)
+    PASS channel_0_2: 6.0 um between pairs 0 and 1
+    PASS port_sides: 0 ports off their edge
+    PASS phy_lane_level: 0 PHY lane ports away from their partition pin's height
+    PASS dfi_order: 0 DFI ports out of channel and lane order
+    PASS m6_free_0: 35.0% of the height free on M6
+    PASS signal_layers: 0 signal wire shapes above M7
+    PASS routing_setting: maximum routing layer level 7 (M7 is 7)
+    0 floorplan checks failed
+
+Early sign-off on the placed database
+-------------------------------------
+
+``signoff run signoff/dgb_top.toml --early build/dgb_top/placed.odb`` with the scratch views gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 22 s
+    PASS  exceptions   3 of 3 items passed, 248 s
+    PASS  constrained  19 of 19 items passed, 252 s
+    PASS  sdc          20 of 20 items passed, 267 s
+    figures: timed_endpoints=46500 exceptions=4 excepted_endpoints=0
+    SIGNOFF PARTIAL dgb_top (not signed off): 5 passed
+
+As CI runs it, on the netlist of ``make top-synth`` with no partition views (the partition read from
+its RTL as a black box), it gave SIGNOFF PARTIAL with lock, sdc (20 items), constrained (12) and
+exceptions (3) passing. That run notes that the 64 partition scan outputs have no driver yet and that
+the partition's paths were not judged, since it has no Liberty.
+
+What these checks leave out
+---------------------------
+
+The early runs judge no slack and no clock. The floorplan check reads the routing layers from the
+wires, so on a placed database it can only confirm the routing setting and that no signal wire
+exists yet above M7. Neither check has seen the partition's own abstract.

@@ -102,12 +102,12 @@ set core_ly [dgb_um [[$block getCoreArea] yMin]]
 # The configuration router stays at the north end of the spine beside the cfg_ ports. Its link buffers
 # are then one spine wire from each station 1, and its own request decode stays short. Its logic goes
 # with it: gates that take a station's ready are otherwise pulled halfway down the spine.
-set router_depth 40.0
-set router_cells [dgb_module_registers [dgb_registers_from [dgb_port_net cfg_req_valid] forward 3]]
+set router_depth 50.0
+set router_cells [dgb_module_cells [dgb_registers_from [dgb_port_net cfg_req_valid] forward 3]]
 set die_top [dgb_um [[$block getCoreArea] yMax]]
 dgb_region router [list [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }] [expr { $die_top - $router_depth }] \
   [expr { $spine_ux - $::env(MACRO_ROWS_HALO_X) }] $die_top] [concat $router_cells [dgb_fanin_logic $router_cells $logic_depth]]
-utl::info FLW 913 "router: [llength $router_cells] registers at the north end of the spine"
+utl::info FLW 913 "router: [llength $router_cells] cells at the north end of the spine"
 
 # Station regions
 # Station 0 of a channel sits in the DFI band under its own ports, and station 1 in a strip of the spine
@@ -130,5 +130,5 @@ dict for {channel inst} $partitions {
   set station1 [dgb_station1_cells $channel $inst]
   dgb_region station1_ch$channel [list $strip_lx [dgb_um [$box yMin]] $strip_ux [dgb_um [$box yMax]]] \
     [concat $station1 [dgb_fanin_logic $station1 $logic_depth]]
-  utl::info FLW 909 "channel $channel: [llength $station0] station 0 and [llength $station1] station 1 registers"
+  utl::info FLW 909 "channel $channel: [llength $station0] station 0 and [llength $station1] station 1 cells"
 }

@@ -365,7 +365,8 @@ proc dgb_port_net { name } {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# Station 0: first registers after the channel's DFI inputs and last registers before its DFI outputs
+# Station 0: the cells of the module that holds the first registers after the channel's DFI inputs
+# and the last before its DFI outputs
 proc dgb_station0_cells { channel } {
   set found {}
   foreach name [dgb_port_bits {dfi_wrdata dfi_wrdata_en dfi_rddata_en} $channel] {
@@ -375,10 +376,11 @@ proc dgb_station0_cells { channel } {
     dfi_wrdata_slot} $channel] {
     set found [dict merge $found [dgb_registers_from [dgb_port_net $name] backward 3]]
   }
-  return [dict values $found]
+  return [dgb_module_cells $found]
 }
 
-# Station 1: registers on the partition's spine-side pins, and those on the channel's sideband and training ports
+# Station 1: the cells of the module that holds the registers on the partition's spine-side pins and
+# on the channel's sideband and training ports
 proc dgb_station1_cells { channel inst } {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -396,24 +398,28 @@ proc dgb_station1_cells { channel inst } {
     set direction [expr { [[[ord::get_db_block] findBTerm $name] getIoType] eq "INPUT" ? "forward" : "backward" }]
     set found [dict merge $found [dgb_registers_from [dgb_port_net $name] $direction 2]]
   }
-  return [dict values $found]
+  return [dgb_module_cells $found]
 }
 
-# Every register of the module that holds the given registers, by the first level of their hierarchical name
-proc dgb_module_registers { seeds } {
+# Every cell of the module instance that holds the given registers. A module kept through synthesis
+# names its cells INSTANCE/...; in a flattened one only the registers keep the INSTANCE. prefix.
+proc dgb_module_cells { seeds } {
   set prefixes {}
   foreach inst [dict values $seeds] {
-    if { [regexp {^([^.]+)\.} [$inst getName] -> prefix] } {
-      dict set prefixes $prefix 1
+    if { [regexp {^([^/]+)/} [$inst getName] -> prefix] } {
+      dict set prefixes "$prefix/" 1
+    } elseif { [regexp {^([^.]+)\.} [$inst getName] -> prefix] } {
+      dict set prefixes "$prefix." 1
     }
   }
   if { [dict size $prefixes] != 1 } {
-    utl::error FLW 914 "registers on the port belong to [dict size $prefixes] modules: [dict keys $prefixes]"
+    utl::error FLW 914 "registers of one station or router belong to [dict size $prefixes] modules: [dict keys $prefixes]"
   }
-  set prefix "[lindex [dict keys $prefixes] 0]."
+  set prefix [lindex [dict keys $prefixes] 0]
+  set kept [string match */ $prefix]
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string first $prefix [$inst getName]] == 0 && [dgb_is_register $inst] } {
+    if { [string first $prefix [$inst getName]] == 0 && ($kept || [dgb_is_register $inst]) } {
       lappend found $inst
     }
   }
