@@ -159,7 +159,8 @@ mode and 0 in functional mode.
 Chains                             Registers
 =================================  =====================================
 ``8c`` to ``8c+7`` (c = 0 to 7)    partition ``u_channel<c>``, about
-                                   1,100 flops each (planned)
+                                   790 flops each (channel_synth_02), and one
+                                   register of the top at each end
 64 to 71                           the top's stations and router
 =================================  =====================================
 

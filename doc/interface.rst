@@ -351,18 +351,29 @@ Resets
 ~~~~~~~~~
 
 ``rst_n`` is active low and synchronous. While it is 0, and from the first edge
-at which it is sampled 0, every ``dfi_retry_stall`` is 1, every
-``dfi_rddata_valid`` and ``dfi_wrdata_sent`` is 0, ``cfg_req_ready`` and
-``phy_sb_rx_ready`` are 0, and ``cfg_rsp_valid`` and ``phy_sb_tx_valid`` are
-0. Registers take their reset values. The reset reaches every partition
-through the stations in the same cycle.
+at which it is sampled 0, every ``dfi_retry_stall`` is 1 and every
+``dfi_rddata_valid`` and ``dfi_wrdata_sent`` is 0: station 0 in the DFI band
+takes ``rst_n`` from the port. Registers take their reset values. The reset
+reaches every partition through the stations in the same cycle.
+
+The configuration router, at the north end of the spine, and the router and
+sideband links in each station 1 are about 700 um from ``rst_n`` at the south
+edge, so they take ``rst_n`` registered twice: once in the DFI band and once
+beside them. Their reset is therefore two edges late. Let edge ``k`` be the
+first at which ``rst_n`` is sampled 0 and edge ``r`` the release, the first
+after it at which ``rst_n`` is sampled 1. ``cfg_req_ready`` and
+``phy_sb_rx_ready`` are 0, and ``cfg_rsp_valid`` and ``phy_sb_tx_valid`` are 0,
+in cycles ``k + 1`` to ``r + 1``, so no word moves on these links while the
+logic behind them is in reset. A word that moves at edge ``k`` or ``k + 1`` is
+lost with the router's state and gets no response.
 
 After release, each channel keeps its stall at 1 for 64 cycles, counted at the
 partition, so that read bursts still in flight from before the reset are
 discarded. The controller's read round trip, from ``dfi_rddata_en`` at the top
 port to the last word of its burst at ``phy_rddata``, must be shorter than
 that.
-``cfg_req_ready`` rises in the second cycle after release.
+``cfg_req_ready`` and ``phy_sb_rx_ready`` rise in cycle ``r + 2``, with ``r`` the
+release edge as above.
 
 Datapath reset
 ~~~~~~~~~~~~~~
@@ -433,7 +444,8 @@ Address    Name             Bits  Reset        Access
 =========  ===============  ====  ===========  ====================================
 
 ``phy_train_ctrl`` follows a write two cycles after the write's data word was
-accepted. ``phy_train_status`` is registered once in the channel's station
+accepted. The router keeps its own copy of every ``TRAIN_CTRL`` register, written
+in the same cycle as the station's, and a read returns that copy. ``phy_train_status`` is registered once in the channel's station
 before the router reads it.
 
 Channel registers (targets 0 to 7)
@@ -471,5 +483,10 @@ no guarantee for the bursts in flight. Change ``WR_SHIFT``, ``EDC_LAT``,
 Scan
 ----
 
-Every register is on a scan chain. The retry RAMs' write enables are held off
-while ``test_mode`` is 1. Clock gates are opened by ``scan_en``.
+Every register is on a scan chain, except the pipeline registers at the ends of
+the partitions' chains. Each partition chain has a register of the top at each
+end, placed beside the scan ports (``scan_in_q`` and ``scan_out_q``), so top
+chain ``8c+i`` is chain ``i`` of partition ``u_channel<c>`` plus two bits.
+These registers have no reset and are not on any other chain. The retry RAMs'
+write enables are held off while ``test_mode`` is 1. Clock gates are opened by
+``scan_en``.

@@ -8,8 +8,7 @@
 // a time and responses leave in request order.
 module dgb_cfg_router (
   input  logic           clk,
-  input  logic           rst_n,
-  input  logic           port_rst_n,
+  input  logic           reset_in_n,
 
   // Management link
   input  logic [31:0]    cfg_req_data,
@@ -30,7 +29,6 @@ module dgb_cfg_router (
   // Training registers in the stations
   output logic [7:0]     train_ctrl_write,
   output logic [7:0]     train_ctrl_data,
-  input  logic [63:0]    train_ctrl,
   input  logic [63:0]    train_status
 );
 
@@ -44,6 +42,7 @@ module dgb_cfg_router (
     RESPOND
   } state_t;
 
+  logic        reset_q;
   state_t      state_q;
   state_t      state_next;
   logic        request_ready_q;
@@ -56,6 +55,7 @@ module dgb_cfg_router (
 
   logic        response_valid;
   logic        response_ready;
+  logic        response_port_valid;
 
   logic [31:0] send_data;
   logic [15:0] send_valid;
@@ -74,16 +74,25 @@ module dgb_cfg_router (
   logic        register_write;
   logic [31:0] register_read_data;
   logic [31:0] local_response;
+  logic [63:0] train_ctrl_q;
+
+  // Local reset
+  // The reset comes from a station 0 register in the DFI band, at the other
+  // end of the spine, and is registered again here. Both port handshakes are
+  // gated with it, so nothing moves on the cfg_ link while the router is held.
+  always_ff @(posedge clk) begin
+    reset_q <= reset_in_n;
+  end
 
   // Request port
   // Its ready register is set only when a word taken in that cycle will be
   // used by the sequence in the next one, so the port holds no request words
-  // of its own. The handshake registers take the port reset and refuse
-  // transfers from the first edge at which rst_n is low.
-  assign request_take = cfg_req_valid && request_ready_q;
+  // of its own.
+  assign cfg_req_ready = request_ready_q && reset_q;
+  assign request_take = cfg_req_valid && cfg_req_ready;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!reset_q) begin
       request_ready_q <= 1'b0;
       request_valid_q <= 1'b0;
     end else begin
@@ -99,21 +108,21 @@ module dgb_cfg_router (
     end
   end
 
-  assign cfg_req_ready = request_ready_q;
-
   // Response port
   dgb_skid_buffer #(
     .WIDTH (32)
   ) u_response_buffer (
     .clk       (clk),
-    .rst_n     (port_rst_n),
+    .rst_n     (reset_q),
     .in_data   (response_q),
     .in_valid  (response_valid),
     .in_ready  (response_ready),
     .out_data  (cfg_rsp_data),
-    .out_valid (cfg_rsp_valid),
+    .out_valid (response_port_valid),
     .out_ready (cfg_rsp_ready)
   );
+
+  assign cfg_rsp_valid = response_port_valid && reset_q;
 
   // Link buffers at the router
   for (genvar k = 0; k < 16; k++) begin : g_link
@@ -121,7 +130,7 @@ module dgb_cfg_router (
       .WIDTH (32)
     ) u_req_buffer (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (reset_q),
       .in_data   (send_data),
       .in_valid  (send_valid[k]),
       .in_ready  (send_ready[k]),
@@ -134,7 +143,7 @@ module dgb_cfg_router (
       .WIDTH (32)
     ) u_rsp_buffer (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (reset_q),
       .in_data   (link_rsp_data[32*k +: 32]),
       .in_valid  (link_rsp_valid[k]),
       .in_ready  (link_rsp_ready[k]),
@@ -204,7 +213,7 @@ module dgb_cfg_router (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       state_q <= TAKE_HEADER;
     end else begin
       state_q <= state_next;
@@ -236,10 +245,11 @@ module dgb_cfg_router (
   assign reply_ready = (state_q == WAIT_REPLY) ? 16'hFFFF : ~(link_busy ? link_select : 16'h0000);
 
   // Router registers
-  // TRAIN_CTRL is held in the channel stations, next to the PHY pins it
-  // drives. The strobe is sent while the data word is in the request
+  // TRAIN_CTRL drives the PHY pins from a register in each channel's
+  // station. The strobe is sent while the data word is in the request
   // register, so phy_train_ctrl follows two cycles after the word was
-  // accepted at the port.
+  // accepted at the port. We keep a copy here, written by the same strobe,
+  // and read that one, so the station registers drive only their PHY pins.
   assign register_write = (state_q == TAKE_DATA) && request_valid_q && (header_target == dgb_pkg::TARGET_ROUTER);
   assign train_ctrl_data = request_data_q[7:0];
 
@@ -249,9 +259,19 @@ module dgb_cfg_router (
     .train_ctrl_write (train_ctrl_write),
     .read_address     (header_address),
     .read_data        (register_read_data),
-    .train_ctrl       (train_ctrl),
+    .train_ctrl       (train_ctrl_q),
     .train_status     (train_status)
   );
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!reset_q) begin
+        train_ctrl_q[8*c +: 8] <= 8'h00;
+      end else if (train_ctrl_write[c]) begin
+        train_ctrl_q[8*c +: 8] <= train_ctrl_data;
+      end
+    end
+  end
 
   // Response word
   always_comb begin

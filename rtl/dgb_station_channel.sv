@@ -4,14 +4,14 @@
 // register of the channel and the registered training status. A copy of the
 // partition's reset pin register keeps the stall and valid bits toward the
 // controller at their reset values until the partition drives its own, so
-// even a one-cycle rst_n pulse shows no stale stall.
+// even a one-cycle rst_n pulse shows no stale stall. The links and TRAIN_CTRL
+// take the partition's reset too. Like the router's, it is rst_n registered
+// twice, and both ends of every link leave reset in the same cycle.
 module dgb_station_channel (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         reset_in_n,
   output logic         reset_out_n,
-  input  logic         link_reset_n,
-  input  logic         port_reset_n,
 
   // DFI from station 0 and to the partition
   input  logic [255:0] dfi_wrdata_in,
@@ -76,6 +76,8 @@ module dgb_station_channel (
 );
 
   logic partition_reset_q;
+  logic sb_tx_valid;
+  logic sb_rx_ready;
 
   // Partition reset pin copy
   always_ff @(posedge clk) begin
@@ -114,7 +116,7 @@ module dgb_station_channel (
     .WIDTH (32)
   ) u_cfg_req_buffer (
     .clk       (clk),
-    .rst_n     (link_reset_n),
+    .rst_n     (reset_out_n),
     .in_data   (router_cfg_req_data),
     .in_valid  (router_cfg_req_valid),
     .in_ready  (router_cfg_req_ready),
@@ -127,7 +129,7 @@ module dgb_station_channel (
     .WIDTH (32)
   ) u_cfg_rsp_buffer (
     .clk       (clk),
-    .rst_n     (link_reset_n),
+    .rst_n     (reset_out_n),
     .in_data   (cfg_rsp_data),
     .in_valid  (cfg_rsp_valid),
     .in_ready  (cfg_rsp_ready),
@@ -137,37 +139,41 @@ module dgb_station_channel (
   );
 
   // Sideband link buffers
-  // These face top ports, so they take the port reset and refuse transfers
-  // from the first edge at which rst_n is low.
+  // The handshakes at the phy_sb_ ports are gated with the reset as well, so
+  // no word moves there while the buffers are held.
   dgb_skid_buffer #(
     .WIDTH (32)
   ) u_sb_tx_buffer (
     .clk       (clk),
-    .rst_n     (port_reset_n),
+    .rst_n     (reset_out_n),
     .in_data   (router_sb_tx_data),
     .in_valid  (router_sb_tx_valid),
     .in_ready  (router_sb_tx_ready),
     .out_data  (phy_sb_tx_data),
-    .out_valid (phy_sb_tx_valid),
+    .out_valid (sb_tx_valid),
     .out_ready (phy_sb_tx_ready)
   );
+
+  assign phy_sb_tx_valid = sb_tx_valid && reset_out_n;
 
   dgb_skid_buffer #(
     .WIDTH (32)
   ) u_sb_rx_buffer (
     .clk       (clk),
-    .rst_n     (port_reset_n),
+    .rst_n     (reset_out_n),
     .in_data   (phy_sb_rx_data),
     .in_valid  (phy_sb_rx_valid),
-    .in_ready  (phy_sb_rx_ready),
+    .in_ready  (sb_rx_ready),
     .out_data  (router_sb_rx_data),
     .out_valid (router_sb_rx_valid),
     .out_ready (router_sb_rx_ready)
   );
 
+  assign phy_sb_rx_ready = sb_rx_ready && reset_out_n;
+
   // Training control
   always_ff @(posedge clk) begin
-    if (!link_reset_n) begin
+    if (!reset_out_n) begin
       phy_train_ctrl <= 8'h00;
     end else if (train_ctrl_write) begin
       phy_train_ctrl <= train_ctrl_data;

@@ -3,7 +3,8 @@
 // band and station 1 beside the partition, in both directions, and rst_n takes
 // the same path so that every partition leaves reset in the same cycle. The
 // configuration router at the far end of the spine reaches each channel's
-// register block and PHY sideband through the channel's station.
+// register block and PHY sideband through the channel's station, and it takes
+// its reset from a station 0 so that it leaves reset with every station 1.
 module dgb_top (
   input  logic          clk,
   input  logic          rst_n,
@@ -52,9 +53,6 @@ module dgb_top (
   output logic [71:0]   scan_out
 );
 
-  logic         top_reset_q;
-  logic         port_reset_n;
-
   logic         station0_reset_n [8];
   logic [255:0] station0_wrdata [8];
   logic [3:0]   station0_wrdata_en [8];
@@ -94,15 +92,9 @@ module dgb_top (
   logic [7:0]   train_ctrl_data;
   logic [63:0]  train_status;
 
-  // Reset of the top's own logic
-  // Handshake registers at the cfg_ and phy_sb_ ports also see the port
-  // directly, so they refuse transfers from the first edge at which rst_n is
-  // low, and they are released together with the registered copy.
-  always_ff @(posedge clk) begin
-    top_reset_q <= rst_n;
-  end
-
-  assign port_reset_n = rst_n && top_reset_q;
+  logic [63:0]  scan_in_q;
+  logic [63:0]  scan_out_q;
+  logic [63:0]  channel_scan_out;
 
   // Spine stations
   for (genvar c = 0; c < 8; c++) begin : g_spine
@@ -137,8 +129,6 @@ module dgb_top (
       .scan_en                  (scan_en),
       .reset_in_n               (station0_reset_n[c]),
       .reset_out_n              (channel_reset_n[c]),
-      .link_reset_n             (top_reset_q),
-      .port_reset_n             (port_reset_n),
       .dfi_wrdata_in            (station0_wrdata[c]),
       .dfi_wrdata_en_in         (station0_wrdata_en[c]),
       .dfi_rddata_en_in         (station0_rddata_en[c]),
@@ -190,10 +180,11 @@ module dgb_top (
   end
 
   // Configuration router
+  // Channel 6's station 0 sits next to the middle of the DFI band, and its
+  // reset wire already runs up the spine to the farthest pair.
   dgb_cfg_router u_router (
     .clk              (clk),
-    .rst_n            (top_reset_q),
-    .port_rst_n       (port_reset_n),
+    .reset_in_n       (station0_reset_n[6]),
     .cfg_req_data     (cfg_req_data),
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_ready    (cfg_req_ready),
@@ -208,7 +199,6 @@ module dgb_top (
     .link_rsp_ready   (link_rsp_ready),
     .train_ctrl_write (train_ctrl_write),
     .train_ctrl_data  (train_ctrl_data),
-    .train_ctrl       (phy_train_ctrl),
     .train_status     (train_status)
   );
 
@@ -237,8 +227,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[0]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[7:0]),
-    .scan_out             (scan_out[7:0])
+    .scan_in              (scan_in_q[7:0]),
+    .scan_out             (channel_scan_out[7:0])
   );
 
   dgb_channel u_channel1 (
@@ -265,8 +255,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[1]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[15:8]),
-    .scan_out             (scan_out[15:8])
+    .scan_in              (scan_in_q[15:8]),
+    .scan_out             (channel_scan_out[15:8])
   );
 
   dgb_channel u_channel2 (
@@ -293,8 +283,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[2]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[23:16]),
-    .scan_out             (scan_out[23:16])
+    .scan_in              (scan_in_q[23:16]),
+    .scan_out             (channel_scan_out[23:16])
   );
 
   dgb_channel u_channel3 (
@@ -321,8 +311,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[3]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[31:24]),
-    .scan_out             (scan_out[31:24])
+    .scan_in              (scan_in_q[31:24]),
+    .scan_out             (channel_scan_out[31:24])
   );
 
   dgb_channel u_channel4 (
@@ -349,8 +339,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[4]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[39:32]),
-    .scan_out             (scan_out[39:32])
+    .scan_in              (scan_in_q[39:32]),
+    .scan_out             (channel_scan_out[39:32])
   );
 
   dgb_channel u_channel5 (
@@ -377,8 +367,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[5]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[47:40]),
-    .scan_out             (scan_out[47:40])
+    .scan_in              (scan_in_q[47:40]),
+    .scan_out             (channel_scan_out[47:40])
   );
 
   dgb_channel u_channel6 (
@@ -405,8 +395,8 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[6]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[55:48]),
-    .scan_out             (scan_out[55:48])
+    .scan_in              (scan_in_q[55:48]),
+    .scan_out             (channel_scan_out[55:48])
   );
 
   dgb_channel u_channel7 (
@@ -433,9 +423,21 @@ module dgb_top (
     .cfg_rsp_ready        (channel_cfg_rsp_ready[7]),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[63:56]),
-    .scan_out             (scan_out[63:56])
+    .scan_in              (scan_in_q[63:56]),
+    .scan_out             (channel_scan_out[63:56])
   );
+
+  // Partition chain ends
+  // Each partition chain starts and ends in a plain register beside the scan
+  // ports, so the long wires to the partition pins are register to register.
+  // Scan insertion must leave these registers out, because a top chain
+  // through one of them would cut the partition chain that it carries.
+  always_ff @(posedge clk) begin
+    scan_in_q <= scan_in[63:0];
+    scan_out_q <= channel_scan_out;
+  end
+
+  assign scan_out[63:0] = scan_out_q;
 
   // Top scan chains
   // Chains 64 to 71 run through the top's own registers once the flow has

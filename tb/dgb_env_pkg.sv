@@ -383,20 +383,33 @@ package dgb_env_pkg;
       logic [31:0] data;
       logic [31:0] expected;
       logic [31:0] mask;
+      longint last_edge;
     } request_t;
     request_t to_send[$];
     request_t in_flight[$];
     bit header_sent = 0;
     logic [31:0] result[int];
+    longint header_accepted[int];
     longint data_accepted[int];
     int next_id = 0;
     int rsp_ready_permille = 1000;
     int completed = 0;
 
-    function void restart();
-      to_send.delete();
+    // Edge k of the latest rst_n, and the requests lost in a reset by the edge of their last word
+    longint reset_edge = -1;
+    longint lost_edge[int];
+
+    // The router's state is gone: requests that moved any word go unanswered,
+    // and those not yet begun are sent after the reset
+    function void lose_outstanding();
+      foreach (in_flight[i])
+        lost_edge[in_flight[i].id] = in_flight[i].last_edge;
       in_flight.delete();
-      header_sent = 0;
+      if (header_sent) begin
+        lost_edge[to_send[0].id] = to_send[0].last_edge;
+        void'(to_send.pop_front());
+        header_sent = 0;
+      end
     endfunction
 
     function int push(bit write, int target, int address, logic [31:0] data, logic [31:0] expected, logic [31:0] mask);
@@ -407,6 +420,7 @@ package dgb_env_pkg;
       entry.data = data;
       entry.expected = expected;
       entry.mask = mask;
+      entry.last_edge = -1;
       to_send.push_back(entry);
       return entry.id;
     endfunction
@@ -428,6 +442,9 @@ package dgb_env_pkg;
         req_valid = 1;
         req_data = header_sent ? to_send[0].data : to_send[0].header;
         if (req_ready) begin
+          to_send[0].last_edge = cycle + 1;
+          if (!header_sent)
+            header_accepted[to_send[0].id] = cycle;
           if (!header_sent && to_send[0].has_data)
             header_sent = 1;
           else begin
@@ -445,6 +462,9 @@ package dgb_env_pkg;
           request_t entry = in_flight.pop_front();
           result[entry.id] = rsp_data;
           completed++;
+          if (reset_edge >= 0 && entry.last_edge >= reset_edge && entry.last_edge < reset_edge + LINK_RESET_LAG)
+            fail($sformatf("cfg: response %08h to request %08h whose last word moved at edge %0d, rst_n sampled low at edge %0d",
+                           rsp_data, entry.header, entry.last_edge, reset_edge));
           if ((rsp_data & entry.mask) !== (entry.expected & entry.mask))
             fail($sformatf("cfg: request %08h (data %08h) answered %08h, expected %08h mask %08h",
                            entry.header, entry.data, rsp_data, entry.expected, entry.mask));
@@ -464,6 +484,9 @@ package dgb_env_pkg;
     longint answer_at;
     logic [31:0] answer_word;
     int requests = 0;
+    int words = 0;
+    bit hold = 0;
+    longint answer_moved = -1;
 
     function new(int channel_number);
       channel = channel_number;
@@ -472,6 +495,7 @@ package dgb_env_pkg;
     function void restart();
       have_header = 0;
       answering = 0;
+      hold = 0;
     endfunction
 
     static function logic [31:0] answer(int channel_number, logic [31:0] request_header, logic [31:0] request_data);
@@ -483,13 +507,16 @@ package dgb_env_pkg;
       tx_ready = $urandom_range(999) < tx_ready_permille;
       rx_valid = 0;
       rx_data = random32();
-      if (answering && cycle >= answer_at) begin
+      if (answering && cycle >= answer_at && !hold) begin
         rx_valid = 1;
         rx_data = answer_word;
-        if (rx_ready)
+        if (rx_ready) begin
           answering = 0;
+          answer_moved = cycle + 1;
+        end
       end
       if (tx_valid && tx_ready) begin
+        words++;
         if (answering)
           fail($sformatf("sideband ch%0d: word %08h while a response is still owed", channel, tx_data));
         if (!have_header) begin

@@ -16,6 +16,8 @@ package dgb_ref_pkg;
   localparam int WRITE_LATENCY = 6;
   localparam int READ_LATENCY = 6;
   localparam int PHY_TO_DFI = 8;
+  // Edges by which the router and the station sideband links follow rst_n
+  localparam int LINK_RESET_LAG = 2;
 
   // Error reporting shared by every model
   int unsigned error_count = 0;
@@ -928,6 +930,46 @@ package dgb_ref_pkg;
         last_valid_cycle = cycle;
         valid_bursts++;
       end
+    endfunction
+  endclass
+
+  // Reset of the configuration router and the sideband links. With k the
+  // first edge that samples rst_n low and r the release edge, ready and valid
+  // are 0 in cycles k + 1 to r + 1, ready rises in cycle r + 2, and words that
+  // move at edges k and k + 1 are lost.
+  class link_reset_model;
+    longint reset_edge = -1;
+    longint release_edge = -1;
+    bit in_reset = 0;
+
+    // rst_n as sampled at edge number cycle
+    function void sample(longint cycle, bit reset_low);
+      if (reset_low && !in_reset) begin
+        reset_edge = cycle;
+        release_edge = -1;
+      end
+      if (!reset_low && in_reset)
+        release_edge = cycle;
+      in_reset = reset_low;
+    endfunction
+
+    function bit quiet(longint cycle);
+      if (reset_edge < 0 || cycle < reset_edge + LINK_RESET_LAG - 1)
+        return 0;
+      return release_edge < 0 || cycle <= release_edge + LINK_RESET_LAG - 1;
+    endfunction
+
+    function bit ready_rises(longint cycle);
+      return release_edge >= 0 && cycle == release_edge + LINK_RESET_LAG;
+    endfunction
+
+    // The cycle after the last edge at which a word can still move into the old state
+    function bit state_lost(longint cycle);
+      return reset_edge >= 0 && cycle == reset_edge + LINK_RESET_LAG - 1;
+    endfunction
+
+    function bit word_lost(longint moved_at);
+      return reset_edge >= 0 && moved_at >= reset_edge && moved_at < reset_edge + LINK_RESET_LAG;
     endfunction
   endclass
 

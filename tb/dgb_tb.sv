@@ -126,6 +126,7 @@ module dgb_tb;
   dram_model dm[CHANNELS];
   sideband_model sb[CHANNELS];
   cfg_master cfg;
+  link_reset_model link;
 
   longint cycle = 0;
   event step_done;
@@ -348,12 +349,21 @@ module dgb_tb;
     logic [31:0] cfg_data;
     bit cfg_ready;
 
-    // The models restart with the first edge that samples rst_n low
+    // The DFI models restart with the first edge that samples rst_n low
     if (reset_sampled && !reset_seen) begin
       reset_edge = cycle;
+      cfg.reset_edge = cycle;
       restart_models_for_reset();
     end
     reset_seen = reset_sampled;
+
+    // The router and the sideband links lose their state two edges later
+    link.sample(cycle, reset_sampled);
+    if (link.state_lost(cycle)) begin
+      cfg.lose_outstanding();
+      for (int c = 0; c < CHANNELS; c++)
+        sb[c].restart();
+    end
 
     if (reset_sampled && check_reset_outputs && cycle > 1) begin
       if (dfi_retry_stall !== 8'hFF)
@@ -362,18 +372,22 @@ module dgb_tb;
         fail($sformatf("dfi_rddata_valid %08h in reset", dfi_rddata_valid));
       if (dfi_wrdata_sent !== 8'h0)
         fail($sformatf("dfi_wrdata_sent %02h in reset", dfi_wrdata_sent));
-      if (cfg_req_ready !== 1'b0 || cfg_rsp_valid !== 1'b0)
-        fail($sformatf("cfg_req_ready %0b cfg_rsp_valid %0b in reset", cfg_req_ready, cfg_rsp_valid));
-      if (phy_sb_rx_ready !== 8'h0 || phy_sb_tx_valid !== 8'h0)
-        fail($sformatf("phy_sb_rx_ready %02h phy_sb_tx_valid %02h in reset", phy_sb_rx_ready, phy_sb_tx_valid));
       if (reset_edge >= 0 && cycle >= reset_edge + 5 && phy_wrdata_en !== '0)
         fail("phy_wrdata_en active in reset");
     end
 
-    if (release_drive >= 0 && cycle == release_drive + 1 && cfg_req_ready !== 1'b0)
-      fail("cfg_req_ready 1 in the first cycle after release");
-    if (release_drive >= 0 && cycle == release_drive + 2 && cfg_req_ready !== 1'b1)
-      fail("cfg_req_ready not 1 in the second cycle after release");
+    // Handshakes of the router and the sideband links around rst_n
+    if (check_reset_outputs && cycle > 1 && link.quiet(cycle)) begin
+      if (cfg_req_ready !== 1'b0 || cfg_rsp_valid !== 1'b0)
+        fail($sformatf("link reset: cfg_req_ready %0b cfg_rsp_valid %0b in cycle %0d, rst_n low from edge %0d, released at edge %0d",
+                       cfg_req_ready, cfg_rsp_valid, cycle, link.reset_edge, link.release_edge));
+      if (phy_sb_rx_ready !== 8'h0 || phy_sb_tx_valid !== 8'h0)
+        fail($sformatf("link reset: phy_sb_rx_ready %02h phy_sb_tx_valid %02h in cycle %0d, rst_n low from edge %0d, released at edge %0d",
+                       phy_sb_rx_ready, phy_sb_tx_valid, cycle, link.reset_edge, link.release_edge));
+    end
+    if (check_reset_outputs && link.ready_rises(cycle) && (cfg_req_ready !== 1'b1 || phy_sb_rx_ready !== 8'hFF))
+      fail($sformatf("link reset: cfg_req_ready %0b phy_sb_rx_ready %02h in cycle %0d, two cycles after the release edge %0d",
+                     cfg_req_ready, phy_sb_rx_ready, cycle, link.release_edge));
     if (release_drive >= 0 && cycle > release_drive && cycle <= release_drive + 64)
       for (int c = 0; c < CHANNELS; c++)
         if (dfi_retry_stall[c] !== 1'b1)
@@ -627,7 +641,6 @@ module dgb_tb;
       rm[c].clear_flags();
       cm[c].restart();
       cm[c].outcome_known_at = 0;
-      sb[c].restart();
       observe_on[c] = 0;
       reset_shadow(c);
       apply_setting(c, 8'h01, 32'hF);
@@ -647,20 +660,24 @@ module dgb_tb;
       dp_stall_seen[c] = 0;
       dp_corrupt_first[c] = 0;
     end
-    cfg.restart();
   endfunction
 
   // rst_n pulse
-  task automatic pulse_reset(int low_cycles);
+  task automatic drive_reset_low();
     rst_drive = 1'b0;
     release_drive = -1;
-    run(low_cycles);
+  endtask
+
+  task automatic release_reset();
     rst_drive = 1'b1;
     release_drive = cycle + 1;
     for (int c = 0; c < CHANNELS; c++) begin
       stall_fall_after_reset[c] = -1;
       wm[c].hold_until = release_drive + 64 + 8;
     end
+  endtask
+
+  task automatic observe_after_reset();
     run(2);
     for (int c = 0; c < CHANNELS; c++) begin
       start_before[c] = 0;
@@ -668,6 +685,13 @@ module dgb_tb;
       marked_before[c] = 0;
       observe_on[c] = 1;
     end
+  endtask
+
+  task automatic pulse_reset(int low_cycles);
+    drive_reset_low();
+    run(low_cycles);
+    release_reset();
+    observe_after_reset();
   endtask
 
   task automatic bring_up();
@@ -741,14 +765,19 @@ module dgb_tb;
     cfg_write(c, 8'h07, 32'h1);
   endtask
 
-  task automatic write_train_ctrl(int c, logic [7:0] value);
-    logic [31:0] response;
+  // A read queued right behind the write returns the router's copy
+  task automatic write_train_ctrl(int c, logic [7:0] value, bit read_back = 0);
     int id;
+    int id_read;
     train_before[c] = train_expected[c];
     train_expected[c] = value;
     train_first_new[c] = -1;
     train_changing[c] = 1;
     id = cfg.push(1, 16, 8'h10 + c, {24'hA5C3E1, value}, 32'h0, '1);
+    if (read_back) begin
+      id_read = cfg.push(0, 16, 8'h10 + c, 32'h0, {24'h0, value}, '1);
+      `WAIT_UNTIL(cfg.done(id_read), 3000, "TRAIN_CTRL read behind its write")
+    end
     `WAIT_UNTIL(cfg.done(id), 3000, "TRAIN_CTRL write")
     run(3);
     if (value != train_before[c] && train_first_new[c] != cfg.data_accepted[id] + 2)
@@ -1202,12 +1231,182 @@ module dgb_tb;
     end
   endtask
 
+  // The first request after rst_n is taken in the cycle in which ready rises
+  function automatic void check_first_request(int id);
+    longint rise = link.release_edge + LINK_RESET_LAG;
+    if (!cfg.header_accepted.exists(id) || cfg.header_accepted[id] != rise)
+      fail($sformatf("link reset: first request after rst_n taken in cycle %0d, cfg_req_ready rose in cycle %0d",
+                     cfg.header_accepted.exists(id) ? cfg.header_accepted[id] : -1, rise));
+    if (!cfg.done(id))
+      fail("link reset: first request after rst_n not answered");
+  endfunction
+
+  // A request offered so that its header moves at edge k + offset and is lost
+  // with the router's state. The request queued behind it is offered through
+  // the reset and must be taken when ready rises, with its own answer. Returns
+  // the edge of the lost request's last word, or k - 1 if none moved.
+  task automatic lost_request_case(bit write, int target, int address, logic [31:0] data, logic [31:0] expected,
+                                   int offset, int next_target, int next_address, logic [31:0] next_expected,
+                                   output longint last_edge);
+    int lost;
+    int next;
+    int first;
+    longint edge_k;
+    `WAIT_UNTIL(!cfg.busy(), 400, "an idle configuration link")
+    run(4);
+    drive_reset_low();
+    edge_k = cycle + 2;
+    run(offset);
+    lost = cfg.push(write, target, address, data, expected, '1);
+    `WAIT_UNTIL(cycle >= edge_k + LINK_RESET_LAG - 1, 10, "the router to lose its state")
+    next = cfg.push(0, next_target, next_address, 32'h0, next_expected, '1);
+    run(2);
+    release_reset();
+    observe_after_reset();
+    `WAIT_UNTIL(!cfg.busy(), 300, "the requests after rst_n")
+
+    if (link.reset_edge != edge_k)
+      fail($sformatf("bench: rst_n sampled low at edge %0d, meant %0d", link.reset_edge, edge_k));
+    last_edge = edge_k - 1;
+    first = next;
+    if (cfg.lost_edge.exists(lost)) begin
+      last_edge = cfg.lost_edge[lost];
+      if (!link.word_lost(last_edge))
+        fail($sformatf("link reset: request %08h lost with its last word at edge %0d, rst_n low from edge %0d",
+                       header_of(write, target, address), last_edge, edge_k));
+      if (cfg.done(lost))
+        fail($sformatf("link reset: request %08h lost in rst_n was answered", header_of(write, target, address)));
+    end else
+      first = lost;
+    check_first_request(first);
+    if (!cfg.done(next))
+      fail("link reset: the request queued through rst_n was not answered");
+  endtask
+
+  // Requests caught by rst_n on the configuration and sideband links
+  task automatic link_reset_cases();
+    longint last_edge;
+    int lost_at[LINK_RESET_LAG];
+    int requests_before;
+    int words_before;
+    int id;
+    int next;
+    foreach (lost_at[i])
+      lost_at[i] = 0;
+
+    // Read header at edge k
+    lost_request_case(0, 16, 8'h00, 32'h0, 32'h4447_5201, 0, 5, 8'h00, 32'h4447_4301, last_edge);
+    if (link.word_lost(last_edge))
+      lost_at[last_edge - link.reset_edge]++;
+
+    // TRAIN_CTRL write with its header at edge k and its data at k + 1. The
+    // register and its bus come back at their reset value, and a late answer
+    // of 0 would not pass for ROUTER_ID.
+    write_train_ctrl(6, 8'hC3);
+    lost_request_case(1, 16, 8'h16, 32'h5A, 32'h0, 0, 16, 8'h00, 32'h4447_5201, last_edge);
+    if (link.word_lost(last_edge))
+      lost_at[last_edge - link.reset_edge]++;
+    cfg_check(16, 8'h16, 32'h0);
+    if (phy_train_ctrl[8*6 +: 8] !== 8'h00)
+      fail($sformatf("ch6: phy_train_ctrl %02h after rst_n and a lost TRAIN_CTRL write", phy_train_ctrl[8*6 +: 8]));
+
+    // Sideband read header at edge k + 1, which must never reach the PHY
+    requests_before = sb[3].requests;
+    lost_request_case(0, 11, 8'h21, 32'h0, sideband_model::answer(3, header_of(0, 11, 8'h21), 32'h0), 1,
+                      12, 8'h65, sideband_model::answer(4, header_of(0, 12, 8'h65), 32'h0), last_edge);
+    if (link.word_lost(last_edge)) begin
+      lost_at[last_edge - link.reset_edge]++;
+      if (sb[3].requests != requests_before)
+        fail("link reset: a sideband request lost in rst_n reached phy_sb_tx");
+    end
+
+    // Write header at edge k + 1 with its data offered after the release. A
+    // router that kept the header would take the next header as its data.
+    lost_request_case(1, 2, 8'h02, 32'h15, 32'h0, 1, 2, 8'h00, 32'h4447_4301, last_edge);
+    if (link.word_lost(last_edge)) begin
+      lost_at[last_edge - link.reset_edge]++;
+      cfg_check(2, 8'h02, 32'h0, 32'h3F);
+    end else begin
+      cfg_check(2, 8'h02, 32'h15, 32'h3F);
+      cfg_write(2, 8'h02, 32'h0);
+    end
+
+    // A response that the fabric holds back across edge k is dropped with
+    // the router's state, and the request offered through the reset gets its
+    // own answer
+    cfg.rsp_ready_permille = 0;
+    id = cfg.push(0, 16, 8'h23, 32'h0, {24'h0, phy_train_status[8*3 +: 8]}, '1);
+    `WAIT_UNTIL(cfg_rsp_valid === 1'b1, 100, "the held response")
+    run(2);
+    drive_reset_low();
+    run(4);
+    next = cfg.push(0, 7, 8'h00, 32'h0, 32'h4447_4301, '1);
+    cfg.rsp_ready_permille = 1000;
+    release_reset();
+    observe_after_reset();
+    `WAIT_UNTIL(!cfg.busy(), 300, "the request after a held response")
+    if (cfg.done(id) || !cfg.lost_edge.exists(id))
+      fail("link reset: a response held across rst_n was delivered");
+    check_first_request(next);
+
+    // A sideband header that the PHY holds back across edge k + 1 is dropped
+    // from the station and never reaches the PHY after the release
+    sb[4].tx_ready_permille = 0;
+    id = cfg.push(1, 12, 8'h47, 32'h1234_5678, write_response(12, 8'h47, 32'h1234_5678), '1);
+    `WAIT_UNTIL(phy_sb_tx_valid[4] === 1'b1, 100, "the held sideband header")
+    run(2);
+    drive_reset_low();
+    run(4);
+    sb[4].tx_ready_permille = 1000;
+    words_before = sb[4].words;
+    next = cfg.push(0, 16, 8'h00, 32'h0, 32'h4447_5201, '1);
+    release_reset();
+    observe_after_reset();
+    `WAIT_UNTIL(!cfg.busy(), 300, "the request after a held sideband header")
+    check_first_request(next);
+    if (cfg.done(id) || sb[4].words != words_before)
+      fail($sformatf("link reset: a sideband header held across rst_n was %s", cfg.done(id) ? "answered" : "sent later"));
+
+    // PHY answer at edge k: the request may be answered in cycle k or not at
+    // all, and nothing of it may appear after the release
+    sb[1].hold = 1;
+    sb[1].max_delay = 0;
+    id = cfg.push(0, 9, 8'h3C, 32'h0, sideband_model::answer(1, header_of(0, 9, 8'h3C), 32'h0), '1);
+    `WAIT_UNTIL(sb[1].answering, 100, "the sideband request of channel 1")
+    run(2);
+    drive_reset_low();
+    sb[1].hold = 0;
+    run(3);
+    next = cfg.push(0, 16, 8'h00, 32'h0, 32'h4447_5201, '1);
+    release_reset();
+    observe_after_reset();
+    `WAIT_UNTIL(!cfg.busy(), 300, "the request after rst_n")
+    check_first_request(next);
+    if (link.word_lost(sb[1].answer_moved) && cfg.done(id))
+      $display("resets: sideband answer taken at edge k + %0d, its request answered in cycle k",
+               sb[1].answer_moved - link.reset_edge);
+    else if (link.word_lost(sb[1].answer_moved))
+      $display("resets: sideband answer taken at edge k + %0d, its request lost", sb[1].answer_moved - link.reset_edge);
+    else
+      $display("NOTE link reset: phy_sb_rx_ready was 0 when the answer was offered, so no answer moved at edge k");
+    sb[1].max_delay = 4;
+
+    $display("resets: requests lost with their last word at edge k %0d times, at edge k + 1 %0d times",
+             lost_at[0], lost_at[1]);
+    if (lost_at[0] == 0)
+      fail("link reset: no request had a word taken at edge k");
+    if (lost_at[1] == 0)
+      $display("NOTE link reset: cfg_req_ready was 0 in cycle k every time, so no word moved at edge k + 1");
+    `WAIT_UNTIL(stalls_low(), 200, "the stalls to fall after the link resets")
+  endtask
+
   // rst_n alone in mid-traffic, then the datapath reset of single channels
   task automatic test_resets();
     logic [31:0] value;
     int id_router;
     int id_sideband;
     bring_up();
+    link_reset_cases();
     for (int c = 0; c < CHANNELS; c++) begin
       set_channel(c, 8'h02, (c * 7) % 64);
       set_read_timing(c, 12, c % (ALIGN_DEPTH + 1));
@@ -1223,30 +1422,21 @@ module dgb_tb;
     run(40);
     void'(cfg.push(0, 10, 8'h33, 32'h0, sideband_model::answer(2, header_of(0, 10, 8'h33), 32'h0), '1));
     run(22);
-    rst_drive = 1'b0;
-    release_drive = -1;
+    drive_reset_low();
     run(6);
-    rst_drive = 1'b1;
-    release_drive = cycle + 1;
+    release_reset();
     for (int c = 0; c < CHANNELS; c++) begin
-      stall_fall_after_reset[c] = -1;
-      wm[c].hold_until = release_drive + 64 + 8;
       cm[c].honour_delay = 0;
       phy_train_status[8*c +: 8] = 8'($urandom);
     end
 
-    // Accesses from the first cycle after release on every port
+    // Accesses offered from the release on every port, taken in the first
+    // cycle that each port allows
     id_router = cfg.push(0, 16, 8'h00, 32'h0, 32'h4447_5201, '1);
     id_sideband = cfg.push(0, 11, 8'h44, 32'h0, sideband_model::answer(3, header_of(0, 11, 8'h44), 32'h0), '1);
     for (int c = 0; c < CHANNELS; c++)
       dm[c].stray_burst(release_drive + 1);
-    run(2);
-    for (int c = 0; c < CHANNELS; c++) begin
-      start_before[c] = 0;
-      start_before2[c] = 0;
-      marked_before[c] = 0;
-      observe_on[c] = 1;
-    end
+    observe_after_reset();
     // RD_LAT is back at 0, so the first read enable can only underflow and
     // its burst arrives unmatched. The underflow shows that it was accepted.
     wm[0].corrupt_attempt(0, 1);
@@ -1257,6 +1447,7 @@ module dgb_tb;
       cm[c].reads_to_send = 1;
     end
     `WAIT_UNTIL(!cfg.busy(), 300, "accesses after rst_n")
+    check_first_request(id_router);
     `WAIT_UNTIL(stalls_low(), 200, "the stalls to fall after rst_n")
     wait_quiet();
     for (int c = 0; c < 4; c++)
@@ -1496,6 +1687,8 @@ module dgb_tb;
       write_train_ctrl(c, control);
       cfg_check(16, 8'h10 + c, {24'h0, control});
     end
+    for (int c = 0; c < CHANNELS; c++)
+      write_train_ctrl(c, train_expected[c] ^ 8'($urandom_range(255, 1)), 1);
     foreach (router_unused[i]) begin
       cfg_write(16, router_unused[i], 32'hFFFF_FFFF);
       cfg_check(16, router_unused[i], 32'h0);
@@ -1808,6 +2001,7 @@ module dgb_tb;
   initial begin
     fill_typed();
     cfg = new();
+    link = new();
     for (int c = 0; c < CHANNELS; c++) begin
       wm[c] = new(c);
       rm[c] = new(c);

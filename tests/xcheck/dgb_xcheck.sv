@@ -48,11 +48,13 @@ module dgb_xcheck #(
   logic [71:0]             scan_out;
 
   // Cycle from which each group must be known
-  // Cycle n follows the n-th edge with rst_n low. Station 0 and the router take rst_n from the top
-  // port, so their outputs are known from cycle 1. A partition registers rst_n at its pin first, and
-  // at the top it sees rst_n two stations late, so its unstationed outputs are known one edge after
-  // the reset reaches its logic.
+  // Cycle n follows the n-th edge with rst_n low. Station 0 takes rst_n from the top port, so the DFI
+  // outputs are known from cycle 1. The router and the sideband links take rst_n registered twice, so
+  // theirs are known from cycle 2. A partition registers rst_n at its pin first, and at the top it sees
+  // rst_n two stations late, so its unstationed outputs are known one edge after the reset reaches its
+  // logic.
   localparam int HANDSHAKE_KNOWN = PARTITION ? 2 : 1;
+  localparam int LINK_KNOWN = 2;
   localparam int PHY_KNOWN = PARTITION ? 2 : 4;
 
   if (PARTITION) begin : g_dut
@@ -120,10 +122,10 @@ module dgb_xcheck #(
     sample(2, "dfi_rddata_valid", dfi_rddata_valid, HANDSHAKE_KNOWN);
     sample(3, "dfi_rddata_crc_error", dfi_rddata_crc_error, HANDSHAKE_KNOWN);
     sample(4, "phy_wrdata_en", phy_wrdata_en, PHY_KNOWN);
-    sample(5, "phy_sb_tx_valid", phy_sb_tx_valid, HANDSHAKE_KNOWN);
-    sample(6, "phy_sb_rx_ready", phy_sb_rx_ready, HANDSHAKE_KNOWN);
-    sample(7, "cfg_req_ready", cfg_req_ready, HANDSHAKE_KNOWN);
-    sample(8, "cfg_rsp_valid", cfg_rsp_valid, HANDSHAKE_KNOWN);
+    sample(5, "phy_sb_tx_valid", phy_sb_tx_valid, LINK_KNOWN);
+    sample(6, "phy_sb_rx_ready", phy_sb_rx_ready, LINK_KNOWN);
+    sample(7, "cfg_req_ready", cfg_req_ready, LINK_KNOWN);
+    sample(8, "cfg_rsp_valid", cfg_rsp_valid, LINK_KNOWN);
     sample(9, "scan_out", scan_out, PHY_KNOWN);
     if (stall_low < 0 && cycle > RESET_CYCLES && dfi_retry_stall === '0) begin
       stall_low = cycle;
