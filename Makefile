@@ -23,6 +23,17 @@ bench:
 	signoff run signoff/dgb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 	signoff run signoff/dgb_channel.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_channel
 
+# both levels from synthesis to GDS, the whole of signoff on each, then the project's own checks:
+# four-state reset simulation and flat timing across the levels
+signoff:
+	$(MAKE) channel-views
+	$(MAKE) -k channel-signoff top-signoff
+	bash scripts/xcheck.sh top channel
+	bash scripts/flat_timing.sh
+
+# signoff's early checks on each level's placed database
+early: channel-early top-early
+
 # what CI runs on every landing
 test ci:
 	bash scripts/ci_checks.sh

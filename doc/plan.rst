@@ -220,7 +220,11 @@ Reset distribution
 stations as the data, so every partition leaves reset in the same cycle. Each
 partition registers it once more at its pin. Station 0's stall and valid
 registers take ``rst_n`` straight from the port, so the DFI ports refuse
-transfers from the first edge of the reset. After release each partition
+transfers from the first edge of the reset. The router at the north end and
+the link and sideband handshakes in each station 1 stand up to 700 um from
+``rst_n``, so they take it registered twice, in the DFI band and beside
+them, and their ports refuse transfers from the second edge. No path runs from
+the ``rst_n`` port to a register outside the DFI band. After release each partition
 keeps its stall for 64 cycles, so that read bursts from before the reset are
 discarded, and the stall at the port falls only when the partition's own stall
 has come back through the stations.
@@ -251,7 +255,12 @@ The four retry RAMs stand in one column about 20 um from the west edge, one in
 each quarter of the height, with their pins facing west toward the DFI
 registers. Macro m holds lanes 4m to 4m+3 for all 16 UIs, so it lies in the
 same quarter as those lanes' pins. A 28 um macro centred in a 41 um quarter
-leaves 13 um between neighbouring macros.
+leaves 13 um between neighbouring macros. Each macro's origin lies on a
+multiple of 2.16 um, the common grid of the 0.27 um rows and the 0.048 um M4
+tracks, so every pin of the macro (0.096 um apart) is on an M4 track. Off that
+grid the router could not reach the pins cleanly (``runs/channel_route_01.rst``).
+Each macro's two clock pins have a clock buffer of their own, fed from the
+register tree.
 
 The partition routes M1 to M6. One third of the M6 tracks is kept free for the
 top by routing blockages in evenly spaced horizontal bands, and the
@@ -306,7 +315,9 @@ The partition grid has M1 and M2 rails, M5 and M6 straps, and supply pins on
 M6. The top has M8 and M9 straps over the whole die, fed from an assumed bump
 array on M9, with vias through M7 onto the partition pins and onto the spine's
 own M5 and M6 straps. Each retry RAM is taken at 1.5 mW, 6 mW per partition
-and 48 mW for the 32 RAMs.
+and 48 mW for the 32 RAMs. The RAM draws that power through M4 bars inside
+the macro, so the partition's macro grid crosses each RAM with M5 straps every
+1.08 um, and each gap between the M6 bands has three strap pairs.
 
 Static IR drop is limited to 3% per rail, shared between the levels as
 derived below.
@@ -319,8 +330,10 @@ flow's own scripts in placement order. Synchronous resets keep every register
 scannable. The partition has eight chains of about 1,100 flops *(estimate)*. The
 top brings all 64 partition chains to its own ports and adds eight chains
 through its own registers, 72 chains in all. Chains ``8c`` to ``8c+7`` run
-through ``u_channel<c>``, and chains 64 to 71 through the top. Shift runs at
-10 ns. While ``test_mode`` is 1 the retry RAM write enables are held off.
+through ``u_channel<c>``, and chains 64 to 71 through the top. Each partition
+chain has a plain register of the top at each end, beside the north scan ports,
+so the 650 um from the ports to the farthest partition is a register-to-register
+path in the functional mode and not a port budget. Shift runs at 10 ns. While ``test_mode`` is 1 the retry RAM write enables are held off.
 
 Sizes and margins
 -----------------

@@ -24,6 +24,7 @@ CHANNEL_SDC = $(sort $(wildcard constraints/dgb_channel/*.sdc))
 CHANNEL_COMMON = flow/dgb_channel/config.mk scripts/flow_stage.sh
 
 .PHONY: channel-synth channel-floorplan channel-gplace channel-place channel-cts channel-grt
+.PHONY: channel-route channel-finish channel-eco channel-eco-steps channel-views channel-signoff channel-route-image
 .PHONY: channel-report channel-ci channel-check-floorplan channel-early channel-image
 
 # Stages, each saving its database under $(CHANNEL_RESULTS)
@@ -56,6 +57,47 @@ channel-grt: channel-cts
 	$(CHANNEL_STAGE) grt $(CHANNEL_RESULTS)/5_1_grt.odb cts \
 	  $(CHANNEL_COMMON) -- \
 	  $(CHANNEL_ORFS) do-5_1_grt
+
+channel-route: channel-grt
+	$(CHANNEL_STAGE) route $(CHANNEL_RESULTS)/5_route.odb grt \
+	  $(CHANNEL_COMMON) -- \
+	  $(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+channel-finish: channel-route
+	$(CHANNEL_STAGE) finish $(CHANNEL_RESULTS)/6_final.gds route \
+	  $(CHANNEL_COMMON) -- \
+	  $(CHANNEL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Late fixes on the routed database, then its final report and GDS, in a flow variant of their own
+CHANNEL_FINAL := $(CHANNEL_WORK)/results/asap7/dgb_channel/timing_eco
+channel-eco: channel-finish
+	$(CHANNEL_STAGE) eco $(CHANNEL_FINAL)/6_final.gds finish \
+	  $(CHANNEL_COMMON) flow/dgb_channel/timing_eco.tcl -- \
+	  $(MAKE) --no-print-directory channel-eco-steps
+
+# The steps of channel-eco, which runs them only when its inputs change
+channel-eco-steps:
+	mkdir -p $(CHANNEL_FINAL)
+	cp $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_FINAL)/6_eco_in.odb
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_FINAL)/6_eco_in.sdc
+	$(CHANNEL_ORFS) FLOW_VARIANT=timing_eco RUN_SCRIPT=$(abspath flow/dgb_channel/timing_eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_timing_eco run
+	$(CHANNEL_ORFS) FLOW_VARIANT=timing_eco do-6_report do-gds
+
+# Views for the top from the final partition, one corner a session
+CHANNEL_VIEWS := $(abspath $(CHANNEL_WORK)/views)
+channel-views: channel-eco
+	$(CHANNEL_STAGE) views $(CHANNEL_VIEWS)/dgb_channel_fast.lib eco \
+	  $(CHANNEL_COMMON) flow/dgb_channel/views.tcl constraints/dgb_channel/views.sdc -- \
+	  bash -c 'mkdir -p $(CHANNEL_VIEWS) && cp $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_VIEWS)/dgb_channel.gds && \
+	  for corner in slow typ fast; do \
+	    CHANNEL_VIEW_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_VIEW_DB=$(CHANNEL_FINAL)/6_final.odb \
+	    CHANNEL_VIEW_SDC=constraints/dgb_channel/views.sdc CHANNEL_VIEW_SPEF=$(CHANNEL_FINAL)/6_final.spef \
+	    $(CHANNEL_OPENROAD) flow/dgb_channel/views.tcl || exit 1; done'
+
+# Full sign-off of the routed partition; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+channel-signoff: channel-eco
+	signoff run signoff/dgb_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/dgb_channel
 
 # Placed timing at the slow corner and size, in both modes
 channel-report: channel-place
@@ -94,3 +136,8 @@ channel-image: channel-place
 	  $(CHANNEL_OPENROAD) scripts/layout_boxes.tcl
 	klayout -b -rd boxes_file=$(CHANNEL_CHECKS)/3_place.boxes -rd png_file=runs/img/dgb_channel_place.png \
 	  -rd width=400 -r scripts/layout_image.py
+
+# Picture of the routed partition for the run records, from the flow's own final image
+channel-route-image: channel-finish
+	mkdir -p runs/img
+	convert $(CHANNEL_WORK)/reports/asap7/dgb_channel/base/final_routing.webp.png -resize 280x -colors 64 runs/img/dgb_channel_route.png

@@ -11,3 +11,6 @@ channel_place_02,dgb_channel,placement,placement,42.7,0,-2.4,,,4605,30871,46.1,6
 channel_place_02,dgb_channel,clock tree,placement,26.1,0,-28.5,,,5230,37382,51.3,5.8
 channel_place_02,dgb_channel,global route,global route,30.0,0,8.1,0,,5258,37755,51.5,5.8
 top_place_03,dgb_top,placement,placement,-529.8,-72722.7,11.9,,,,71407,,
+top_place_04,dgb_top,placement,placement,-195.1,-2366.1,18.4,,,,,,
+channel_route_02,dgb_channel,signoff (before ECO),extracted,60.8,0,-1.65,,0,5315.5,38575,52.6,
+channel_route_01,dgb_channel,signoff,extracted,77.5,0,0.2,,0,5286.4,38178,51.8,

@@ -19,6 +19,10 @@ set outside [at_mean_arrival core_clk]
 source $sdc_dir/west.sdc
 source $sdc_dir/east.sdc
 
+# test_mode is constant in both modes (0 in func, 1 in shift), so no path starts at it. Held at 0 here,
+# it keeps hold repair from buffering the RAM write enables against a port that never toggles.
+set_case_analysis 0 [get_ports test_mode]
+
 # scan_en changes only between shift and capture, paced by the 10 ns shift clock. Two cycles keep the flow
 # from building a 941 ps tree to every flop, while the scan inputs stay timed for hold repair.
 set_multicycle_path -setup 2 -from [get_ports scan_en]

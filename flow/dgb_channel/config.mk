@@ -65,6 +65,7 @@ export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CHANNEL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(CHANNEL_FLOW_DIR)/post_cts.tcl
+# 15 ps ran hold repair out of buffers at the clock tree (RSZ-0060, 6,816 buffers for 4,779 endpoints)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing: M6 is the partition's top layer

@@ -8,7 +8,6 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set site_width 0.054
-set row_height 0.27
 
 # Retry RAMs
 # One column 20 um from the west edge, pins facing west toward the DFI registers. RAM m holds DQ lanes 4m to 4m+3
@@ -40,7 +39,11 @@ foreach inst $rams {
   set master [$inst getMaster]
   set height [expr {[$master getHeight] / double($dbu)}]
   set x [expr {$core_left + round((20.0 - $core_left) / $site_width) * $site_width}]
-  set y [expr {$core_bottom + round(($centre - $height / 2.0 - $core_bottom) / $row_height) * $row_height}]
+  # The RAM's pins lie 0.108 um above its origin and 0.096 um apart, and the M4 tracks 0.012 um above
+  # each multiple of 0.048 um. On a multiple of 2.16 um the origin is on both that grid and the rows, so every
+  # pin is on a track. Off the track grid, the router left some 1,500 end-of-line faults at each RAM's pins.
+  set ram_grid 2.16
+  set y [expr {round(($centre - $height / 2.0) / $ram_grid) * $ram_grid}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM

@@ -3,8 +3,7 @@
 
 set block [ord::get_db_block]
 
-# Each RAM clock pin on the nearest leaf buffer of the ungated tree: one whose chain of buffers reaches the
-# clock port without a clock gate
+# Leaf buffers of the ungated tree: those whose chain of buffers reaches the clock port without a clock gate
 set clock_net [[$block findBTerm clk] getNet]
 proc ungated {inst clock_net} {
   while {1} {
@@ -32,16 +31,27 @@ set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]] && [ungated $inst $clock_net]} {
     lassign [$inst getLocation] x y
-    lappend leaves [list $x $y [[$inst findITerm Y] getNet]]
+    lappend leaves [list $x $y [[$inst findITerm A] getNet]]
   }
 }
 if {![llength $leaves]} {
   error "no leaf buffer of the ungated clock tree"
 }
+# Each RAM gets a clock buffer of its own beside its clock pins, fed from the input of the nearest leaf
+# buffer, so that it stands in for the leaf and the RAM is clocked with the flops. Hung on a leaf net
+# directly, the two pins lengthened a leaf that already spanned 34 um, and its far flops saw an 80 ps clock
+# slew against 60. Fed from the leaf's output, the extra stage clocked the RAMs some 20 ps late, and
+# hold repair on their inputs ran out of buffers (RSZ-0060).
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set ram_count 0
+set ram_pins {}
 foreach entry $::channel_ram_clock_pins {
-  lassign $entry name pin
-  set iterm [[$block findInst $name] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend ram_pins [lindex $entry 0] [lindex $entry 1]
+}
+dict for {name pins} $ram_pins {
+  set ram [$block findInst $name]
+  lassign [[$ram findITerm [lindex $pins 0]] getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
     set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
@@ -49,8 +59,18 @@ foreach entry $::channel_ram_clock_pins {
       set best [list $distance [lindex $leaf 2]]
     }
   }
-  $iterm connect [lindex $best 1]
-  puts "$name/$pin on [[lindex $best 1] getName]"
+  set buffer [odb::dbInst_create $block $buffer_master "ram_clock_buffer_$ram_count"]
+  set net [odb::dbNet_create $block "ram_clock_$ram_count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$ram findITerm $pin] connect $net
+  }
+  $buffer setLocation [expr {$x - round(4.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "$name/[join $pins ,] on ram_clock_$ram_count, buffered from [[lindex $best 1] getName]"
+  incr ram_count
 }
 
 set ::clock_tree_built 1

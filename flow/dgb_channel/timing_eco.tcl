@@ -1,0 +1,108 @@
+# Late fixes on the routed partition, ahead of its final report and GDS
+# Sign-off of the routed partition left two misses that the flow's own repair did not see: hold at the
+# head of scan chain 0 (-1.65 ps at FF, the port's minimum delay being 0), and a clock slew of 60.5 ps at
+# the typical corner on a leaf of the encoder's gated clock whose sinks spanned 88 um.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+set touched {}
+
+# Chain heads
+# A buffer in front of the first flop of each chain, behind its scan_in port buffer
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head_net ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set head_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach iterm [$head_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      set pin "[[$iterm getInst] getName]/SI"
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -buffer_name eco_scan_hold_$chain -net_name eco_scan_hold_net_$chain
+      lappend touched $head_net [$iterm getNet]
+      puts "chain $chain: hold buffer in front of $pin"
+    }
+  }
+}
+
+# Long clock leaves
+# A leaf whose sinks span more than 60 um gets a second buffer of its kind, fed from the same net and placed
+# among its far half, so both halves stay one level below the same branch.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= 60 * $dbu} {
+    continue
+  }
+  set axis [expr {$height >= $width ? 2 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  lassign [$inst getLocation] driver_x driver_y
+  set driver_position [expr {$axis == 2 ? $driver_y : $driver_x}]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set far [expr {abs([lindex $high end $axis] - $driver_position) > abs([lindex $low 0 $axis] - $driver_position) ? $high : $low}]
+
+  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_eco"]
+  set clone_net [odb::dbNet_create $block "[$net getName]_eco"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  lappend touched $net $clone_net [[$inst findITerm A] getNet]
+  puts [format "%s: %d sinks over %.1f um, %d moved to %s" [$net getName] [llength $sinks] \
+    [expr {max($width, $height) / double($dbu)}] [llength $far] [$clone getName]]
+  incr split
+}
+puts "clock leaves split: $split"
+
+# Legalize the new cells, and reroute every net whose pins changed
+detailed_placement
+check_placement -verbose
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
