@@ -32,9 +32,13 @@ TOP_SDC := $(sort $(wildcard constraints/dgb_top/*.sdc))
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) scripts/top_rtl_files.py flow/dgb_top/config.mk $(TOP_SDC) $(wildcard $(CHANNEL_VIEWS)/dgb_channel_slow.lib) \
 	flow/dgb_top/synth_canonicalize.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v flow/dgb_top/config.mk $(TOP_SDC) $(TOP_CHANNEL_VIEWS) \
-	flow/dgb_top/floorplan.tcl flow/dgb_top/floorplan_lib.tcl flow/dgb_top/pdn.tcl flow/dgb_top/post_pdn.tcl
+	flow/dgb_top/floorplan.tcl flow/dgb_top/floorplan_lib.tcl flow/dgb_top/pdn.tcl flow/dgb_top/post_pdn.tcl \
+	flow/dgb_top/scan_insert.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_top/buffer_ports.tcl \
-	flow/dgb_top/post_global_place.tcl flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl
+	flow/dgb_top/post_global_place.tcl flow/dgb_top/scan_stitch.tcl flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl
+
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/pre_cts.tcl flow/dgb_top/post_cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk $(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
 
 # Checksums of the named files and of the settings that reach the flow
 define top_stamp
@@ -43,7 +47,8 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-check-floorplan top-early top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-signoff top-congestion top-check-floorplan
+.PHONY: top-early top-clean FORCE
 
 $(TOP_STAMPS)/synth.sha: FORCE
 	$(call top_stamp,$(TOP_SYNTH_INPUTS))
@@ -53,6 +58,12 @@ $(TOP_STAMPS)/floorplan.sha: $(TOP_DIR)/synth.v FORCE
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha FORCE
 	$(call top_stamp,$(TOP_PLACE_INPUTS))
+
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha FORCE
+	$(call top_stamp,$(TOP_CTS_INPUTS))
+
+$(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha FORCE
+	$(call top_stamp,$(TOP_ROUTE_INPUTS))
 
 # Synthesis, with the partitions as black boxes
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha
@@ -75,6 +86,41 @@ $(TOP_DIR)/placed.odb: $(TOP_STAMPS)/place.sha $(TOP_DIR)/floorplan.odb
 	$(TOP_ORFS) DGB_REPORT_ODB=3_6_place_repair_timing.odb DGB_REPORT_SDC=3_place.sdc \
 		DGB_REPORT_OUT=$(TOP_WORK)/placed_timing.rpt RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl) \
 		RUN_LOG_NAME_STEM=3_7_timing run
+
+# Clock tree from the repaired placement, then timing with propagated clocks. The stock tree step reads
+# 3_place.odb, which is the placement before its setup repair.
+TOP_REPORT = $(TOP_ORFS) DGB_REPORT_TREE=1 RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl)
+$(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_DIR)/placed.odb
+	rm -f $(TOP_RESULTS)/4_*
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	$(TOP_REPORT) DGB_REPORT_ODB=4_cts.odb DGB_REPORT_SDC=4_cts.sdc DGB_REPORT_OUT=$(TOP_WORK)/cts_timing.rpt \
+		RUN_LOG_NAME_STEM=4_2_timing run
+
+# Global route with its repair, then timing on its parasitics
+$(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	$(TOP_REPORT) DGB_REPORT_ODB=5_1_grt.odb DGB_REPORT_SDC=5_1_grt.sdc DGB_REPORT_OUT=$(TOP_WORK)/grt_timing.rpt \
+		RUN_LOG_NAME_STEM=5_0_timing run
+
+# Detailed route, fill, the final database and the GDS with the partitions' GDS merged in
+$(TOP_DIR)/final.odb: $(TOP_DIR)/grt.odb
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+		do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-final: $(TOP_DIR)/final.odb
+
+# Full sign-off of the routed top; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+top-signoff: $(TOP_DIR)/final.odb
+	signoff run signoff/dgb_top.toml $(SIGNOFF_FLAGS) --out build/signoff/dgb_top
 
 # Global route of the placed top, to read the congestion of the spine and the DFI band
 top-congestion: $(TOP_DIR)/placed.odb

@@ -26,6 +26,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(wildcard $(CHANNEL_LEF))
 export ADDITIONAL_LIBS = $(wildcard $(CHANNEL_LIB_SLOW))
+# The partitions' GDS is merged into the top's; their retry RAMs have no layout
+export ADDITIONAL_GDS = $(wildcard $(CHANNEL_VIEWS)/dgb_channel.gds)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Both corners in every OpenROAD stage; the partition's views come with them
 export CORNERS = slow fast
@@ -40,6 +43,8 @@ export CORE_AREA = 0.540 1.080 259.416 698.760
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+# The top's own flops become scan flops before placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_insert.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
@@ -65,5 +70,9 @@ export TNS_END_PERCENT = 10
 # Clock tree: port budgets follow the tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

@@ -105,9 +105,19 @@ set core_ly [dgb_um [[$block getCoreArea] yMin]]
 set router_depth 50.0
 set router_cells [dgb_module_cells [dgb_registers_from [dgb_port_net cfg_req_valid] forward 3]]
 set die_top [dgb_um [[$block getCoreArea] yMax]]
+
+# The registers at the ends of the partitions' scan chains stand beside the scan ports, which are at the
+# north edge too, so that their long wires to the partitions are register to register.
+set chain_ends {}
+foreach inst [$block getInsts] {
+  if { [string match scan_in_q* [$inst getName]] || [string match scan_out_q* [$inst getName]] } {
+    lappend chain_ends $inst
+  }
+}
 dgb_region router [list [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }] [expr { $die_top - $router_depth }] \
-  [expr { $spine_ux - $::env(MACRO_ROWS_HALO_X) }] $die_top] [concat $router_cells [dgb_fanin_logic $router_cells $logic_depth]]
-utl::info FLW 913 "router: [llength $router_cells] cells at the north end of the spine"
+  [expr { $spine_ux - $::env(MACRO_ROWS_HALO_X) }] $die_top] \
+  [concat $router_cells [dgb_fanin_logic $router_cells $logic_depth] $chain_ends]
+utl::info FLW 913 "router: [llength $router_cells] cells and [llength $chain_ends] chain end registers at the north end of the spine"
 
 # Station regions
 # Station 0 of a channel sits in the DFI band under its own ports, and station 1 in a strip of the spine

@@ -453,6 +453,11 @@ proc dgb_fanin_logic { registers depth } {
         if { [[$inst getMaster] isBlock] || [dgb_is_register $inst] || [dict exists $found [$inst getName]] } {
           continue
         }
+        # A cell of a kept module goes with its own module's region. Claimed here, the inverter of a
+        # station 0's reset went north with the router and took the station's reset logic with it.
+        if { [string first / [$inst getName]] >= 0 } {
+          continue
+        }
         set reads_port 0
         foreach input [$inst getITerms] {
           if { [$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0 } {

@@ -9,13 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The core grid's M6 straps stay in the spine and the band: M6 obstructions over the partitions cut
 # them there during grid generation, and post_pdn.tcl removes the obstructions again, so that the
-# partitions' free M6 bands are left to the top's buses.
+# partitions' free M6 bands are left to the top's buses. Each obstruction runs on to the die edge
+# beside the partition's PHY edge, where the sideband ports on M6 would otherwise trim the straps into
+# stubs too short for the grid (PDN-0179).
 set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
+set die_width [[$block getDieArea] xMax]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set west [expr { [$box xMin] + [$box xMax] < $die_width }]
+    set left [expr { $west ? 0 : [$box xMin] }]
+    set right [expr { $west ? [$box xMax] : $die_width }]
+    odb::dbObstruction_create $block $m6 $left [$box yMin] $right [$box yMax]
   }
 }
 

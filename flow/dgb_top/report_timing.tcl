@@ -1,8 +1,16 @@
-# Setup and hold of a dgb_top database at each corner, with placement parasitics
+# Setup and hold of a dgb_top database at each corner, with placement parasitics, or after the tree
+# (DGB_REPORT_TREE set) with propagated clocks and global-route parasitics where a route exists
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DGB_REPORT_ODB) $::env(DGB_REPORT_SDC)
-estimate_parasitics -placement
+if { [info exists ::env(DGB_REPORT_TREE)] } {
+  set_propagated_clock [all_clocks]
+}
+if { [grt::have_routes] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(DGB_REPORT_OUT) w]
 foreach corner $::env(CORNERS) {
