@@ -321,6 +321,9 @@ package dgb_ref_pkg;
     int send_count[$];
     bit retired_seq[int];
     bit unprotected[int];
+    bit history_held[int];
+    bit stale_sent;
+    int stale_replays;
     int corrupt_attempts[int];
     int corrupt_permille = 0;
 
@@ -399,6 +402,7 @@ package dgb_ref_pkg;
       max_unchecked = 0;
       replayed_bursts = 0;
       waits_seen = 0;
+      stale_replays = 0;
     endfunction
 
     // History and retry state after rst_n or the datapath reset
@@ -409,6 +413,7 @@ package dgb_ref_pkg;
       send_count.delete();
       retired_seq.delete();
       unprotected.delete();
+      history_held.delete();
       corrupt_attempts.delete();
       checks.delete();
       no_queue_before = 0;
@@ -493,6 +498,15 @@ package dgb_ref_pkg;
     function void corrupt_attempt(int seq, int attempt);
       int mask = corrupt_attempts.exists(seq) ? corrupt_attempts[seq] : 0;
       corrupt_attempts[seq] = mask | (1 << (attempt - 1));
+    endfunction
+
+    // What the slot of seq holds: the last burst of that slot whose history
+    // write was not held off by test_mode
+    function dfi_burst_t history_data(int seq);
+      for (int older = seq; older >= 0; older -= HISTORY_SLOTS)
+        if (!history_held.exists(older))
+          return data[older];
+      return 'x;
     endfunction
 
     function int seq_of_slot(int slot);
@@ -618,9 +632,13 @@ package dgb_ref_pkg;
         if (marked && (due < 0 || slot != due % 64))
           seq = seq_of_slot(slot);
       end
+      stale_sent = 0;
       if (seq >= 0) begin
-        rd_lanes_t expected = dbi_encode(data[seq], wr_dbi_en);
+        rd_lanes_t expected;
         int attempt;
+        // A burst read back from the history is what its slot holds
+        stale_sent = due_replayed && seq == due && history_held.exists(seq);
+        expected = dbi_encode(stale_sent ? history_data(seq) : data[seq], wr_dbi_en);
         if (expected[287:0] !== lanes[287:0])
           fail($sformatf("ch%0d: slot %0d data at phy_wrdata differs:%s", channel, seq % 64, lane_diff(expected, lanes, 18)));
         send_count[seq]++;
@@ -637,7 +655,11 @@ package dgb_ref_pkg;
         end
         corrupt = (corrupt_attempts.exists(seq) && attempt <= 31 && corrupt_attempts[seq][attempt - 1])
                || (corrupt_permille > 0 && $urandom_range(999) < corrupt_permille);
-        unprotected[seq] = corrupt && !edc_check_en;
+        // Once stale data has gone out, the DRAM keeps it
+        unprotected[seq] = (corrupt && !edc_check_en) || stale_sent
+                        || (history_held.exists(seq) && unprotected.exists(seq) && unprotected[seq]);
+        if (stale_sent)
+          stale_replays++;
         if (seq > sent_max)
           sent_max = seq;
         if (!edc_check_en) begin

@@ -266,7 +266,8 @@ module dgb_tb;
           fail($sformatf("ch%0d: write data at phy_wrdata in cycle %0d with no write command to pair it with", c, cycle - 1));
         else begin
           controller_model::command_t command = cm[c].write_commands.pop_front();
-          if (dbi_decode(lanes, wm[c].wr_dbi_en) !== cm[c].slot_data[command.slot])
+          dfi_burst_t paired = wm[c].stale_sent ? wm[c].history_data(seq) : cm[c].slot_data[command.slot];
+          if (dbi_decode(lanes, wm[c].wr_dbi_en) !== paired)
             fail($sformatf("ch%0d: data at phy_wrdata in cycle %0d paired with the write command of slot %0d (mark in cycle %0d) is another burst",
                            c, cycle - 1, command.slot, command.cycle));
           dm[c].store(command.address, received, wm[c].wr_dbi_en);
@@ -310,8 +311,11 @@ module dgb_tb;
 
     // Controller
     cm[c].step(cycle, stall, marked, slot, write_enable, write_data, read_enable);
-    if (write_enable == 4'hF)
+    if (write_enable == 4'hF) begin
       wm[c].accept(write_data, cycle, cm[c].accepted_address);
+      if (test_mode === 1'b1)
+        wm[c].history_held[wm[c].newest()] = 1;
+    end
     if (read_enable == 4'hF) begin
       rm[c].enable(cycle);
       dm[c].read_command(cycle);
@@ -984,6 +988,7 @@ module dgb_tb;
 
     replay_cases();
     history_limit();
+    held_history();
 
     worst = 0;
     for (int c = 0; c < CHANNELS; c++)
@@ -1155,6 +1160,50 @@ module dgb_tb;
     end
   endtask
 
+  // With test_mode at 1 the history writes are held off, so a replay of a
+  // burst accepted meanwhile sends what its slot held before. Every slot
+  // already holds a burst of its own, so that content is known.
+  task automatic held_history();
+    int n[CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (wm[c].newest() < HISTORY_SLOTS)
+        fail($sformatf("ch%0d: only %0d bursts before the test_mode case", c, wm[c].newest() + 1));
+      set_channel(c, 8'h03, 16);
+      set_channel(c, 8'h05, 3);
+    end
+    test_mode = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      n[c] = wm[c].newest() + 1;
+      wm[c].corrupt_attempt(n[c] + c % 4, 1);
+      cm[c].writes_to_send = 8;
+    end
+    wait_quiet();
+    test_mode = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (wm[c].replays_started != 1 || wm[c].stale_replays != 8 - c % 4)
+        fail($sformatf("ch%0d: test_mode case ran %0d replays with %0d stale bursts, meant 1 and %0d", c,
+                       wm[c].replays_started, wm[c].stale_replays, 8 - c % 4));
+      check_channel_status(c, model_status(c), 8'hFF);
+      check_retry_registers(c);
+      clear_model_flags(c);
+    end
+
+    // Once test_mode is 0 again a replay sends the bursts themselves
+    for (int c = 0; c < CHANNELS; c++) begin
+      wm[c].corrupt_attempt(wm[c].newest() + 1, 1);
+      cm[c].writes_to_send = 4;
+    end
+    wait_quiet();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (wm[c].replays_started != 1 || wm[c].stale_replays != 0)
+        fail($sformatf("ch%0d: after test_mode fell, %0d replays with %0d stale bursts, meant 1 and 0", c,
+                       wm[c].replays_started, wm[c].stale_replays));
+      check_channel_status(c, model_status(c), 8'hFF);
+      check_retry_registers(c);
+      clear_model_flags(c);
+    end
+  endtask
+
   // Read alignment at skews up to D, then D + 1
   task automatic test_align();
     int slip[20];
@@ -1229,6 +1278,38 @@ module dgb_tb;
       check_read_registers(c);
       clear_model_flags(c);
     end
+
+    read_latency_sweep();
+  endtask
+
+  // Every RD_LAT from 0 to 63, eight at a time. From 2 on the DRAM answers
+  // so that the burst is popped as it arrives. At 0 and 1 it cannot arrive
+  // in time, so the pop underflows and the burst comes unmatched.
+  task automatic read_latency_sweep();
+    for (int round = 0; round < 64 / CHANNELS; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        int read_lat = CHANNELS * round + (c + round) % CHANNELS;
+        set_channel(c, 8'h04, read_lat);
+        dm[c].read_latency = (read_lat < 2) ? 0 : read_lat - 2;
+        cm[c].read_latency = dm[c].read_latency;
+        rm[c].valid_bursts = 0;
+        cm[c].reads_to_send = (read_lat < 2) ? 1 : 2;
+      end
+      wait_quiet();
+      for (int c = 0; c < CHANNELS; c++) begin
+        int read_lat = CHANNELS * round + (c + round) % CHANNELS;
+        int expected = (read_lat < 2) ? 0 : 2;
+        if (rm[c].valid_bursts != expected)
+          fail($sformatf("ch%0d: RD_LAT %0d gave %0d read bursts at dfi_rddata, expected %0d", c, read_lat,
+                         rm[c].valid_bursts, expected));
+        if (round == 0 || round == 64 / CHANNELS - 1) begin
+          check_channel_status(c, model_status(c), 8'hFF);
+          clear_model_flags(c);
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      set_read_timing(c, 12, 0);
   endtask
 
   // The first request after rst_n is taken in the cycle in which ready rises
@@ -1584,6 +1665,64 @@ module dgb_tb;
       if (rm[c].valid_bursts != 20)
         fail($sformatf("ch%0d: %0d of 20 reads delivered after the read wait timed out", c, rm[c].valid_bursts));
       check_channel_status(c, 8'h00, 8'hFF);
+    end
+
+    late_read_enable();
+    reset_without_traffic();
+  endtask
+
+  // A read enable sent after the honour window is still accepted. Sent
+  // DRAIN - 6 cycles after the stall rose at the port, it reaches the
+  // partition in the first cycle of the read wait, which must then wait for
+  // its burst. The stall takes two cycles out of the partition and the
+  // enable two stations and the pin register in.
+
+  task automatic late_read_enable();
+    int c = 5;
+    longint enable_at;
+    set_channel(c, 8'h06, 16);
+    set_read_timing(c, 12, 0);
+    rm[c].valid_bursts = 0;
+    start_dp_reset(c, 0);
+    `WAIT_UNTIL(dp_stall_seen[c], 100, "the stall of the datapath reset with a late read")
+    enable_at = dp_stall_rise[c] + 16 - 6;
+    cm[c].force_read_at = enable_at;
+    `WAIT_UNTIL(dp_done_at[c] >= 0, 400, "the datapath reset with a late read")
+    if (cm[c].last_read_cycle != enable_at)
+      fail($sformatf("ch%0d: bench sent the late read enable in cycle %0d, meant %0d", c, cm[c].last_read_cycle, enable_at));
+    if (rm[c].valid_bursts != 1 || dp_done_at[c] <= enable_at + 12 + READ_LATENCY)
+      fail($sformatf("ch%0d: datapath reset ended in cycle %0d without waiting for the read enabled in cycle %0d",
+                     c, dp_done_at[c], enable_at));
+    $display("resets: stall held %0d cycles by the datapath reset of ch%0d with a late read",
+             dp_done_at[c] - dp_stall_rise[c], c);
+    cm[c].force_read_at = -1;
+    run(20);
+    check_channel_status(c, 8'h00, 8'hFF);
+  endtask
+
+  // rst_n with no traffic. Bursts arrive at phy_rddata from the release on,
+  // one channel a cycle later than the one before. From three cycles after
+  // the release edge the read path behind the pin register is out of reset,
+  // so such a burst is discarded as unmatched. The reads of DP_RESET are
+  // sent at once and show no sequence running.
+  task automatic reset_without_traffic();
+    logic [31:0] value;
+    `WAIT_UNTIL(!cfg.busy(), 400, "an idle configuration link")
+    drive_reset_low();
+    run(8);
+    release_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      dm[c].stray_burst(release_drive + 1 + c);
+      void'(cfg.push(0, c, 8'h07, 32'h0, 32'h0, '1));
+    end
+    observe_after_reset();
+    `WAIT_UNTIL(stalls_low(), 200, "the stalls to fall after rst_n")
+    `WAIT_UNTIL(!cfg.busy(), 400, "the DP_RESET reads after rst_n")
+    for (int c = 2; c < CHANNELS; c++) begin
+      cfg_read(c, 8'h10, value);
+      if (value[3] !== 1'b1)
+        fail($sformatf("ch%0d: STATUS %02h, a burst at phy_rddata %0d cycles after the release edge was not reported unmatched",
+                       c, value[7:0], 1 + c));
     end
   endtask
 
