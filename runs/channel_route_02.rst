@@ -4,8 +4,8 @@ Partition route 02: RAM clock buffers, denser RAM grid, and a timing ECO
 This run took ``dgb_channel`` from synthesis to GDS again with the fixes of ``channel_route_01``: a clock
 buffer for each RAM, fed from the input of the nearest leaf buffer, M5 straps every 1.08 um over the
 RAMs, and three M6 strap pairs in each gap between the reserved bands. The full sign-off of the routed
-database left two small misses, which a scripted ECO on that database then fixed
-(``flow/dgb_channel/timing_eco.tcl``, ``make channel-eco``).
+database left two small misses, for which a scripted ECO on that database was written
+(``flow/dgb_channel/timing_eco.tcl``, ``make channel-eco``). The ECO has not completed yet.
 
 Two tries on the way
 --------------------
@@ -60,15 +60,26 @@ span 88 um.
 The ECO
 -------
 
-The ECO reads the routed database, puts a buffer in front of the first flop of each chain whose head
-net feeds a flop directly (six of the eight), and splits each clock leaf whose sinks span more than
+The ECO stage reads the routed database, puts a buffer in front of the first flop of each chain whose
+head net feeds a flop directly (six of the eight), and splits each clock leaf whose sinks span more than
 60 um: a second buffer of the same kind, fed from the same net, takes the far half of the sinks. Ten
-leaves were split. It then legalizes the new cells, removes the wires of every net whose pins changed,
-and routes them again with the rest held (``global_route -start_incremental`` and ``-end_incremental``,
-then ``detailed_route``), places the fill and writes the database of the flow variant ``timing_eco``,
-whose final report and GDS come from the stock steps. The views for the top come from that variant.
+leaves qualified. It then legalizes the new cells with every other cell locked, removes the wires of
+every net whose pins changed, routes them again with the rest held (``global_route
+-start_incremental`` and ``-end_incremental``, then ``detailed_route``), places the fill and writes the
+database of the flow variant ``timing_eco``, whose final report and GDS come from the stock steps.
 
-The result of sign-off on the ECO database is in ``channel_route_03`` below, when it has run.
+It has not completed. Three tries stopped in detailed routing on the same pin, of a flop that the ECO
+had not touched::
+
+    [ERROR DRT-1231] Pin u_wr_side.u_retry_ctrl.u_queue.ring\[7\]\[27\]$_DFFE_PP_/SE does not have access point
+
+The first try let the legalizer move the neighbours; the second locked them; the third also placed
+the hold buffers beside their port buffers and kept two sites clear around each new cell. The flop
+stands 5 um from where the encoder leaf's clone goes. A fourth try also reroutes every net of the cells
+within 5 um of a new cell (5,004 nets); it was still routing (4,006 violations after the first
+iteration) when this record was written. Until the ECO completes, the partition's views and its
+sign-off configuration read the routed database of this run, with the two misses above, and
+``make channel-eco`` stands apart from ``make channel-views``.
 
 What was not checked
 --------------------

@@ -12,5 +12,9 @@ channel_place_02,dgb_channel,clock tree,placement,26.1,0,-28.5,,,5230,37382,51.3
 channel_place_02,dgb_channel,global route,global route,30.0,0,8.1,0,,5258,37755,51.5,5.8
 top_place_03,dgb_top,placement,placement,-529.8,-72722.7,11.9,,,,71407,,
 top_place_04,dgb_top,placement,placement,-195.1,-2366.1,18.4,,,,,,
-channel_route_02,dgb_channel,signoff (before ECO),extracted,60.8,0,-1.65,,0,5315.5,38575,52.6,
 channel_route_01,dgb_channel,signoff,extracted,77.5,0,0.2,,0,5286.4,38178,51.8,
+channel_route_02,dgb_channel,signoff (before ECO),extracted,60.8,0,-1.65,,0,5315.5,38575,52.6,
+top_place_05,dgb_top,placement,placement,-150.2,-2362.1,12.8,,,,,,
+top_place_06,dgb_top,placement,placement,-79.5,-385.5,14.0,,,,,,
+top_place_07,dgb_top,placement,placement,-79.5,-79.8,14.0,,,,,,
+top_cts_01,dgb_top,placement,placement,-134.7,-1756.7,13.7,,,,,,

@@ -14,19 +14,23 @@ global_route -start_incremental
 set touched {}
 
 # Chain heads
-# A buffer in front of the first flop of each chain, behind its scan_in port buffer
+# A buffer in front of the first flop of each chain, behind its scan_in port buffer and beside it. Placed
+# beside the flop, among the retry queue's flops, it left a neighbour's pin without access (DRT-1231).
 for {set chain 0} {$chain < 8} {incr chain} {
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set head_net ""
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal]} {
-      set head_net [[[$iterm getInst] findITerm Y] getNet]
+      set port_buffer [$iterm getInst]
+      set head_net [[$port_buffer findITerm Y] getNet]
     }
   }
+  lassign [$port_buffer getLocation] buffer_x buffer_y
   foreach iterm [$head_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
       set pin "[[$iterm getInst] getName]/SI"
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
         -buffer_name eco_scan_hold_$chain -net_name eco_scan_hold_net_$chain
       lappend touched $head_net [$iterm getNet]
       puts "chain $chain: hold buffer in front of $pin"
@@ -89,9 +93,52 @@ foreach inst [$block getInsts] {
 }
 puts "clock leaves split: $split"
 
-# Legalize the new cells, and reroute every net whose pins changed
+# Legalize the new cells with every other cell locked, and reroute every net whose pins changed. With the
+# neighbours free to move, detailed routing stopped on a moved flop's pin (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_scan_hold_* [$inst getName]] \
+      && ![string match *_eco [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# New cells keep two sites clear on each side: a clone of a BUFx24 leaf buffer abutting a scan flop left the
+# flop's SE pin without an access point (DRT-1231).
+foreach inst [$block getInsts] {
+  if {[string match eco_scan_hold_* [$inst getName]] || [string match *_eco [$inst getName]]} {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 2 -right 2
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+# The router recomputes pin access around the new cells, and a neighbour's pin whose access the old wires
+# had used up stopped it (DRT-1231 on an untouched scan flop). The nets of every cell within 5 um of a new
+# cell are routed again as well.
+set reach [expr {5 * $dbu}]
+foreach new_inst [$block getInsts] {
+  if {![string match eco_scan_hold_* [$new_inst getName]] && ![string match *_eco [$new_inst getName]]} {
+    continue
+  }
+  set box [$new_inst getBBox]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+        || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+}
+puts "nets routed again: [llength [lsort -unique $touched]]"
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

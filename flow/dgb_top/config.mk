@@ -55,6 +55,9 @@ export MAX_ROUTING_LAYER = M7
 # call), so placement follows the regions and wire length, and timing is repaired after it.
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
+# Routability-driven placement inflated the cells by 125% and could not fit a station 1 strip of 24 um
+# around them (GPL-0305, overflow held at 0.14 in station1_ch2).
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # The stock report after each stage took over 25 minutes at this size; flow/dgb_top/report_timing.tcl reports instead.
 export SKIP_REPORT_METRICS = 1
@@ -63,9 +66,10 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buffer_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/clear_partitions.tcl
 
-# Setup repair after placement works on the worst tenth of the violating endpoints; repair of all of
-# them made no visible progress in 15 minutes at this size.
-export TNS_END_PERCENT = 10
+# Setup repair after placement works on all violating endpoints. With the stations' and router's regions
+# in place, about 120 endpoints fail before repair; with thousands, repair of all had made no visible
+# progress in 15 minutes.
+export TNS_END_PERCENT = 100
 
 # Clock tree: port budgets follow the tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1

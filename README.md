@@ -11,40 +11,41 @@ ASAP7: the channel partition `dgb_channel`, hardened once and placed eight times
 and the top `dgb_top` with the spine stations, the configuration router and the reset
 distribution.
 
-<img src="runs/img/dgb_channel_place.png" width="160" alt="placed dgb_channel partition">
+<img src="runs/img/dgb_channel_route.png" width="140" alt="routed dgb_channel partition">
 
-The placed partition (run `channel_place_02`): flops orange, other logic grey, the four retry
-RAMs blue in their column near the spine edge, the M6 bands kept for the top hatched.
+The routed partition (run `channel_route_02`): the four retry RAMs in their column near the spine
+edge, the M6 straps between the bands kept free for the top.
 
 ## Targets and results
 
-Figures come from the runs named. The RTL behind them is that of commit `a82bfda`, unchanged
-since. The design is not signed off: no level has been routed in detail or run through the
-whole of `signoff` yet.
+Figures come from the runs named. The partition's RTL is that of commit `a82bfda`, and the top's
+that of commit `39b8793`. Nothing is signed off yet: no level has a `SIGNOFF PASS`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps, slack >= 0 | partition +30.0 ps after global route (router parasitics) | `runs/channel_place_02.rst` |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | partition +8.1 ps after global route | `runs/channel_place_02.rst` |
+| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +60.8 ps | `runs/channel_route_02.rst` |
+| Partition hold at FF, 10 ps uncertainty | slack >= 0 | -1.65 ps at one chain head before the timing ECO | `runs/channel_route_02.rst` |
+| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -79.5 ps at `cfg_rsp_valid`, the only failing endpoint | `runs/top_place_07.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
 | Read latency, earliest channel, minus FIFO depth | <= 9 cycles | 10 - 2 = 8 | bench `+test=align` |
 | Partition cells at synthesis | 22,000 planned, 44,000 ceiling | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
-| Top cells at synthesis | 14,000 planned, 28,000 ceiling | 39,084 | `runs/top_place_01.rst` |
-| Partition utilization, placed | 46% | 46.1% | `runs/channel_place_02.rst` |
+| Top cells at synthesis | 14,000 planned, 28,000 ceiling | 40,439 and the eight partitions | `runs/top_place_04.rst` |
+| Partition utilization | 46% placed | 46.1% placed, 52.6% routed | `runs/channel_place_02.rst`, `runs/channel_route_02.rst` |
 | SLVT share | <= 28% of cells | partition 6.8% placed | `runs/channel_place_02.rst` |
-| Partition routing layers | M1 to M6, one third of M6 kept free | M1 to M6 at global route, 0 overflow | `runs/channel_place_02.rst` |
+| Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | not run | |
-| DRC, LVS, antennas | kit deck clean | not run | |
+| Static IR drop | 1% partition, 2% top | partition 0.84%; top not run | `runs/channel_route_02.rst` |
+| Partition clock slew at TT | <= 60 ps | 60.5 ps at 2 pins before the timing ECO | `runs/channel_route_02.rst` |
+| Coverage over all runs | 90% lines and branches | 98.2% lines, 95.4% branches | `runs/channel_route_02.rst` |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
 
 The partition is 30,779 cells at synthesis against the estimate of 22,000, after the alignment
-FIFO depth was set to 2, the smallest accepted depth. The top is 39,084 cells against 14,000:
-10,349 of them are inverters behind the flops' inverted outputs, and the spine stations and link
-skid buffers hold 13,154 flops. Both levels remain under the sign-off size check of 1.5 times
-their locked ceilings.
+FIFO depth was set to 2, the smallest accepted depth. The top is 40,439 cells against 14,000:
+13,368 of them are flip-flops of the spine stations, the router's link buffers and the chain ends,
+and most of the rest are the inverters behind the flops' inverted outputs. Both levels remain under
+the sign-off size check of 1.5 times their locked ceilings.
 
 ## Status
 
@@ -54,16 +55,32 @@ Closed:
 - Retry protocol model-checked in Murphi before its RTL (`make model`).
 - RTL of both levels at full size; the self-checking testbench passes all nine runs at both
   levels (`signoff run ... --only lock,design,bench`).
-- Partition floorplan, scan stitching and placement within timing; clock tree and global route
-  with no overflow.
+- Partition routed to GDS with a full `signoff run`: 24 items pass, among them drc, lvs, ir, equiv,
+  gatesim, corners and electrical. Its timing views are written one corner a session.
+- Top placed on the partition's own views.
 
-Open (listed in `signoff/pending` once a whole sign-off run exists):
-- Detailed routing, extraction, GDS, DRC, LVS, IR drop and the whole `signoff run` at both levels.
-- Top-level timing on the partition's own views and flat timing with extracted parasitics.
-- Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the late ECO.
+Open (each in `signoff/pending` with its figure):
+- Partition: hold -1.65 ps at one chain head and a 60.5 ps clock slew at two pins. The timing ECO
+  stage (`make channel-eco`) that should fix both on the routed database stops in detailed routing
+  with `DRT-1231` on an untouched flop's pin.
+- Top: placed timing misses the 5% goal at one endpoint, `cfg_rsp_valid` (-79.5 ps), where
+  repair left the path from the router's reset register untouched. The clock tree step stops in
+  hold repair, which ran out of buffers after 15,377 of them (`RSZ-0060`). Routing, GDS and the
+  top's sign-off have not run.
+- Flat timing across both levels, the scan flush through the top's 72 chains, and RTL freeze.
+- Hand-off views and the late ECO.
 
 ## Known weaknesses
 
+- Of the nine mutants of the partition that survived the bench, six are now caught by directed
+  checks (read-latency sweep, `test_mode` held during traffic, a read enable at the start of the
+  datapath reset's read wait, a PHY burst right after `rst_n`). Two (the FIFO's held-entry count
+  and the register block's response-ready register) change nothing visible at the ports. One
+  survives: the register block's response valid held at 1 during `rst_n` only lets a channel take
+  its next request a cycle sooner, which the specification leaves free. The mutation score of
+  sign-off's own run has not been measured since.
+- The router's copy of `TRAIN_CTRL` written one cycle late cannot be seen at the ports, since the
+  earliest read behind a write comes four cycles after its data word.
 - The flow's own SDC (`constraints/dgb_channel/flow.sdc`) carries a two-cycle multicycle path from
   `scan_en`, and the top's flow SDC takes the setup paths of `scan_en` and `test_mode` out of
   repair. Neither is read by `signoff`, whose modes hold both inputs by case analysis, but the
@@ -75,7 +92,10 @@ Open (listed in `signoff/pending` once a whole sign-off run exists):
   specification says so and asks software to reset an idle channel.
 - The partition's configuration link moves at most one word every second cycle, because both of
   its ends are registered at the partition pins.
-- The top's placed timing rests on a scratch abstract of the partition, not on its own views.
+- A word that moves on the `cfg_` or sideband links at either of the first two edges of `rst_n` is
+  lost without a response, since the router's reset is registered twice.
+- The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers, so flat
+  timing may show a few ps less inside the partition than its own run.
 - The CI run takes about 30 minutes on this machine, over the 20 minutes aimed at: mutants take
   about 5, the partition's flow through global placement and its checks about 10, and the early
   run on the top's netlist about 8.
@@ -103,8 +123,12 @@ Other targets:
 |---|---|
 | `make model` | checks the Murphi models of the write retry (about ten minutes) |
 | `make bench` | runs the testbench through `signoff` at both levels |
-| `make channel-place`, `make channel-grt` | partition flow to placement or global route |
-| `make top-synth`, `make top-place` | top flow to synthesis or placement |
+| `make channel-place`, `make channel-grt`, `make channel-finish` | partition flow to placement, global route or GDS |
+| `make channel-views` | the routed partition's abstract, Liberty per corner and GDS for the top |
+| `make channel-eco` | timing ECO on the routed partition; it stops in detailed routing so far (`runs/channel_route_02.rst`) |
+| `make channel-signoff`, `make top-signoff` | the whole of `signoff` on one level |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | top flow to synthesis, placement, clock tree or GDS |
+| `make signoff` | both levels to GDS, `signoff` on each, and the four-state and flat timing checks |
 | `scripts/xcheck.sh` | four-state reset simulation in Icarus at both levels |
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
 | `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA |
