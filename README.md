@@ -43,8 +43,9 @@ that of commit `39b8793`. Nothing is signed off yet: no level has a `SIGNOFF PAS
 
 The partition is 30,779 cells at synthesis against the estimate of 22,000, after the alignment
 FIFO depth was set to 2, the smallest accepted depth. The top is 40,439 cells against 14,000:
-13,368 of them are flip-flops of the spine stations, the router's link buffers and the chain ends,
-and most of the rest are the inverters behind the flops' inverted outputs. Both levels remain under
+13,368 of them are flip-flops of the spine stations, the router's link buffers and the chain ends.
+In the first count (39,084, `runs/top_place_01.rst`), 10,349 cells were the inverters behind the
+flops' inverted outputs; this count was not broken down again. Both levels remain under
 the sign-off size check of 1.5 times their locked ceilings.
 
 ## Status
