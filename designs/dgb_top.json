@@ -17,6 +17,7 @@
     "rtl/dgb_retry_ctrl.sv",
     "rtl/dgb_retry_queue.sv",
     "rtl/dgb_retry_ram.sv",
+    "rtl/dgb_reset_stage.sv",
     "rtl/dgb_skid_buffer.sv",
     "rtl/dgb_station_channel.sv",
     "rtl/dgb_station_dfi.sv",

@@ -48,7 +48,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-signoff top-congestion top-check-floorplan
-.PHONY: top-early top-clean FORCE
+.PHONY: top-early top-clean top-image FORCE
 
 $(TOP_STAMPS)/synth.sha: FORCE
 	$(call top_stamp,$(TOP_SYNTH_INPUTS))
@@ -121,6 +121,11 @@ top-final: $(TOP_DIR)/final.odb
 # Full sign-off of the routed top; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 top-signoff: $(TOP_DIR)/final.odb
 	signoff run signoff/dgb_top.toml $(SIGNOFF_FLAGS) --out build/signoff/dgb_top
+
+# Picture of the placement density for the run records
+top-image: $(TOP_DIR)/placed.odb
+	QT_QPA_PLATFORM=offscreen DGB_IMAGE_DB=$(TOP_DIR)/placed.odb DGB_IMAGE_OUT=runs/img/top_place.png \
+	  DGB_IMAGE_DENSITY=1 openroad -gui -no_init -no_splash -exit flow/dgb_top/layout_image.tcl
 
 # Global route of the placed top, to read the congestion of the spine and the DFI band
 top-congestion: $(TOP_DIR)/placed.odb

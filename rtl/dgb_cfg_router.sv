@@ -43,6 +43,7 @@ module dgb_cfg_router (
   } state_t;
 
   logic        reset_q;
+  logic        port_reset_q;
   state_t      state_q;
   state_t      state_next;
   logic        request_ready_q;
@@ -78,17 +79,26 @@ module dgb_cfg_router (
 
   // Local reset
   // The reset comes from a station 0 register in the DFI band, at the other
-  // end of the spine, and is registered again here. Both port handshakes are
-  // gated with it, so nothing moves on the cfg_ link while the router is held.
+  // end of the spine, and is registered again here.
   always_ff @(posedge clk) begin
     reset_q <= reset_in_n;
   end
+
+  // Port handshake gate
+  // A twin of reset_q gates the ready and valid of the cfg_ ports, so nothing
+  // moves on the link while the router is held. Taken from reset_q, the gate
+  // sat behind its reset tree, 80 ps past the output budget of cfg_rsp_valid.
+  dgb_reset_stage u_port_reset (
+    .clk         (clk),
+    .reset_in_n  (reset_in_n),
+    .reset_out_n (port_reset_q)
+  );
 
   // Request port
   // Its ready register is set only when a word taken in that cycle will be
   // used by the sequence in the next one, so the port holds no request words
   // of its own.
-  assign cfg_req_ready = request_ready_q && reset_q;
+  assign cfg_req_ready = request_ready_q && port_reset_q;
   assign request_take = cfg_req_valid && cfg_req_ready;
 
   always_ff @(posedge clk) begin
@@ -122,7 +132,7 @@ module dgb_cfg_router (
     .out_ready (cfg_rsp_ready)
   );
 
-  assign cfg_rsp_valid = response_port_valid && reset_q;
+  assign cfg_rsp_valid = response_port_valid && port_reset_q;
 
   // Link buffers at the router
   for (genvar k = 0; k < 16; k++) begin : g_link
