@@ -84,12 +84,11 @@ channel-eco-steps:
 	  RUN_LOG_NAME_STEM=6_0_timing_eco run
 	$(CHANNEL_ORFS) FLOW_VARIANT=timing_eco do-6_report do-gds
 
-# Views for the top from the routed partition, one corner a session. They, and sign-off, read the
-# routed database until the timing ECO has completed once (runs/channel_route_02.rst).
+# Views for the top from the final partition, one corner a session
 CHANNEL_VIEWS := $(abspath $(CHANNEL_WORK)/views)
-CHANNEL_FINAL_DB := $(CHANNEL_RESULTS)
-channel-views: channel-finish
-	$(CHANNEL_STAGE) views $(CHANNEL_VIEWS)/dgb_channel_fast.lib finish \
+CHANNEL_FINAL_DB := $(CHANNEL_FINAL)
+channel-views: channel-eco
+	$(CHANNEL_STAGE) views $(CHANNEL_VIEWS)/dgb_channel_fast.lib eco \
 	  $(CHANNEL_COMMON) flow/dgb_channel/views.tcl constraints/dgb_channel/views.sdc -- \
 	  bash -c 'mkdir -p $(CHANNEL_VIEWS) && cp $(CHANNEL_FINAL_DB)/6_final.gds $(CHANNEL_VIEWS)/dgb_channel.gds && \
 	  for corner in slow typ fast; do \
@@ -98,7 +97,7 @@ channel-views: channel-finish
 	    $(CHANNEL_OPENROAD) flow/dgb_channel/views.tcl || exit 1; done'
 
 # Full sign-off of the routed partition; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-channel-signoff: channel-finish
+channel-signoff: channel-eco
 	signoff run signoff/dgb_channel.toml $(SIGNOFF_FLAGS) --out build/signoff/dgb_channel
 
 # Placed timing at the slow corner and size, in both modes

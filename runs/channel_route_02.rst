@@ -5,7 +5,7 @@ This run took ``dgb_channel`` from synthesis to GDS again with the fixes of ``ch
 buffer for each RAM, fed from the input of the nearest leaf buffer, M5 straps every 1.08 um over the
 RAMs, and three M6 strap pairs in each gap between the reserved bands. The full sign-off of the routed
 database left two small misses, for which a scripted ECO on that database was written
-(``flow/dgb_channel/timing_eco.tcl``, ``make channel-eco``). The ECO has not completed yet.
+(``flow/dgb_channel/timing_eco.tcl``, ``make channel-eco``).
 
 Two tries on the way
 --------------------
@@ -68,18 +68,19 @@ every net whose pins changed, routes them again with the rest held (``global_rou
 -start_incremental`` and ``-end_incremental``, then ``detailed_route``), places the fill and writes the
 database of the flow variant ``timing_eco``, whose final report and GDS come from the stock steps.
 
-It has not completed. Three tries stopped in detailed routing on the same pin, of a flop that the ECO
-had not touched::
+Three tries stopped in detailed routing on the same pin, of a flop that the ECO had not touched::
 
     [ERROR DRT-1231] Pin u_wr_side.u_retry_ctrl.u_queue.ring\[7\]\[27\]$_DFFE_PP_/SE does not have access point
 
 The first try let the legalizer move the neighbours; the second locked them; the third also placed
 the hold buffers beside their port buffers and kept two sites clear around each new cell. The flop
-stands 5 um from where the encoder leaf's clone goes. A fourth try also reroutes every net of the cells
-within 5 um of a new cell (5,004 nets); it was still routing (4,006 violations after the first
-iteration) when this record was written. Until the ECO completes, the partition's views and its
-sign-off configuration read the routed database of this run, with the two misses above, and
-``make channel-eco`` stands apart from ``make channel-views``.
+stands 5 um from where the encoder leaf's clone goes. The fourth try also routes again every net of the
+cells within 5 um of a new cell, 5,004 nets in all, and it completed in 18 minutes::
+
+    iteration   0     1    2    3  4
+    violations  4006  216  156  2  0
+
+Its sign-off is in ``channel_route_03``.
 
 What was not checked
 --------------------

@@ -18,3 +18,5 @@ top_place_05,dgb_top,placement,placement,-150.2,-2362.1,12.8,,,,,,
 top_place_06,dgb_top,placement,placement,-79.5,-385.5,14.0,,,,,,
 top_place_07,dgb_top,placement,placement,-79.5,-79.8,14.0,,,,,,
 top_cts_01,dgb_top,placement,placement,-134.7,-1756.7,13.7,,,,,,
+channel_route_03,dgb_channel,signoff (after ECO),extracted,54.8,0,0.09,,0,5320.3,,52.6,
+top_place_08,dgb_top,placement,placement,-3.1,-15.2,13.4,,,,62078,,

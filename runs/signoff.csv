@@ -5,15 +5,15 @@ dgb_channel,bench_read_bytes_per_ns,272.05
 dgb_channel,bench_read_latency_cycles,10
 dgb_channel,bench_retry_loop_cycles,7
 dgb_channel,bench_write_bytes_per_ns,272.05
-dgb_channel,cell_area_um2,5315.46
+dgb_channel,cell_area_um2,5320.27
 dgb_channel,core_area_um2,12017.2
 dgb_channel,die_area_um2,12525.3
 dgb_channel,excepted_endpoints,0
 dgb_channel,exceptions,4
-dgb_channel,hold_slack_ns,-0.00165
+dgb_channel,hold_slack_ns,8.6e-05
 dgb_channel,period_ns,0.941
-dgb_channel,power_mw,48.3426
-dgb_channel,setup_slack_ns,0.06078
+dgb_channel,power_mw,48.3491
+dgb_channel,setup_slack_ns,0.054835
 dgb_channel,synth_cells,30779
 dgb_channel,timed_endpoints,27166
-dgb_channel,wire_length_um,200548
+dgb_channel,wire_length_um,200584

@@ -4,8 +4,8 @@ design = "designs/dgb_channel.json"
 
 [files]
 synth = "build/dgb_channel/results/asap7/dgb_channel/base/1_2_yosys.v"
-odb = "build/dgb_channel/results/asap7/dgb_channel/base/6_final.odb"
-gds = "build/dgb_channel/results/asap7/dgb_channel/base/6_final.gds"
+odb = "build/dgb_channel/results/asap7/dgb_channel/timing_eco/6_final.odb"
+gds = "build/dgb_channel/results/asap7/dgb_channel/timing_eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -13,32 +13,33 @@ distribution.
 
 <img src="runs/img/dgb_channel_route.png" width="140" alt="routed dgb_channel partition">
 
-The routed partition (run `channel_route_02`): the four retry RAMs in their column near the spine
-edge, the M6 straps between the bands kept free for the top.
+The routed partition (run `channel_route_02`, before its timing ECO): the four retry RAMs in their
+column near the spine edge, the M6 straps between the bands kept free for the top.
 
 ## Targets and results
 
 Figures come from the runs named. The partition's RTL is that of commit `a82bfda`, and the top's
-that of commit `39b8793`. Nothing is signed off yet: no level has a `SIGNOFF PASS`.
+that of the commit that adds `runs/top_place_08.rst`. The partition `dgb_channel` is signed off
+(`SIGNOFF PASS`, `runs/channel_route_03.rst`); the top is not.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +60.8 ps | `runs/channel_route_02.rst` |
-| Partition hold at FF, 10 ps uncertainty | slack >= 0 | -1.65 ps at one chain head before the timing ECO | `runs/channel_route_02.rst` |
-| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -79.5 ps at `cfg_rsp_valid`, the only failing endpoint | `runs/top_place_07.rst` |
+| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +54.8 ps | `runs/channel_route_03.rst` |
+| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
+| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -3.1 ps, 9 endpoints | `runs/top_place_08.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
 | Read latency, earliest channel, minus FIFO depth | <= 9 cycles | 10 - 2 = 8 | bench `+test=align` |
 | Partition cells at synthesis | 22,000 planned, 44,000 ceiling | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
 | Top cells at synthesis | 14,000 planned, 28,000 ceiling | 40,439 and the eight partitions | `runs/top_place_04.rst` |
-| Partition utilization | 46% placed | 46.1% placed, 52.6% routed | `runs/channel_place_02.rst`, `runs/channel_route_02.rst` |
+| Partition utilization | 46% placed | 46.1% placed, 52.7% after the ECO | `runs/channel_place_02.rst`, `runs/channel_route_03.rst` |
 | SLVT share | <= 28% of cells | partition 6.8% placed | `runs/channel_place_02.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition 0.84%; top not run | `runs/channel_route_02.rst` |
-| Partition clock slew at TT | <= 60 ps | 60.5 ps at 2 pins before the timing ECO | `runs/channel_route_02.rst` |
-| Coverage over all runs | 90% lines and branches | 98.2% lines, 95.4% branches | `runs/channel_route_02.rst` |
+| Static IR drop | 1% partition, 2% top | partition 0.84%; top not run | `runs/channel_route_03.rst` |
+| Partition clock slew at TT | <= 60 ps | no pin over after the timing ECO | `runs/channel_route_03.rst` |
+| Coverage over all runs | 90% lines and branches | 98.2% lines, 95.4% branches | `runs/channel_route_03.rst` |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
 
 The partition is 30,779 cells at synthesis against the estimate of 22,000, after the alignment
@@ -56,18 +57,15 @@ Closed:
 - Retry protocol model-checked in Murphi before its RTL (`make model`).
 - RTL of both levels at full size; the self-checking testbench passes all nine runs at both
   levels (`signoff run ... --only lock,design,bench`).
-- Partition routed to GDS with a full `signoff run`: 24 items pass, among them drc, lvs, ir, equiv,
-  gatesim, corners and electrical. Its timing views are written one corner a session.
-- Top placed on the partition's own views.
+- Partition routed to GDS, timing ECO on the routed database, and `SIGNOFF PASS` (28 items, among
+  them drc, lvs, ir, equiv, gatesim, corners, electrical, coverage and mutants). Its timing views are
+  written one corner a session.
+- Top placed on the signed-off partition's views within 5% of the period (-3.1 ps).
 
 Open (each in `signoff/pending` with its figure):
-- Partition: hold -1.65 ps at one chain head and a 60.5 ps clock slew at two pins. The timing ECO
-  stage (`make channel-eco`) that should fix both on the routed database stops in detailed routing
-  with `DRT-1231` on an untouched flop's pin.
-- Top: placed timing misses the 5% goal at one endpoint, `cfg_rsp_valid` (-79.5 ps), where
-  repair left the path from the router's reset register untouched. The clock tree step stops in
-  hold repair, which ran out of buffers after 15,377 of them (`RSZ-0060`). Routing, GDS and the
-  top's sign-off have not run.
+- Top: the clock tree step stops in hold repair, which ran out of buffers after 15,377 of them
+  (`RSZ-0060`), and the station clock gates' enables miss by 210 ps after the tree
+  (`runs/top_cts_01.rst`). Routing, GDS and the top's sign-off have not run.
 - Flat timing across both levels, the scan flush through the top's 72 chains, and RTL freeze.
 - Hand-off views and the late ECO.
 
@@ -78,8 +76,9 @@ Open (each in `signoff/pending` with its figure):
   datapath reset's read wait, a PHY burst right after `rst_n`). Two (the FIFO's held-entry count
   and the register block's response-ready register) change nothing visible at the ports. One
   survives: the register block's response valid held at 1 during `rst_n` only lets a channel take
-  its next request a cycle sooner, which the specification leaves free. The mutation score of
-  sign-off's own run has not been measured since.
+  its next request a cycle sooner, which the specification leaves free. Sign-off's own mutation
+  run since then caught all of its sampled mutants and 85% of the control mutants
+  (`runs/channel_route_03.rst`).
 - The router's copy of `TRAIN_CTRL` written one cycle late cannot be seen at the ports, since the
   earliest read behind a write comes four cycles after its data word.
 - The flow's own SDC (`constraints/dgb_channel/flow.sdc`) carries a two-cycle multicycle path from
@@ -95,8 +94,9 @@ Open (each in `signoff/pending` with its figure):
   its ends are registered at the partition pins.
 - A word that moves on the `cfg_` or sideband links at either of the first two edges of `rst_n` is
   lost without a response, since the router's reset is registered twice.
-- The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers, so flat
-  timing may show a few ps less inside the partition than its own run.
+- The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
+  timing ECO its worst hold slack is +0.1 ps, and flat timing, which reads a few ps worse inside a
+  partition than alone, has not been run.
 - The CI run takes about 30 minutes on this machine, over the 20 minutes aimed at: mutants take
   about 5, the partition's flow through global placement and its checks about 10, and the early
   run on the top's netlist about 8.
@@ -125,10 +125,11 @@ Other targets:
 | `make model` | checks the Murphi models of the write retry (about ten minutes) |
 | `make bench` | runs the testbench through `signoff` at both levels |
 | `make channel-place`, `make channel-grt`, `make channel-finish` | partition flow to placement, global route or GDS |
-| `make channel-views` | the routed partition's abstract, Liberty per corner and GDS for the top |
-| `make channel-eco` | timing ECO on the routed partition; it stops in detailed routing so far (`runs/channel_route_02.rst`) |
+| `make channel-views` | the final partition's abstract, Liberty per corner and GDS for the top |
+| `make channel-eco` | timing ECO on the routed partition, ahead of its views and sign-off |
 | `make channel-signoff`, `make top-signoff` | the whole of `signoff` on one level |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | top flow to synthesis, placement, clock tree or GDS |
+| `make top-image` | picture of the top's placement density |
 | `make signoff` | both levels to GDS, `signoff` on each, and the four-state and flat timing checks |
 | `scripts/xcheck.sh` | four-state reset simulation in Icarus at both levels |
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
