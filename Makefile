@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test ci model bench signoff early clean
+.PHONY: all test ci model bench signoff early clean top-scan-flush
 
 all: signoff
 
@@ -33,6 +33,12 @@ signoff:
 
 # signoff's early checks on each level's placed database
 early: channel-early top-early
+
+# scan shift through the top's 72 chains, with the partition netlist linked
+TOP_SCAN_DB ?= build/dgb_top/final.odb
+TOP_SCAN_PARTITION ?= build/dgb_channel/results/asap7/dgb_channel/timing_eco/6_final.v
+top-scan-flush:
+	SCAN_FLUSH_WORK=$(BUILD)/verif/scan_top bash scripts/scan_flush.sh $(TOP_SCAN_DB) dgb_top $(TOP_SCAN_PARTITION)
 
 # what CI runs on every landing
 test ci:

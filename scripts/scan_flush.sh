@@ -4,8 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/scan_flush.sh NETLIST.v|DB.odb TOP [OTHER_NETLIST.v ...] [--max-length N]
-       scripts/scan_flush.sh --case tests/cases/CASE.sed"
-work=build/verif/scan
+       scripts/scan_flush.sh --case tests/cases/CASE.sed
+SCAN_FLUSH_WORK names the work folder, build/verif/scan by default."
+work=${SCAN_FLUSH_WORK:-build/verif/scan}
 mkdir -p "$work"
 netlists=()
 top=""
@@ -20,11 +21,13 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# A case damages a copy of its netlist
+# A case damages a copy of its netlist and links the others as they are
+run=$top
 if [ -n "$case_file" ]; then
   source_netlist=$(sed -n 's/^# netlist: *//p' "$case_file")
   top=$(sed -n 's/^# top: *//p' "$case_file")
-  netlists=("$work/case_$(basename "$source_netlist")")
+  run=$(basename "$case_file" .sed)
+  netlists=("$work/case_$(basename "$source_netlist")" $(sed -n 's/^# link: *//p' "$case_file"))
   sed -f "$case_file" "$source_netlist" > "${netlists[0]}" || exit 2
   if cmp -s "$source_netlist" "${netlists[0]}"; then
     echo "scan_flush: $case_file changes nothing in $source_netlist" >&2
@@ -38,7 +41,7 @@ fi
 
 # Netlist from a database
 if [[ ${netlists[0]} == *.odb ]]; then
-  written=$work/$(basename "${netlists[0]}" .odb).v
+  written=$work/$top.v
   echo "read_db ${netlists[0]}; write_verilog $written" > "$work/write_netlist.tcl"
   openroad -no_init -no_splash -threads 2 -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
     || { tail "$work/write_netlist.log"; exit 2; }
@@ -64,7 +67,7 @@ fi
   for cell in $(grep -ho '^ *\(TAPCELL\|FILLER\|DECAP\)[0-9A-Za-z_]* ' "${netlists[@]}" | sort -u); do
     echo "module $cell (); endmodule"
   done
-} > "$work/extra_cells.v"
+} > "$work/$run.extra_cells.v"
 
 # Chains and flip-flops in the netlist, the partitions' own flops counted once for each instance
 chains=$(awk -v top="$top" '$1 == "module" { name = $2; sub(/[ (;].*/, "", name); inside = (name == top) }
@@ -76,7 +79,7 @@ flops=$(awk -v top="$top" '
     return sum
   }
   $1 == "module" { name = $2; sub(/[ (;].*/, "", name); defined[name] = 1; next }
-  $1 ~ /^(SDF|DFF)/ { own[name]++; next }
+  $1 ~ /^(SDF|DFF|ASYNC_DFF)/ { own[name]++; next }
   NF >= 2 && $1 ~ /^[A-Za-z_]/ { used[name, $1]++ }
   END { print total(top) }' "${netlists[@]}")
 if [ -z "$chains" ] || [ "$flops" -eq 0 ]; then
@@ -87,12 +90,12 @@ fi
 echo "scan_flush: $top, $chains chains, $flops flip-flops, lengths searched up to $max_length"
 
 # Shift
-log=$work/$top.log
+log=$work/$run.log
 iverilog -g2012 -s dgb_scan_flush -DDUT="$top" -P dgb_scan_flush.CHAINS="$chains" \
-  -P dgb_scan_flush.MAX_LENGTH="$max_length" -o "$work/$top.vvp" \
-  tests/scan/dgb_scan_flush.sv "${netlists[@]}" "$work/cells.v" "$work/extra_cells.v" macros/fakeregfile_64x64.v \
+  -P dgb_scan_flush.MAX_LENGTH="$max_length" -o "$work/$run.vvp" \
+  tests/scan/dgb_scan_flush.sv "${netlists[@]}" "$work/cells.v" "$work/$run.extra_cells.v" macros/fakeregfile_64x64.v \
   > "$log" 2>&1 || { head -20 "$log"; echo "scan_flush: $top does not elaborate"; exit 2; }
-vvp -n "$work/$top.vvp" >> "$log" 2>&1
+vvp -n "$work/$run.vvp" >> "$log" 2>&1
 grep '^SCAN' "$log"
 status=2
 if grep -q '^SCAN PASS' "$log"; then
