@@ -221,7 +221,7 @@ stations as the data, so every partition leaves reset in the same cycle. Each
 partition registers it once more at its pin. Station 0's stall and valid
 registers take ``rst_n`` straight from the port, so the DFI ports refuse
 transfers from the first edge of the reset. The router at the north end and
-the link and sideband handshakes in each station 1 stand up to 700 um from
+the link and sideband handshakes in each station 1 stand up to 735 um from
 ``rst_n``, so they take it registered twice, in the DFI band and beside
 them, and their ports refuse transfers from the second edge. No path runs from
 the ``rst_n`` port to a register outside the DFI band. After release each partition
@@ -272,11 +272,11 @@ jogs from M7 into the spine.
 Top
 ~~~
 
-The top is 260 um wide and 700 um tall. A DFI band 24 um tall runs along the
+The top is 303.2 um wide and 734.56 um tall. A DFI band 58.56 um tall runs along the
 south edge and holds station 0 of every channel, with the ``dfi_`` ports,
 ``clk`` and ``rst_n`` on the south edge in channel and lane order. Above it
 the four pairs stack with 6 um plain channels between them, within the limit
-of 10 um. The spine, 92 um wide, runs up the middle to the north edge, where
+of 10 um. The spine, 140.9 um wide, runs up the middle to the north edge, where
 the ``cfg_``, ``scan_`` and ``test_mode`` ports are. The ``phy_`` ports of each channel lie on the west or
 east die edge, 2 um from its partition's PHY edge.
 
@@ -405,17 +405,17 @@ The south edge carries 8 x 533 = 4,264 ``dfi_`` pins, plus ``clk`` and
 ``rst_n``, 4,266 in all. South-edge pins need vertical layers.
 
 ===========================  =====================  =========================
-Layer (pitch)                Tracks on 260 um       Places, one track apart
+Layer (pitch)                Tracks on 303.2 um     Places, one track apart
 ===========================  =====================  =========================
-M5 (0.048 um)                5,416                  2,708
-M7 (0.064 um)                4,062                  2,031
-M5 and M7                    9,478                  4,739
+M5 (0.048 um)                6,316                  3,158
+M7 (0.064 um)                4,737                  2,368
+M5 and M7                    11,053                 5,526
 ===========================  =====================  =========================
 
 Neither layer alone holds 4,266 pins at two-track spacing, and both together
-are 90% full, so the pins use both M5 and M7. The edge could not be
+are 77% full, so the pins use both M5 and M7. The edge could not be
 narrower than 4,266 / (1/0.096 + 1/0.128) = 234 um. Each channel's slice of
-32.5 um holds its 533 pins in 591 places.
+37.9 um holds its 533 pins in about 689 places.
 
 The PHY pins of one channel, 709 with the sideband and training buses, lie on
 the die edge beside its partition. That stretch has 1,708 places on M4, so it
@@ -425,33 +425,34 @@ Top outline and spine
 ~~~~~~~~~~~~~~~~~~~~~
 
 The width is two partitions, their 2 um to the die edge and the spine:
-2 + 82 + 92 + 82 + 2 = 260 um, which also covers the 234 um that the south
+2 + 79.2 + 140.9 + 79.2 + 2 = 303.2 um, which also covers the 234 um that the south
 edge needs. The height is the DFI band, four pairs and three channels, with
-2 um left at the north edge: 24 + 4 x 164 + 3 x 6 + 2 = 700 um.
+about 2 um left at the north edge: 58.56 + 4 x 158.2 + 3 x 6 + 2 = 734.56 um.
+Both the band and the spine grew in steps of 4.32 um, the common multiple of
+the row height and the M4 to M7 pitches, so that the partitions stay on the
+tracks.
 
 The spine's width is not set by cell area. Station 1 of a pair is 2 x 533 flops,
-about 400 um² against 15,000 um² of spine beside the pair. Its width is set by
-the vertical wiring. The busiest cross-section is at the bottom of pair 0,
-where all 4,264 DFI wires pass. Above pair k the count falls by the 1,066 DFI
-wires of that pair and rises by its 336 link, training and scan wires, which
-come down from the north.
+about 400 um² against 15,000 um² of spine beside the pair. Its width and the
+band's height are set by the wiring. The busiest vertical cross-section is at
+the bottom of pair 0, where all 4,264 DFI wires pass. Above pair k the count
+falls by the 1,066 DFI wires of that pair and rises by its 336 link, training
+and scan wires, which come down from the north. The busiest horizontal one is
+at the spine's edges inside the DFI band, since each channel's ports lie under
+its own column and the four channels of one side, about 2,100 wires, turn into
+the spine there.
 
-=================================================  ===========
-Vertical tracks at the bottom of pair 0            Tracks
-=================================================  ===========
-spine M5, 92 / 0.048                               1,916
-spine M7, 92 / 0.064                               1,437
-M7 over the two partitions, 2 x 82 / 0.064         2,562
-total                                              5,915
-=================================================  ===========
-
-The spine alone (3,353 tracks) cannot carry 4,264 wires, so the plan relies on
-M7 over the partitions. With it the worst cross-section is 72% full
-*(estimate)*, before vias for the power grid. The first top global route
-confirms the spine width and the band height.
-
-The DFI band holds 4,264 station 0 flops of about 0.38 um² each, 1,616 um² in
-a band of 260 x 24 = 6,240 um² (26%), plus hold buffers on the DFI inputs.
+The first plan, with a 92 um spine and a 24 um band, counted on M7 over the
+partitions for the vertical buses. A wire over a partition can only turn where
+the partition's obstructions end, so those tracks serve only buses that run the
+full height, and the band had about 1,000 horizontal tracks for the 2,100 wires.
+Its first global route (``runs/top_cts_02.rst``) overflowed by 182,395 at the
+foot of the spine and over the lower partitions. With the vertical layers of
+the spine alone (M3, M5 and M7 at 0.036, 0.048 and 0.064 um, about 64 tracks
+a um, 45 after the grid's share) the foot needs about 95 um for the DFI wires
+and the station cells' own wiring on top. The horizontal layers (M2, M4 and M6,
+about 62 tracks a um, 43 after the grid's share) need about 50 um of band for
+the 2,100 turning wires.
 
 Station count
 ~~~~~~~~~~~~~
@@ -496,7 +497,7 @@ Design*, section 3. A path across a boundary runs register to register, here
 with no logic between, so the whole period less uncertainty is interconnect
 budget. The method gives 60% of it to the real wire and keeps 40% in reserve.
 On the west edge the wire is outside the partition, since a top station
-anywhere in the 92 um spine lies up to 90 um from the pins it serves, while
+anywhere in the 141 um spine lies up to 140 um from the pins it serves, while
 the pin register inside sits at the pin. The top therefore gets the 60% share
 as the partition's input and output delay, and the partition keeps 40%.
 

@@ -37,7 +37,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v flow/dgb_top/config.mk $(TOP_SDC) $(TO
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_top/buffer_ports.tcl \
 	flow/dgb_top/post_global_place.tcl flow/dgb_top/scan_stitch.tcl flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl
 
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/pre_cts.tcl flow/dgb_top/post_cts.tcl
+include flow/dgb_top/cts.mk
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
+	flow/dgb_top/post_cts.tcl flow/dgb_top/partition_clock.tcl $(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk $(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
 
 # Checksums of the named files and of the settings that reach the flow
@@ -93,7 +95,7 @@ TOP_REPORT = $(TOP_ORFS) DGB_REPORT_TREE=1 RUN_SCRIPT=$(abspath flow/dgb_top/rep
 $(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_DIR)/placed.odb
 	rm -f $(TOP_RESULTS)/4_*
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	$(TOP_REPORT) DGB_REPORT_ODB=4_cts.odb DGB_REPORT_SDC=4_cts.sdc DGB_REPORT_OUT=$(TOP_WORK)/cts_timing.rpt \
 		RUN_LOG_NAME_STEM=4_2_timing run

@@ -53,6 +53,8 @@ sources.VDD = [
   ["M9", 182.540, 25.000],
   ["M9", 222.540, 25.000],
   ["M9", 230.540, 25.000],
+  ["M9", 270.540, 25.000],
+  ["M9", 278.540, 25.000],
   ["M9", 22.540, 75.000],
   ["M9", 30.540, 75.000],
   ["M9", 70.540, 75.000],
@@ -63,6 +65,8 @@ sources.VDD = [
   ["M9", 182.540, 75.000],
   ["M9", 222.540, 75.000],
   ["M9", 230.540, 75.000],
+  ["M9", 270.540, 75.000],
+  ["M9", 278.540, 75.000],
   ["M9", 22.540, 125.000],
   ["M9", 30.540, 125.000],
   ["M9", 70.540, 125.000],
@@ -73,6 +77,8 @@ sources.VDD = [
   ["M9", 182.540, 125.000],
   ["M9", 222.540, 125.000],
   ["M9", 230.540, 125.000],
+  ["M9", 270.540, 125.000],
+  ["M9", 278.540, 125.000],
   ["M9", 22.540, 175.000],
   ["M9", 30.540, 175.000],
   ["M9", 70.540, 175.000],
@@ -83,6 +89,8 @@ sources.VDD = [
   ["M9", 182.540, 175.000],
   ["M9", 222.540, 175.000],
   ["M9", 230.540, 175.000],
+  ["M9", 270.540, 175.000],
+  ["M9", 278.540, 175.000],
   ["M9", 22.540, 225.000],
   ["M9", 30.540, 225.000],
   ["M9", 70.540, 225.000],
@@ -93,6 +101,8 @@ sources.VDD = [
   ["M9", 182.540, 225.000],
   ["M9", 222.540, 225.000],
   ["M9", 230.540, 225.000],
+  ["M9", 270.540, 225.000],
+  ["M9", 278.540, 225.000],
   ["M9", 22.540, 275.000],
   ["M9", 30.540, 275.000],
   ["M9", 70.540, 275.000],
@@ -103,6 +113,8 @@ sources.VDD = [
   ["M9", 182.540, 275.000],
   ["M9", 222.540, 275.000],
   ["M9", 230.540, 275.000],
+  ["M9", 270.540, 275.000],
+  ["M9", 278.540, 275.000],
   ["M9", 22.540, 325.000],
   ["M9", 30.540, 325.000],
   ["M9", 70.540, 325.000],
@@ -113,6 +125,8 @@ sources.VDD = [
   ["M9", 182.540, 325.000],
   ["M9", 222.540, 325.000],
   ["M9", 230.540, 325.000],
+  ["M9", 270.540, 325.000],
+  ["M9", 278.540, 325.000],
   ["M9", 22.540, 375.000],
   ["M9", 30.540, 375.000],
   ["M9", 70.540, 375.000],
@@ -123,6 +137,8 @@ sources.VDD = [
   ["M9", 182.540, 375.000],
   ["M9", 222.540, 375.000],
   ["M9", 230.540, 375.000],
+  ["M9", 270.540, 375.000],
+  ["M9", 278.540, 375.000],
   ["M9", 22.540, 425.000],
   ["M9", 30.540, 425.000],
   ["M9", 70.540, 425.000],
@@ -133,6 +149,8 @@ sources.VDD = [
   ["M9", 182.540, 425.000],
   ["M9", 222.540, 425.000],
   ["M9", 230.540, 425.000],
+  ["M9", 270.540, 425.000],
+  ["M9", 278.540, 425.000],
   ["M9", 22.540, 475.000],
   ["M9", 30.540, 475.000],
   ["M9", 70.540, 475.000],
@@ -143,6 +161,8 @@ sources.VDD = [
   ["M9", 182.540, 475.000],
   ["M9", 222.540, 475.000],
   ["M9", 230.540, 475.000],
+  ["M9", 270.540, 475.000],
+  ["M9", 278.540, 475.000],
   ["M9", 22.540, 525.000],
   ["M9", 30.540, 525.000],
   ["M9", 70.540, 525.000],
@@ -153,6 +173,8 @@ sources.VDD = [
   ["M9", 182.540, 525.000],
   ["M9", 222.540, 525.000],
   ["M9", 230.540, 525.000],
+  ["M9", 270.540, 525.000],
+  ["M9", 278.540, 525.000],
   ["M9", 22.540, 575.000],
   ["M9", 30.540, 575.000],
   ["M9", 70.540, 575.000],
@@ -163,16 +185,20 @@ sources.VDD = [
   ["M9", 182.540, 575.000],
   ["M9", 222.540, 575.000],
   ["M9", 230.540, 575.000],
+  ["M9", 270.540, 575.000],
+  ["M9", 278.540, 575.000],
   ["M9", 22.540, 625.000],
   ["M9", 30.540, 625.000],
   ["M9", 70.540, 625.000],
   ["M9", 78.540, 625.000],
-  ["M9", 118.540, 625.000],
+  ["M9", 118.540, 625.00.540, 625.000],
   ["M9", 126.540, 625.000],
   ["M9", 174.540, 625.000],
   ["M9", 182.540, 625.000],
   ["M9", 222.540, 625.000],
   ["M9", 230.540, 625.000],
+  ["M9", 270.540, 625.000],
+  ["M9", 278.540, 625.000],
   ["M9", 22.540, 675.000],
   ["M9", 30.540, 675.000],
   ["M9", 70.540, 675.000],
@@ -182,7 +208,21 @@ sources.VDD = [
   ["M9", 174.540, 675.000],
   ["M9", 182.540, 675.000],
   ["M9", 222.540, 675.000],
-  ["M9", 230.540, 675.000]
+  ["M9", 230.540, 675.000],
+  ["M9", 270.540, 675.000],
+  ["M9", 278.540, 675.000],
+  ["M9", 22.540, 725.000],
+  ["M9", 30.540, 725.000],
+  ["M9", 70.540, 725.000],
+  ["M9", 78.540, 725.000],
+  ["M9", 118.540, 725.000],
+  ["M9", 126.540, 725.000],
+  ["M9", 174.540, 725.000],
+  ["M9", 182.540, 725.000],
+  ["M9", 222.540, 725.000],
+  ["M9", 230.540, 725.000],
+  ["M9", 270.540, 725.000],
+  ["M9", 278.540, 725.000]
 ]
 sources.VSS = [
   ["M9", 42.540, 50.000],
@@ -195,6 +235,7 @@ sources.VSS = [
   ["M9", 202.540, 50.000],
   ["M9", 242.540, 50.000],
   ["M9", 250.540, 50.000],
+  ["M9", 298.540, 50.000],
   ["M9", 42.540, 100.000],
   ["M9", 50.540, 100.000],
   ["M9", 98.540, 100.000],
@@ -205,6 +246,7 @@ sources.VSS = [
   ["M9", 202.540, 100.000],
   ["M9", 242.540, 100.000],
   ["M9", 250.540, 100.000],
+  ["M9", 298.540, 100.000],
   ["M9", 42.540, 150.000],
   ["M9", 50.540, 150.000],
   ["M9", 98.540, 150.000],
@@ -215,6 +257,7 @@ sources.VSS = [
   ["M9", 202.540, 150.000],
   ["M9", 242.540, 150.000],
   ["M9", 250.540, 150.000],
+  ["M9", 298.540, 150.000],
   ["M9", 42.540, 200.000],
   ["M9", 50.540, 200.000],
   ["M9", 98.540, 200.000],
@@ -225,6 +268,7 @@ sources.VSS = [
   ["M9", 202.540, 200.000],
   ["M9", 242.540, 200.000],
   ["M9", 250.540, 200.000],
+  ["M9", 298.540, 200.000],
   ["M9", 42.540, 250.000],
   ["M9", 50.540, 250.000],
   ["M9", 98.540, 250.000],
@@ -235,6 +279,7 @@ sources.VSS = [
   ["M9", 202.540, 250.000],
   ["M9", 242.540, 250.000],
   ["M9", 250.540, 250.000],
+  ["M9", 298.540, 250.000],
   ["M9", 42.540, 300.000],
   ["M9", 50.540, 300.000],
   ["M9", 98.540, 300.000],
@@ -245,6 +290,7 @@ sources.VSS = [
   ["M9", 202.540, 300.000],
   ["M9", 242.540, 300.000],
   ["M9", 250.540, 300.000],
+  ["M9", 298.540, 300.000],
   ["M9", 42.540, 350.000],
   ["M9", 50.540, 350.000],
   ["M9", 98.540, 350.000],
@@ -255,6 +301,7 @@ sources.VSS = [
   ["M9", 202.540, 350.000],
   ["M9", 242.540, 350.000],
   ["M9", 250.540, 350.000],
+  ["M9", 298.540, 350.000],
   ["M9", 42.540, 400.000],
   ["M9", 50.540, 400.000],
   ["M9", 98.540, 400.000],
@@ -265,6 +312,7 @@ sources.VSS = [
   ["M9", 202.540, 400.000],
   ["M9", 242.540, 400.000],
   ["M9", 250.540, 400.000],
+  ["M9", 298.540, 400.000],
   ["M9", 42.540, 450.000],
   ["M9", 50.540, 450.000],
   ["M9", 98.540, 450.000],
@@ -275,6 +323,7 @@ sources.VSS = [
   ["M9", 202.540, 450.000],
   ["M9", 242.540, 450.000],
   ["M9", 250.540, 450.000],
+  ["M9", 298.540, 450.000],
   ["M9", 42.540, 500.000],
   ["M9", 50.540, 500.000],
   ["M9", 98.540, 500.000],
@@ -285,6 +334,7 @@ sources.VSS = [
   ["M9", 202.540, 500.000],
   ["M9", 242.540, 500.000],
   ["M9", 250.540, 500.000],
+  ["M9", 298.540, 500.000],
   ["M9", 42.540, 550.000],
   ["M9", 50.540, 550.000],
   ["M9", 98.540, 550.000],
@@ -295,6 +345,7 @@ sources.VSS = [
   ["M9", 202.540, 550.000],
   ["M9", 242.540, 550.000],
   ["M9", 250.540, 550.000],
+  ["M9", 298.540, 550.000],
   ["M9", 42.540, 600.000],
   ["M9", 50.540, 600.000],
   ["M9", 98.540, 600.000],
@@ -305,6 +356,7 @@ sources.VSS = [
   ["M9", 202.540, 600.000],
   ["M9", 242.540, 600.000],
   ["M9", 250.540, 600.000],
+  ["M9", 298.540, 600.000],
   ["M9", 42.540, 650.000],
   ["M9", 50.540, 650.000],
   ["M9", 98.540, 650.000],
@@ -314,5 +366,17 @@ sources.VSS = [
   ["M9", 194.540, 650.000],
   ["M9", 202.540, 650.000],
   ["M9", 242.540, 650.000],
-  ["M9", 250.540, 650.000]
+  ["M9", 250.540, 650.000],
+  ["M9", 298.540, 650.000],
+  ["M9", 42.540, 700.000],
+  ["M9", 50.540, 700.000],
+  ["M9", 98.540, 700.000],
+  ["M9", 106.540, 700.000],
+  ["M9", 146.540, 700.000], 700.000],
+  ["M9", 154.540, 700.000],
+  ["M9", 194.540, 700.000],
+  ["M9", 202.540, 700.000],
+  ["M9", 242.540, 700.000],
+  ["M9", 250.540, 700.000],
+  ["M9", 298.540, 700.000]
 ]

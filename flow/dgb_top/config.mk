@@ -36,10 +36,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_LIB_FAST)
 
 # Floorplan
-export DIE_AREA = 0 0 260 700
+export DIE_AREA = 0 0 303.2 734.56
 # The core stands 1 um clear of the south and north edges, where the ports on M5 would otherwise
 # take the vias of the first supply rail.
-export CORE_AREA = 0.540 1.080 259.416 698.760
+export CORE_AREA = 0.540 1.080 302.616 733.320
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl

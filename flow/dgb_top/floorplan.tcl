@@ -13,7 +13,7 @@ set die_height [ord::dbu_to_microns [$die dy]]
 set channel_master [[ord::get_db] findMaster dgb_channel]
 set channel_width [ord::dbu_to_microns [$channel_master getWidth]]
 set channel_height [ord::dbu_to_microns [$channel_master getHeight]]
-set band_height 24.0
+set band_height 58.56
 set plain_channel 6.0
 set phy_gap 2.0
 
