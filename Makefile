@@ -24,12 +24,16 @@ bench:
 	signoff run signoff/dgb_channel.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_channel
 
 # both levels from synthesis to GDS, the whole of signoff on each, then the project's own checks:
-# four-state reset simulation and flat timing across the levels
+# four-state reset simulation, scan flush through the top's chains and flat timing across the levels.
+# Every step runs, and the target fails if any of them did.
 signoff:
 	$(MAKE) channel-views
-	$(MAKE) -k channel-signoff top-signoff
-	bash scripts/xcheck.sh top channel
-	bash scripts/flat_timing.sh
+	status=0; \
+	$(MAKE) -k channel-signoff top-signoff || status=1; \
+	bash scripts/xcheck.sh top channel || status=1; \
+	$(MAKE) top-scan-flush || status=1; \
+	bash scripts/flat_timing.sh || status=1; \
+	exit $$status
 
 # signoff's early checks on each level's placed database
 early: channel-early top-early

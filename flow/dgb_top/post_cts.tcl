@@ -13,6 +13,24 @@ dgb_clock::balance $root_net
 # The SDC is read once, after the trunk: a port's input delay with a reference pin can't be replaced in OpenSTA
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+
+# A PHY lane port faces its partition pin 2 um away with no rows between them, so no buffer can stand on
+# that net: hold buffers put there could not be legalised (DPL-0036). Those nets stay untouched.
+set lane_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { ![string match phy_* [$bterm getName]] || $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "dgb_channel" } {
+      $net setDoNotTouch 1
+      lappend lane_nets $net
+      break
+    }
+  }
+}
+utl::info FLW 930 "[llength $lane_nets] PHY lane nets kept free of repair buffers"
 repair_timing_helper
 detailed_placement
 check_placement -verbose
