@@ -291,19 +291,32 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge, between the pins of channels
-3 and 4, and runs up the spine as a trunk with one tap per pair. The tap sits at the height of the two partitions'
-clock pins, which are at the middle of their west edges, and also serves the
-pair's station 1 registers. Station 0 is fed near the root in the DFI band.
-Each partition balances its own tree from its clock pin.
+3 and 4. The top's own registers, 13,369 clock pins with the stations' 32
+clock gates, get the tree builder's H-tree, with repeaters every 100 um. Its
+repeaters from the port end about 240 um up the spine, and there the
+partitions' trunk begins (``flow/dgb_top/partition_clock.tcl``). The trunk
+runs north and south along the middle of the spine with a tap at each pair's
+height, and a branch buffer at each tap drives the wire across the spine to
+each partition's clock pin, at the middle of its spine-side edge. Each
+partition balances its own tree from its clock pin.
 
 The top's tree delivers the clock to each partition pin earlier than to its
-own station registers by the partition's insertion delay, as the partition's
-timing views report it. Partition registers and top registers then see the
-same edge at the same time. In the partition's own constraints, the port
-budgets are referred to that time, one insertion delay after the edge at the
-clock pin. Skew between a top station and the partition registers it talks to
+own registers by the partition's mean insertion delay, as the partition's
+views report it (204.7 ps at SS and 133.9 ps at FF, ``views/insertion_*.txt``).
+The trunk costs about 0.7 ps a um, so the north pair's pins cannot see the
+clock before about 520 ps at SS. The register tree's roots therefore get delay
+buffers until the north pins meet their target, and each nearer branch gets
+its own, so that partition registers and top registers see the same edge at
+the same time. In the partition's own constraints, the port budgets are
+referred to that time, one insertion delay after the edge at the clock pin.
+Skew between a top station and the partition registers it talks to
 stays within 5% of the period, 47 ps, in flat timing (*Physically Aware
 Synthesis and Hierarchical Design*, section 4).
+
+The price is a mean clock arrival at the registers of about 750 ps at SS.
+Port budgets count from that mean, and OpenSTA gives no common-path credit
+between a port's reference register and the capturing one, so every port path
+pays 5% on-chip variation on the whole arrival on both sides.
 
 Registers with an enable in banks of 64 bits or more are clock gated through
 ``dgb_clock_gate``, whose test enable is ``scan_en``.

@@ -40,7 +40,9 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_t
 include flow/dgb_top/cts.mk
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
 	flow/dgb_top/post_cts.tcl flow/dgb_top/partition_clock.tcl $(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk $(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
+include flow/dgb_top/route.mk
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk $(CHANNEL_VIEWS)/dgb_channel.gds \
+	flow/dgb_top/pre_final_report.tcl
 
 # Checksums of the named files and of the settings that reach the flow
 define top_stamp
@@ -103,7 +105,7 @@ $(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_DIR)/placed.odb
 # Global route with its repair, then timing on its parasitics
 $(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	$(TOP_REPORT) DGB_REPORT_ODB=5_1_grt.odb DGB_REPORT_SDC=5_1_grt.sdc DGB_REPORT_OUT=$(TOP_WORK)/grt_timing.rpt \
 		RUN_LOG_NAME_STEM=5_0_timing run
@@ -111,7 +113,7 @@ $(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
 # Detailed route, fill, the final database and the GDS with the partitions' GDS merged in
 $(TOP_DIR)/final.odb: $(TOP_DIR)/grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 		do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds

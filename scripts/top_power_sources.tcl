@@ -29,5 +29,10 @@ foreach net_name {VDD VSS} offset {25.0 50.0} {
       }
     }
   }
-  puts "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
+  # One line a point: OpenROAD's log drops part of a single long line
+  puts "sources.$net_name = \["
+  foreach point $points {
+    puts "  $point,"
+  }
+  puts "\]"
 }

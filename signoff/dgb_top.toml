@@ -191,7 +191,7 @@ sources.VDD = [
   ["M9", 30.540, 625.000],
   ["M9", 70.540, 625.000],
   ["M9", 78.540, 625.000],
-  ["M9", 118.540, 625.00.540, 625.000],
+  ["M9", 118.540, 625.000],
   ["M9", 126.540, 625.000],
   ["M9", 174.540, 625.000],
   ["M9", 182.540, 625.000],
@@ -222,7 +222,7 @@ sources.VDD = [
   ["M9", 222.540, 725.000],
   ["M9", 230.540, 725.000],
   ["M9", 270.540, 725.000],
-  ["M9", 278.540, 725.000]
+  ["M9", 278.540, 725.000],
 ]
 sources.VSS = [
   ["M9", 42.540, 50.000],
@@ -372,11 +372,11 @@ sources.VSS = [
   ["M9", 50.540, 700.000],
   ["M9", 98.540, 700.000],
   ["M9", 106.540, 700.000],
-  ["M9", 146.540, 700.000], 700.000],
+  ["M9", 146.540, 700.000],
   ["M9", 154.540, 700.000],
   ["M9", 194.540, 700.000],
   ["M9", 202.540, 700.000],
   ["M9", 242.540, 700.000],
   ["M9", 250.540, 700.000],
-  ["M9", 298.540, 700.000]
+  ["M9", 298.540, 700.000],
 ]
