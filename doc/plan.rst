@@ -14,6 +14,14 @@ What is seen at the ports and in the registers is specified in
 describes the structure behind it: the pipeline, the floorplan, the clock and
 power plan, and the derivation of the main sizes and margins.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2e07a34``. A later RTL change needs a reason from
+a report, a review or a failing test. At freeze the partition's die is
+79.164 x 158.22 um (core 77.004 x 156.06 um) and the top's is
+303.2 x 734.56 um (core 302.076 x 732.24 um).
+
 The block and its two levels
 ----------------------------
 

@@ -34,13 +34,13 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# sources, testbench and mutants
-step "top: lock, design, bench, mutants" \
+# sources, testbench, coverage (from the RTL freeze on) and mutants
+step "top: lock, design, bench, coverage, mutants" \
     signoff_step build/ci/function_top.log signoff/dgb_top.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_function_top
-step "channel: lock, design, bench" \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
+step "channel: lock, design, bench, coverage" \
     signoff_step build/ci/function_channel.log signoff/dgb_channel.toml \
-    --only lock,design,bench --out build/signoff/ci_function_channel
+    --only lock,design,bench,coverage --out build/signoff/ci_function_channel
 
 # partition through global placement, with its own checks
 step "channel: flow through global placement" make channel-ci

@@ -39,7 +39,7 @@ that of the commit that adds `runs/top_place_08.rst`. The partition `dgb_channel
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
 | Static IR drop | 1% partition, 2% top | partition 0.84%; top not run | `runs/channel_route_03.rst` |
 | Partition clock slew at TT | <= 60 ps | no pin over after the timing ECO | `runs/channel_route_03.rst` |
-| Coverage over all runs | 90% lines and branches | 98.2% lines, 95.4% branches | `runs/channel_route_03.rst` |
+| Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
 
 The partition is 30,779 cells at synthesis against the estimate of 22,000, after the alignment
@@ -48,6 +48,17 @@ FIFO depth was set to 2, the smallest accepted depth. The top is 40,439 cells ag
 In the first count (39,084, `runs/top_place_01.rst`), 10,349 cells were the inverters behind the
 flops' inverted outputs; this count was not broken down again. Both levels remain under
 the sign-off size check of 1.5 times their locked ceilings.
+
+## RTL freeze
+
+The RTL of both levels is frozen at commit `2e07a34` (the files under `rtl/` and `macros/`
+as of that commit; the partition's RTL last changed in `a82bfda`). From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit. Areas at freeze:
+
+| Level | Die | Core |
+|---|---|---|
+| `dgb_channel` | 79.164 x 158.22 um, 12,525 um² | 77.004 x 156.06 um, 12,017 um² |
+| `dgb_top` | 303.2 x 734.56 um, 222,719 um² | 302.076 x 732.24 um, 221,192 um² |
 
 ## Status
 
@@ -60,14 +71,22 @@ Closed:
 - Partition routed to GDS, timing ECO on the routed database, and `SIGNOFF PASS` (28 items, among
   them drc, lvs, ir, equiv, gatesim, corners, electrical, coverage and mutants). Its timing views are
   written one corner a session.
-- Top placed on the signed-off partition's views within 5% of the period (-3.1 ps).
+- Top placed on the signed-off partition's views within 5% of the period (-3.1 ps on the
+  260 x 700 um floorplan, `runs/top_place_08.rst`).
+
+- Scan shift through all 72 chains of the top with the partition's netlist linked
+  (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
+  clock tree database of this session.
 
 Open (each in `signoff/pending` with its figure):
-- Top: the clock tree step stops in hold repair, which ran out of buffers after 15,377 of them
-  (`RSZ-0060`), and the station clock gates' enables miss by 210 ps after the tree
-  (`runs/top_cts_01.rst`). Routing, GDS and the top's sign-off have not run.
-- Flat timing across both levels, the scan flush through the top's 72 chains, and RTL freeze.
-- Hand-off views and the late ECO.
+- Top: the first global route of the 260 x 700 um floorplan overflowed at the foot of the spine
+  and in the DFI band, so the die grew to 303.2 x 734.56 um (`runs/top_cts_02.rst`). That
+  floorplan's route still overflowed over the lower pair's partition edges and was taken to a
+  GDS with its overflow kept (`runs/top_route_01.rst`).
+- Top timing after the tree: station 0's clock gate enables from the `dfi_wrdata_en` ports miss
+  setup by about 110 ps, the north band's registers are clocked up to 170 ps after the mean, and
+  hold repair leaves misses on port paths.
+- RTL freeze, the late ECO and the hand-off views.
 
 ## Known weaknesses
 
@@ -114,8 +133,8 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench`
-on the partition, the partition flow through global placement with its floorplan check, and
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
+`--only lock,design,bench,coverage` on the partition, the partition flow through global placement with its floorplan check, and
 `signoff run --early` on both levels, and prints a count of passed and failed steps.
 
 Other targets:
@@ -130,6 +149,8 @@ Other targets:
 | `make channel-signoff`, `make top-signoff` | the whole of `signoff` on one level |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | top flow to synthesis, placement, clock tree or GDS |
 | `make top-image` | picture of the top's placement density |
+| `make top-congestion` | global route of the placed top with one round of overflow removal, and its congestion report |
+| `make top-scan-flush` | shift simulation through the top's 72 chains with the partition's netlist linked (about 20 minutes) |
 | `make signoff` | both levels to GDS, `signoff` on each, and the four-state and flat timing checks |
 | `scripts/xcheck.sh` | four-state reset simulation in Icarus at both levels |
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
