@@ -41,8 +41,8 @@ include flow/dgb_top/cts.mk
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
 	flow/dgb_top/post_cts.tcl flow/dgb_top/partition_clock.tcl $(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
 include flow/dgb_top/route.mk
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk $(CHANNEL_VIEWS)/dgb_channel.gds \
-	flow/dgb_top/pre_final_report.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk flow/dgb_top/global_route.tcl \
+	$(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
 
 # Checksums of the named files and of the settings that reach the flow
 define top_stamp
@@ -102,10 +102,10 @@ $(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_DIR)/placed.odb
 	$(TOP_REPORT) DGB_REPORT_ODB=4_cts.odb DGB_REPORT_SDC=4_cts.sdc DGB_REPORT_OUT=$(TOP_WORK)/cts_timing.rpt \
 		RUN_LOG_NAME_STEM=4_2_timing run
 
-# Global route with its repair, then timing on its parasitics
+# Global route that keeps its overflow (flow/dgb_top/global_route.tcl), then timing on its parasitics
 $(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_1_grt
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) RUN_SCRIPT=$(abspath flow/dgb_top/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt run
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	$(TOP_REPORT) DGB_REPORT_ODB=5_1_grt.odb DGB_REPORT_SDC=5_1_grt.sdc DGB_REPORT_OUT=$(TOP_WORK)/grt_timing.rpt \
 		RUN_LOG_NAME_STEM=5_0_timing run

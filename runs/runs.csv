@@ -20,3 +20,7 @@ top_place_07,dgb_top,placement,placement,-79.5,-79.8,14.0,,,,,,
 top_cts_01,dgb_top,placement,placement,-134.7,-1756.7,13.7,,,,,,
 channel_route_03,dgb_channel,signoff (after ECO),extracted,54.8,0,0.09,,0,5320.3,,52.6,
 top_place_08,dgb_top,placement,placement,-3.1,-15.2,13.4,,,,62078,,
+top_cts_02 (260 x 700 um),dgb_top,global route probe,global route,,,,182395,,,,,
+top_route_01,dgb_top,placement,placement,-167.6,-2141.4,20.0,,,,,,
+top_route_01,dgb_top,clock tree (repair log),placement,-109.6,-877.7,-166.9,,,,,,
+top_route_01,dgb_top,global route probe,global route,,,,82682,,,,,

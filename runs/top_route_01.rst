@@ -1,0 +1,72 @@
+Top route 01: the wider floorplan through the tree and into routing
+====================================================================
+
+This run took ``dgb_top`` on its 303.2 x 734.56 um floorplan (spine 140.9 um, DFI band 58.56 um) from
+synthesis through placement, the clock tree of ``runs/top_cts_02.rst`` and routing, on the views of the
+signed-off partition (``runs/channel_route_03.rst``), at 4 threads (8 for routing), with the flow of
+the commit that adds this record.
+
+Placement
+---------
+
+Placement repair left 41 setup endpoints at -166 ps, all at the ``scan_out`` ports. The router region
+filled the north end of the spine, and global placement had pushed the scan outputs' inverters and port
+buffers out of it, about 260 um down the spine (``_155_`` and ``output2343`` at y = 464 and 475 um for a
+port at y = 734 um). ``pre_cts.tcl`` now moves the 310 north port cells next to their ports before the
+tree, and the tree step legalises them.
+
+::
+
+    slow  setup WNS   -167.6 ps  TNS      -2141.4 ps
+    slow  hold  WNS     20.0 ps  TNS          0.0 ps
+    fast  setup WNS    -83.4 ps  TNS       -182.0 ps
+
+Clock tree
+----------
+
+The partitions' trunk met its targets within -20 to -3 ps at the slow corner and -25 to +14 ps at the
+fast one, with the registers' mean at 754 ps (slow). Repair after the tree, against port budgets at that
+mean, gave::
+
+    setup: 760 violating endpoints, 21 left, WNS -109.6 ps at g_spine[6].u_station0/u_wrdata_gate.u_icg/ENA
+    hold:  8,452 violating endpoints, 10,959 buffers, WNS -166.9 ps at g_spine[7].u_station1/train_status[5]
+
+The first attempt stopped in legalisation (``DPL-0036``): 62 hold buffers had gone onto PHY lane nets,
+whose ports face their partition pins 2 um away with no rows between. Those 3,376 nets are now marked
+do-not-touch before repair, so their hold misses stay.
+
+The setup misses are the enables of station 0's write data clock gates. The enable comes from the
+``dfi_wrdata_en`` ports (376 ps input delay) through an input buffer and an OR4 to the gate, whose clock
+arrives about 200 ps before the registers' mean, since its gated subtree follows it::
+
+    dfi_wrdata_en[24] (in)                       124.4  (34.5 fF of wire to its input buffer)
+    input2195/Y (BUFx12f)                         65.4
+    g_spine[6].u_station0/_0568_/Y (OR4x1)       155.9
+    u_wrdata_gate.u_icg/CLK at 1506.8, setup 55.5           slack -117.9 ps
+
+The hold misses left are on port paths into registers clocked late, mostly the north band's.
+
+Global route
+------------
+
+A global route with one round of overflow removal on the tree's database
+(``flow/dgb_top/global_route_probe.tcl``) gave::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3424472        555328           16.22%            12 /  1 / 826
+    M3             4492670       2274180           50.62%             0 /  9 / 14852
+    M4             3593372        510256           14.20%             7 /  0 / 7265
+    M5             3955602       1563713           39.53%             1 / 14 / 19600
+    M6             3102688        371937           11.99%             7 /  1 / 9577
+    M7             3388994        791392           23.35%             0 / 12 / 30562
+    Total         21957798       6066806           27.63%            27 / 37 / 82682
+
+against 182,395 on the 260 x 700 um floorplan. The overflow now lies over the spine-side edges of the
+lower pair's partitions and in the station 1 strips beside them, between y = 50 and 200 um, and hardly
+in the middle of the spine.
+
+The flow's global route (``GLOBAL_ROUTE_ARGS`` with ten rounds of overflow removal and
+``-allow_congestion``) had not ended after 50 minutes: after nine rounds it took the non-default rule
+off a clock net (``GRT-0273``) and started the rounds again. It was stopped. ``flow/dgb_top/route.mk``
+now keeps the overflow after one round, skips the timing repair at global route and stops detailed
+routing after four iterations, so that the top reaches a GDS whose violations the sign-off reports.
