@@ -6,6 +6,14 @@ synthesis through placement, the clock tree of ``runs/top_cts_02.rst`` and routi
 signed-off partition (``runs/channel_route_03.rst``), at 4 threads (8 for routing), with the flow of
 the commit that adds this record.
 
+.. image:: img/top_place.png
+   :width: 200
+   :alt: placement density of dgb_top on the 303.2 x 734.56 um floorplan
+
+The picture shows the placement's cell density (``make top-image``): the eight partitions, the DFI
+band along the south edge, the station 1 strips beside the partitions and the router at the north
+end.
+
 Placement
 ---------
 
@@ -70,3 +78,57 @@ The flow's global route (``GLOBAL_ROUTE_ARGS`` with ten rounds of overflow remov
 off a clock net (``GRT-0273``) and started the rounds again. It was stopped. ``flow/dgb_top/route.mk``
 now keeps the overflow after one round, skips the timing repair at global route and stops detailed
 routing after four iterations, so that the top reaches a GDS whose violations the sign-off reports.
+
+With that step (``flow/dgb_top/global_route.tcl``) global routing took 7 minutes and left 82,626 of
+overflow. At its parasitics the top read::
+
+    slow  setup WNS   -146.5 ps  TNS     -32238.4 ps
+    slow  hold  WNS   -151.9 ps  TNS      -2992.9 ps
+    fast  setup WNS     79.1 ps  TNS          0.0 ps
+    fast  hold  WNS   -160.4 ps  TNS     -44745.9 ps
+
+Detailed route
+--------------
+
+Detailed routing on 8 threads reached 20% of its first iteration after 15 minutes with 14,557
+violations and 34.7 GB of memory, against 47 GB on the machine. At that rate the first iteration alone
+would have taken over an hour, so the run was stopped. The top has no routed database, GDS or sign-off
+run yet.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` linked both levels: the partition's sign-off layout with its extracted SS and
+FF parasitics for each of the eight instances, and the top's global route database with parasitics
+estimated from placement, clock nets at the platform's 51 ohm/um. It reported::
+
+    FLAT func slow setup worst: slack -298.2 ps from scan_out_q[61]$_DFF_P_/QN to scan_out[61]
+    FLAT func slow setup crossing: slack -136.2 ps from scan_in_q[25]$_DFF_P_/QN to u_channel3/...ring[16][3]$_DFFE_PP_/SI
+    FLAT func slow setup inside: slack 62.6 ps
+    FLAT func slow setup failing endpoints 544
+    FLAT shift slow setup worst: slack 6218.7 ps
+    FLAT func fast hold worst: slack -435.7 ps from phy_train_status[62] to g_spine[7].u_station1/train_status[6]$_DFF_P_/D
+    FLAT func fast hold crossing: slack -344.9 ps from u_channel7/...encoded_data[252]$_DFF_P_/QN to scan_out_q[62]$_DFF_P_/D
+    FLAT func fast hold inside: slack 0.1 ps
+    FLAT func fast hold failing endpoints 7219
+    FLAT shift fast hold worst: slack -445.6 ps, inside 3.1 ps, failing endpoints 4470
+
+Inside the partitions the figures match the partition's own sign-off (setup +54.8 ps, hold +0.1 ps
+there). The top's figures are not a sign-off view: its clock wires are estimated at the platform's
+resistance, which the tree step replaced with M5's, and its layout is not routed. The worst crossing in
+the functional mode runs from a chain end register at the north end to a partition's first scan flop,
+through the flop's scan input, which the mode's ``scan_en`` of 0 does not switch off in the cell's
+timing arcs.
+
+What is open
+------------
+
+- The floorplan and the buffers. In the overflowing cells between y = 50 and 220 um beside the lower
+  pair, the congestion report names buffer nets without a design name (from hold and repair buffers)
+  98,536 times and the station 0 to station 1 write data (``station0_wrdata``) 28,152 times, then
+  station 1's own nets and the read data. The 14,657 hold buffers of placement and tree thus weigh
+  more there than the buses. Fewer hold buffers (a lower mean clock arrival, so less variation on the
+  port paths) and room for the lower pair's turn are the next things to try, judged at global route
+  with no overflow before detailed routing starts.
+- Station 0's clock gate enables (-110 ps), the north band's late registers, and the hold misses on port
+  paths, as above.

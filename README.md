@@ -18,15 +18,19 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 ## Targets and results
 
-Figures come from the runs named. The partition's RTL is that of commit `a82bfda`, and the top's
-that of the commit that adds `runs/top_place_08.rst`. The partition `dgb_channel` is signed off
-(`SIGNOFF PASS`, `runs/channel_route_03.rst`); the top is not.
+Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
+last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF PASS`,
+`runs/channel_route_03.rst`); the top is not routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +54.8 ps | `runs/channel_route_03.rst` |
 | Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
-| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -3.1 ps, 9 endpoints | `runs/top_place_08.rst` |
+| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -3.1 ps, 9 endpoints on 260 x 700 um; -167.6 ps, 41 endpoints on 303.2 x 734.56 um | `runs/top_place_08.rst`, `runs/top_route_01.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | setup -146.5 ps at SS, hold -160.4 ps at FF | `runs/top_route_01.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | 82,626 overflow; detailed routing stopped in its first iteration | `runs/top_route_01.rst` |
+| Flat timing across both levels | slack >= 0 | inside partitions +62.6 ps setup, +0.1 ps hold; top and boundary -298.2 / -435.7 ps on estimated top parasitics | `runs/top_route_01.rst` |
+| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the clock tree database | `make top-scan-flush` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
@@ -73,7 +77,7 @@ Closed:
   written one corner a session.
 - Top placed on the signed-off partition's views within 5% of the period (-3.1 ps on the
   260 x 700 um floorplan, `runs/top_place_08.rst`).
-
+- RTL freeze at `2e07a34`, with coverage at both levels in CI.
 - Scan shift through all 72 chains of the top with the partition's netlist linked
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
   clock tree database of this session.
@@ -81,12 +85,15 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 - Top: the first global route of the 260 x 700 um floorplan overflowed at the foot of the spine
   and in the DFI band, so the die grew to 303.2 x 734.56 um (`runs/top_cts_02.rst`). That
-  floorplan's route still overflowed over the lower pair's partition edges and was taken to a
-  GDS with its overflow kept (`runs/top_route_01.rst`).
+  floorplan's global route still overflows by 82,626 over the lower pair's partition edges, and
+  detailed routing with that overflow was stopped in its first iteration (14,557 violations at
+  20%, `runs/top_route_01.rst`). The top has no routed database, GDS or sign-off run.
 - Top timing after the tree: station 0's clock gate enables from the `dfi_wrdata_en` ports miss
   setup by about 110 ps, the north band's registers are clocked up to 170 ps after the mean, and
   hold repair leaves misses on port paths.
-- RTL freeze, the late ECO and the hand-off views.
+- Flat timing across both levels runs, and fails at the top and across the boundary on the top's
+  estimated parasitics (`runs/top_route_01.rst`).
+- The late ECO and the hand-off views.
 
 ## Known weaknesses
 
@@ -116,6 +123,15 @@ Open (each in `signoff/pending` with its figure):
 - The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
   timing ECO its worst hold slack is +0.1 ps, and flat timing, which reads a few ps worse inside a
   partition than alone, has not been run.
+- The top's registers see the clock about 750 ps after the port at SS, so that the partitions' trunk
+  can lead them by the partitions' insertion delay. Port budgets count from that mean arrival, and
+  every port path pays 5% on-chip variation on all of it, since OpenSTA gives no common-path credit
+  between a port's reference register and the capturing one.
+- Station 0's write data clock gates take their enables from the `dfi_wrdata_en` ports through an
+  OR4, and their clocks arrive about 200 ps before the registers' mean; the enables miss setup by
+  about 110 ps (`runs/top_route_01.rst`). The tree step's repair cannot close it.
+- PHY lane nets are kept free of repair buffers, since their ports face the partition pins with no
+  rows between, so their hold misses at the top stay as they are.
 - The CI run takes about 30 minutes on this machine, over the 20 minutes aimed at: mutants take
   about 5, the partition's flow through global placement and its checks about 10, and the early
   run on the top's netlist about 8.
