@@ -6,11 +6,11 @@ synthesis through placement, the clock tree of ``runs/top_cts_02.rst`` and routi
 signed-off partition (``runs/channel_route_03.rst``), at 4 threads (8 for routing), with the flow of
 the commit that adds this record.
 
-.. image:: img/top_place.png
+.. image:: img/top_route_01.png
    :width: 200
    :alt: placement density of dgb_top on the 303.2 x 734.56 um floorplan
 
-The picture shows the placement's cell density (``make top-image``): the eight partitions, the DFI
+The picture shows the placement's cell density (``make top-image``, copied from its output): the eight partitions, the DFI
 band along the south edge, the station 1 strips beside the partitions and the router at the north
 end.
 
