@@ -120,6 +120,20 @@ the functional mode runs from a chain end register at the north end to a partiti
 through the flop's scan input, which the mode's ``scan_en`` of 0 does not switch off in the cell's
 timing arcs.
 
+Floorplan check
+---------------
+
+``make top-check-floorplan`` on the placed database passed the partition positions, the PHY gaps, the
+channels between pairs (5.988 to 6.036 um), the port edges, layers and order, the free share of M6 over
+each partition (93.4%) and the absence of top supply shapes there. It failed one check for every
+partition it reached::
+
+    FAIL m6_sideband_0: 203 sideband and training ports outside the free M6 bands
+
+where ``top_place_03`` had passed it. The check was stopped by a 10-minute limit after channel 6's grid
+check, so channels 6 and 7 have no sideband figure. Why the ports and the bands no longer agree (the
+partition's abstract has changed since, and the partitions moved up by 34.56 um) was not looked into.
+
 What is open
 ------------
 
@@ -132,3 +146,4 @@ What is open
   with no overflow before detailed routing starts.
 - Station 0's clock gate enables (-110 ps), the north band's late registers, and the hold misses on port
   paths, as above.
+- The sideband and training ports outside the partitions' free M6 bands.
