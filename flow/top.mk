@@ -35,7 +35,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v flow/dgb_top/config.mk $(TOP_SDC) $(TO
 	flow/dgb_top/floorplan.tcl flow/dgb_top/floorplan_lib.tcl flow/dgb_top/pdn.tcl flow/dgb_top/post_pdn.tcl \
 	flow/dgb_top/scan_insert.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_top/buffer_ports.tcl \
-	flow/dgb_top/post_global_place.tcl flow/dgb_top/scan_stitch.tcl flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl
+	flow/dgb_top/post_global_place.tcl flow/dgb_top/scan_stitch.tcl flow/dgb_top/port_cells.tcl \
+	flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl flow/dgb_top/place_repair.tcl
 
 include flow/dgb_top/cts.mk
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
@@ -81,10 +82,11 @@ $(TOP_DIR)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ORFS) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
-# Placement of the top's own cells with setup repair, then timing at both corners
+# Placement of the top's own cells with setup repair (flow/dgb_top/place_repair.tcl), then timing at both corners
 $(TOP_DIR)/placed.odb: $(TOP_STAMPS)/place.sha $(TOP_DIR)/floorplan.odb
 	rm -f $(TOP_RESULTS)/3_*
-	$(TOP_ORFS) do-place do-3_6_place_repair_timing
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/dgb_top/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair_timing run
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
 	$(TOP_ORFS) DGB_REPORT_ODB=3_6_place_repair_timing.odb DGB_REPORT_SDC=3_place.sdc \

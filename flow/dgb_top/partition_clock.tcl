@@ -314,3 +314,124 @@ proc dgb_clock::measured_step { fallback } {
   }
   return [expr { [tcl::mathop::+ {*}$delays] / [llength $delays] }]
 }
+
+# Register tree leaves whose output is later than the leaves' median by more than the limit (ps, slow corner)
+proc dgb_clock::late_leaves { limit } {
+  # Brings the timing graph up to date after the edits
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clkbuf_leaf_*_clk_regs [$inst getName]] } {
+      lappend leaves [list $inst [arrival [$inst getName]/Y slow]]
+    }
+  }
+  set times [lsort -real [lmap entry $leaves { lindex $entry 1 }]]
+  set median [lindex $times [expr { [llength $times] / 2 }]]
+  set late {}
+  foreach entry $leaves {
+    if { [lindex $entry 1] > $median + $limit } {
+      lappend late $entry
+    }
+  }
+  return [list $median $late]
+}
+
+# Buffers of the clock tree that drive nothing any more, removed back along their inputs
+proc dgb_clock::remove_unloaded { net } {
+  set removed 0
+  while { $net ne "NULL" && ![llength [input_loads $net]] } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^(wire|clkbuf_)} [$driver getName]] } {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+# Late leaves of the register tree fed from the partitions' trunk
+# The tree builder reaches some leaves of the north band from an H-tree node about 350 um south, through two
+# more repeaters, and their registers see the clock up to 140 ps after the mean at the fast corner
+# (runs/top_route_02.rst). Those leaves are grouped by height, each group gets a feed buffer at its centre,
+# driven from the trunk repeater nearest in height, and pad buffers ahead of the feed bring the group's leaves
+# to the median of all leaves at the slow corner. The repeaters that fed them before are removed.
+proc dgb_clock::rehang_late_leaves { limit } {
+  variable trunk_master
+  estimate_parasitics -placement
+  lassign [late_leaves $limit] median late
+  if { ![llength $late] } {
+    utl::info FLW 924 [format "no register tree leaf more than %.0f ps after the median of %.1f ps (slow)" $limit $median]
+    return
+  }
+  # Groups of leaves within 60 um of height of each other
+  set groups {}
+  set group {}
+  set last_y ""
+  foreach entry [lsort -real -index 1 [lmap entry $late { lassign [[lindex $entry 0] getLocation] x y; list [lindex $entry 0] [um $y] }]] {
+    lassign $entry inst y
+    if { $last_y ne "" && $y - $last_y > 60.0 } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $inst
+    set last_y $y
+  }
+  lappend groups $group
+  # Trunk repeaters with their heights
+  set repeaters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match dgb_partition_clk_trunk_* [$inst getName]] || [$inst getName] eq "dgb_partition_clk_root" } {
+      lassign [$inst getLocation] x y
+      lappend repeaters [list $inst [um $y]]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    incr index
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      set sum_x [expr { $sum_x + [um $x] }]
+      set sum_y [expr { $sum_y + [um $y] }]
+    }
+    set cx [expr { $sum_x / [llength $group] }]
+    set cy [expr { $sum_y / [llength $group] }]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $repeaters { list [lindex $entry 0] [expr { abs([lindex $entry 1] - $cy) }] }]] 0 0]
+    set source [[$nearest findITerm Y] getNet]
+    set feed_net [net dgb_clock_feed_net_$index]
+    set feed [buffer $trunk_master dgb_clock_feed_$index $cx $cy $source $feed_net]
+    set old_nets {}
+    foreach inst $group {
+      set input [$inst findITerm A]
+      lappend old_nets [$input getNet]
+      $input disconnect
+      $input connect $feed_net
+    }
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+      incr removed [remove_unloaded $net]
+    }
+    # Pads ahead of the feed until its leaves reach the median
+    estimate_parasitics -placement
+    set step [measured_step 25.0]
+    set times [lmap inst $group { arrival [$inst getName]/Y slow }]
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    set count [expr { int(round(($median - $mean) / $step)) }]
+    pad_loads $source [list [$feed findITerm A]] $count feed_$index
+    utl::info FLW 925 [format "feed %d: %d leaves near (%.0f, %.0f) um from %s, %d buffers removed, %d pad buffers, leaves at %.1f ps before the pads, median %.1f ps (slow)" \
+      $index [llength $group] $cx $cy [$nearest getName] $removed [expr { max(0, $count) }] $mean $median]
+  }
+  estimate_parasitics -placement
+  lassign [late_leaves $limit] median late
+  utl::info FLW 926 [format "%d register tree leaves more than %.0f ps after the median of %.1f ps (slow)" [llength $late] $limit $median]
+}

@@ -9,6 +9,7 @@ estimate_parasitics -placement
 set root_net [dgb_clock::root_net $::dgb_clock_port_net]
 dgb_clock::build_trunk $root_net
 dgb_clock::balance $root_net
+dgb_clock::rehang_late_leaves 40.0
 
 # The SDC is read once, after the trunk: a port's input delay with a reference pin can't be replaced in OpenSTA
 source $::env(TOP_SDC_FILE)
@@ -31,6 +32,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 utl::info FLW 930 "[llength $lane_nets] PHY lane nets kept free of repair buffers"
+
+# Every DFI input pays 5% variation on the mean clock arrival at both ends of its hold check, about 60 ps at
+# FF. The platform's list of barred cells takes the hold buffers (HBnxp67) too, and repair then strung
+# 10,958 BUFx2 of 12 to 15 ps each (runs/top_route_01.rst). The hold buffers are freed for this repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,8 @@
-# After global placement: the top's chains, then release the station regions and clear the partitions' area
+# After global placement: the top's chains, port cells beside their ports, then release the station regions and
+# clear the partitions' area
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_cells.tcl]
 
 source [file join [file dirname [info script]] release_regions.tcl]
 source [file join [file dirname [info script]] clear_partitions.tcl]

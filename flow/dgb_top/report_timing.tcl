@@ -9,6 +9,11 @@ if { [info exists ::env(DGB_REPORT_TREE)] } {
 if { [grt::have_routes] } {
   estimate_parasitics -global_routing
 } else {
+  # The tree step builds and repairs with M5's resistance on clock wires (pre_cts.tcl); the platform's 51 ohm/um
+  # put the registers' clock 300 ps later at the fast corner than the repair had seen
+  if { [info exists ::env(DGB_REPORT_TREE)] } {
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
 }
 

@@ -1,0 +1,50 @@
+# Port cells beside their ports, after global placement
+# Global placement spreads cells to its target density. The DFI band holds station 0 of every channel, and
+# the placer pushed the DFI inputs' port buffers out of it, up to 180 um up the spine: each of those nets
+# then ran up the spine and back down to its station 0 register, 1,018 extra wires across the foot of the
+# spine where the DFI buses are densest (runs/top_route_02.rst). At the north end, the router region pushed
+# the north ports' buffers and the scan outputs' inverters out, up to 270 um down the spine, and the
+# scan_out ports missed setup by 167 ps (runs/top_route_01.rst). Each port's buffer, and for an output
+# the inverter ahead of it, goes 2 um inside the core from its port; legalization spreads them from there.
+# PHY lane ports have no buffer, and the clock port is the tree's.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_centre_y [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} \
+      || [string match phy_* [$bterm getName]] || [$bterm getName] eq "clk" } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok port_x port_y
+  if { !$ok } {
+    continue
+  }
+  # Into the core: up from the south edge, down from the north edge
+  set inward [expr { $port_y < $die_centre_y ? 1 : -1 }]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+      continue
+    }
+    lappend cells $inst
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      foreach driver_iterm [[[$inst findITerm A] getNet] getITerms] {
+        set driver [$driver_iterm getInst]
+        if { [$driver_iterm isOutputSignal] && [regexp {^INV} [[$driver getMaster] getName]] } {
+          lappend cells $driver
+        }
+      }
+    }
+  }
+  set step 1
+  foreach inst $cells {
+    $inst setLocation $port_x [expr { $port_y + $inward * round((2.0 * $step) * $dbu) }]
+    incr step
+    incr moved
+  }
+}
+utl::info FLW 929 "$moved port cells moved beside their ports"
