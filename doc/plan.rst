@@ -288,6 +288,18 @@ of 10 um. The spine, 140.9 um wide, runs up the middle to the north edge, where
 the ``cfg_``, ``scan_`` and ``test_mode`` ports are. The ``phy_`` ports of each channel lie on the west or
 east die edge, 2 um from its partition's PHY edge.
 
+Station 0 of each channel sits in the band in a lane of the spine's width,
+about 17 um wide, the lanes in the order of the south ports (channels 0, 2,
+4, 6, 7, 5, 3, 1 from the west). Each channel's bus then leaves the band
+straight up its own lane without crossing another, and the shift from the
+ports to the lanes stays in the band, on the short wires from the port
+buffers to the station 0 registers and from those registers to the output
+ports. Station 1 of each channel stands in a strip of the spine beside its
+partition's DFI pins. With station 0 under its own ports, the buses of
+channels 0 to 3 turned into the spine at its edges, the edge columns
+overflowed and the middle of the spine stayed nearly empty
+(``runs/top_route_02.rst``).
+
 The top routes up to M7. Vertical DFI buses for the upper pairs may run on M7
 over the partitions, and the top's horizontal jogs and the sideband and
 training buses use the reserved M6 tracks.

@@ -40,7 +40,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_t
 
 include flow/dgb_top/cts.mk
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
-	flow/dgb_top/post_cts.tcl flow/dgb_top/partition_clock.tcl $(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
+	flow/dgb_top/post_cts.tcl flow/dgb_top/hold_cells.tcl flow/dgb_top/partition_clock.tcl $(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
 include flow/dgb_top/route.mk
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk flow/dgb_top/global_route.tcl \
 	$(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
@@ -52,7 +52,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-signoff top-congestion top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-congestion top-check-floorplan
 .PHONY: top-early top-clean top-image FORCE
 
 $(TOP_STAMPS)/synth.sha: FORCE
@@ -112,16 +112,36 @@ $(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
 	$(TOP_REPORT) DGB_REPORT_ODB=5_1_grt.odb DGB_REPORT_SDC=5_1_grt.sdc DGB_REPORT_OUT=$(TOP_WORK)/grt_timing.rpt \
 		RUN_LOG_NAME_STEM=5_0_timing run
 
-# Detailed route, fill, the final database and the GDS with the partitions' GDS merged in
-$(TOP_DIR)/final.odb: $(TOP_DIR)/grt.odb
+# Detailed route, fill and the routed database with its extracted parasitics
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
-		do-6_final.sdc do-6_report do-gds
+		do-6_final.sdc do-6_report
 	cp $(TOP_RESULTS)/6_final.odb $@
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+
+# Timing ECO on the routed database (flow/dgb_top/timing_eco.tcl), then the final report and the GDS with the
+# partitions' GDS merged in, in a flow variant of their own
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/timing_eco
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/hold_cells.tcl
+
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha FORCE
+	$(call top_stamp,$(TOP_ECO_INPUTS))
+
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha $(TOP_DIR)/routed.odb
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco RUN_SCRIPT=$(abspath flow/dgb_top/timing_eco.tcl) \
+		RUN_LOG_NAME_STEM=6_0_timing_eco run
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $@
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
 
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb
 
 # Full sign-off of the routed top; SIGNOFF_FLAGS=--record renews runs/signoff.csv

@@ -120,11 +120,21 @@ dgb_region router [list [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }] [expr {
 utl::info FLW 913 "router: [llength $router_cells] cells and [llength $chain_ends] chain end registers at the north end of the spine"
 
 # Station regions
-# Station 0 of a channel sits in the DFI band under its own ports, and station 1 in a strip of the spine
-# beside its partition, so that the long spine wire is the only long wire of a channel.
+# Station 0 of each channel sits in the DFI band in a lane of the spine's width, the lanes in the order of the
+# south ports (0 2 4 6 7 5 3 1 from the west), and station 1 in a strip of the spine beside its partition.
+# The channels' buses then leave the band straight up their own lanes without crossing, and the horizontal
+# shift from the ports to the lanes stays in the band on short register inputs and outputs. With station 0
+# under its own ports, the buses of channels 0 to 3 turned into the spine at its edges, their repeaters lined
+# the edges, and the edge columns overflowed onto the lower partitions while the middle of the spine stayed
+# nearly empty (runs/top_route_02.rst).
 set station_width 24.0
+set lane_order {0 2 4 6 7 5 3 1}
+set lane_lx [expr { $spine_lx + $::env(MACRO_ROWS_HALO_X) }]
+set lane_width [expr { ($spine_ux - $::env(MACRO_ROWS_HALO_X) - $lane_lx) / [llength $lane_order] }]
 dict for {channel inst} $partitions {
-  lassign [dgb_port_span [dgb_port_bits [list dfi_wrdata dfi_rddata] $channel]] span_lx span_ux
+  set lane [lsearch $lane_order $channel]
+  set span_lx [expr { $lane_lx + $lane * $lane_width }]
+  set span_ux [expr { $span_lx + $lane_width }]
   set station0 [dgb_station0_cells $channel]
   dgb_region station0_ch$channel [list $span_lx $core_ly $span_ux $band_height] \
     [concat $station0 [dgb_fanin_logic $station0 $logic_depth]]

@@ -1,16 +1,42 @@
-# Global route of dgb_top that keeps its overflow, in place of the flow's own step
-# The flow's step ends with an incremental route after power recovery, which fails on any overflow
-# (GRT-0116) even when the main route allows it. Until the floorplan is fixed, the top is routed with one
-# round of overflow removal and goes on to detailed routing with what remains (runs/top_route_01.rst).
+# Global route of dgb_top, then slew and setup repair on its parasitics, in place of the flow's own step
+# The flow's step ends with an incremental route after power recovery, which failed on any overflow
+# (GRT-0116). Here the route must end without overflow (global_route stops with an error otherwise), and
+# the PHY lane nets keep the do-not-touch mark that the tree step gave them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 1 \
-  -allow_congestion -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global-route parasitics; the cells that it adds or moves are routed incrementally. Slew comes
+# first: hold buffers that the tree step left at the port end of a wire across a partition drove it with
+# up to 589 ps of slew and cost up to 330 ps (runs/top_route_03.rst). Hold is not repaired here: against
+# the incremental route, hold repair took 16 s an iteration on 4,128 endpoints. The tree step repairs hold,
+# and what remains after routing is repaired on the extracted layout (timing_eco.tcl).
+set_dont_use $::env(DONT_USE_CELLS)
+# The partition's views give its input pins no transition limit, so the 600 um wires from the chain end
+# registers at the north end to the partitions' scan inputs stayed unbuffered with 1.75 ns of slew. The
+# library's own limit of 320 ps holds for them too.
+set_max_transition 320 [current_design]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+check_placement -verbose
+global_connect
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

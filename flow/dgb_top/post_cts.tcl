@@ -38,6 +38,7 @@ utl::info FLW 930 "[llength $lane_nets] PHY lane nets kept free of repair buffer
 # 10,958 BUFx2 of 12 to 15 ps each (runs/top_route_01.rst). The hold buffers are freed for this repair.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+source $::env(TOP_FLOW_DIR)/hold_cells.tcl
 detailed_placement
 check_placement -verbose
 # Supply pins of the buffers added here
