@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test ci model bench signoff early clean top-scan-flush
+.PHONY: all test ci model bench signoff early clean top-scan-flush targets
 
 all: signoff
 
@@ -24,7 +24,8 @@ bench:
 	signoff run signoff/dgb_channel.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_channel
 
 # both levels from synthesis to GDS, the whole of signoff on each, then the project's own checks:
-# four-state reset simulation, scan flush through the top's chains and flat timing across the levels.
+# four-state reset simulation, scan flush through the top's chains, flat timing across the levels with the
+# clock skew between them, and each level's cell count, threshold voltage shares and utilization.
 # Every step runs, and the target fails if any of them did.
 signoff:
 	$(MAKE) channel-views
@@ -33,6 +34,18 @@ signoff:
 	bash scripts/xcheck.sh top channel || status=1; \
 	$(MAKE) top-scan-flush || status=1; \
 	bash scripts/flat_timing.sh || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
+
+# size targets of each level's placed and final database
+TARGET_DBS ?= build/dgb_top/placed.odb build/dgb_top/final.odb \
+	build/dgb_channel/results/asap7/dgb_channel/base/3_place.odb build/dgb_channel/results/asap7/dgb_channel/timing_eco/6_final.odb
+targets:
+	status=0; \
+	for db in $(TARGET_DBS); do \
+	  echo "$$db"; DGB_TARGETS_DB=$$db openroad -no_init -no_splash -exit scripts/level_targets.tcl 2>&1 | grep '^TARGETS\|rror'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # signoff's early checks on each level's placed database
