@@ -24,3 +24,10 @@ top_cts_02 (260 x 700 um),dgb_top,global route probe,global route,,,,182395,,,,,
 top_route_01,dgb_top,placement,placement,-167.6,-2141.4,20.0,,,,,,
 top_route_01,dgb_top,clock tree (repair log),placement,-109.6,-877.7,-166.9,,,,,,
 top_route_01,dgb_top,global route probe,global route,,,,82682,,,,,
+top_route_02,dgb_top,placement,placement,-3.8,-7.0,-25.4,,,,,,
+top_route_02,dgb_top,clock tree (repair log),placement,-28.8,-125.1,-70.6,,,,,,
+top_route_02,dgb_top,global route (one round),global route,-150.5,-32952.2,-76.9,44403,,,,,
+top_route_03,dgb_top,placement,placement,-17.7,-26.0,-25.3,,,11929.2,58730,10.5,0.0
+top_route_03,dgb_top,clock tree (with hold_cells.tcl),placement,-163.0,-28712.2,-49.4,,,,,,
+top_route_03,dgb_top,global route (one round; tree before hold_cells.tcl),global route,-306.7,-135747.2,-47.1,469,,,,,
+top_route_03,dgb_top,global route (repaired),global route,-10.9,-12.7,-72.7,0,,,,,
