@@ -52,8 +52,10 @@ prepare() {
       source_note="6_final.odb, the flow's extracted parasitics"
     fi
     if [ ! "$netlist" -nt "$view" ]; then
+      # Clock wires as the flow's tree step estimates them (flow/dgb_top/pre_cts.tcl)
       printf '%s\n' "foreach lib {$libs} { read_liberty \$lib }" "read_db $view" "source $platform/setRC.tcl" \
-        "estimate_parasitics -placement -spef_file $work/$name.spef" "write_verilog $netlist" > "$work/$name.tcl"
+        "set_wire_rc -clock -layer M5" "estimate_parasitics -placement -spef_file $work/$name.spef" \
+        "write_verilog $netlist" > "$work/$name.tcl"
       openroad -no_init -no_splash -threads 2 -exit "$work/$name.tcl" > "$work/$name.log" 2>&1 \
         || { tail "$work/$name.log" >&2; return 1; }
     fi

@@ -75,3 +75,35 @@ puts "\nWorst paths across a partition boundary"
 report_checks -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 {*}$fields
 puts "\nWorst path inside a partition"
 report_checks -path_delay $delay -from $inside -to $inside {*}$fields
+
+# Clock skew between the levels
+# The top's tree leads each partition's clock pin by the partition's own insertion delay, so that its
+# registers and the top's see the edge together. Each partition's mean register arrival is compared with
+# the mean of the top's own registers, within 5% of the period (47 ps).
+if {$::clock_tree_built && $mode eq "func"} {
+  set limit 47.0
+  set top_times {}
+  array set partition_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    set owner top
+    foreach name $partition_names {
+      if {[string first "$name/" [get_full_name $pin]] == 0} {
+        set owner $name
+      }
+    }
+    if {$owner eq "top"} {
+      lappend top_times $time
+    } else {
+      lappend partition_times($owner) $time
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  puts [format "FLAT %s %s level mean: top %.1f ps over %d registers" $mode $corner $top_mean [llength $top_times]]
+  foreach name $partition_names {
+    set times $partition_times($name)
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $top_mean}]
+    puts [format "FLAT %s %s level skew %s: slack %.1f ps, its %d registers %+.1f ps from the top's mean" \
+      $mode $corner $name [expr {$limit - abs($offset)}] [llength $times] $offset]
+  }
+}

@@ -20,16 +20,16 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
 last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF PASS`,
-`runs/channel_route_03.rst`); the top is not routed yet.
+`runs/channel_route_03.rst`); the top is globally routed without overflow, and its detailed routing had not ended.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +54.8 ps | `runs/channel_route_03.rst` |
 | Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
-| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -3.1 ps, 9 endpoints on 260 x 700 um; -167.6 ps, 41 endpoints on 303.2 x 734.56 um | `runs/top_place_08.rst`, `runs/top_route_01.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | setup -146.5 ps at SS, hold -160.4 ps at FF | `runs/top_route_01.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | 82,626 overflow; detailed routing stopped in its first iteration | `runs/top_route_01.rst` |
-| Flat timing across both levels | slack >= 0 | inside partitions +62.6 ps setup, +0.1 ps hold; top and boundary -298.2 / -435.7 ps on estimated top parasitics | `runs/top_route_01.rst` |
+| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics: setup -10.9 ps at SS (2 clock gate enables), hold -72.7 ps at FF (port paths) | `runs/top_route_03.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 13 rounds; detailed routing: see Status | `runs/top_route_03.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | setup at SS: inside partitions +62.5 ps, across the boundary +9.3 ps, top -41.5 ps; partitions' registers 68 to 74 ps before the top's, on the top's estimated parasitics | `runs/top_route_03.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the clock tree database | `make top-scan-flush` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
@@ -38,7 +38,8 @@ last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF 
 | Partition cells at synthesis | 22,000 planned, 44,000 ceiling | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
 | Top cells at synthesis | 14,000 planned, 28,000 ceiling | 40,439 and the eight partitions | `runs/top_place_04.rst` |
 | Partition utilization | 46% placed | 46.1% placed, 52.7% after the ECO | `runs/channel_place_02.rst`, `runs/channel_route_03.rst` |
-| SLVT share | <= 28% of cells | partition 6.8% placed | `runs/channel_place_02.rst` |
+| Top utilization | none; reported | 10.5% of the rows outside the partitions, placed, 58,730 cells | `make targets`, `runs/top_route_03.rst` |
+| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed | `make targets`, `runs/top_route_03.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
 | Static IR drop | 1% partition, 2% top | partition 0.84%; top not run | `runs/channel_route_03.rst` |
@@ -75,24 +76,26 @@ Closed:
 - Partition routed to GDS, timing ECO on the routed database, and `SIGNOFF PASS` (28 items, among
   them drc, lvs, ir, equiv, gatesim, corners, electrical, coverage and mutants). Its timing views are
   written one corner a session.
-- Top placed on the signed-off partition's views within 5% of the period (-3.1 ps on the
-  260 x 700 um floorplan, `runs/top_place_08.rst`).
+- Top placed on the signed-off partition's views within 5% of the period (-17.7 ps, 3 endpoints,
+  `runs/top_route_03.rst`), with station 0 of each channel in a lane of the spine's width in the DFI
+  band. Its global route ends without overflow after 13 rounds, and repair on the route's parasitics
+  leaves setup at -10.9 ps at SS (`runs/top_route_03.rst`). The floorplan check passes in full.
 - RTL freeze at `2e07a34`, with coverage at both levels in CI.
 - Scan shift through all 72 chains of the top with the partition's netlist linked
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
   clock tree database of this session.
 
 Open (each in `signoff/pending` with its figure):
-- Top: the first global route of the 260 x 700 um floorplan overflowed at the foot of the spine
-  and in the DFI band, so the die grew to 303.2 x 734.56 um (`runs/top_cts_02.rst`). That
-  floorplan's global route still overflows by 82,626 over the lower pair's partition edges, and
-  detailed routing with that overflow was stopped in its first iteration (14,557 violations at
-  20%, `runs/top_route_01.rst`). The top has no routed database, GDS or sign-off run.
-- Top timing after the tree: station 0's clock gate enables from the `dfi_wrdata_en` ports miss
-  setup by about 110 ps, the north band's registers are clocked up to 170 ps after the mean, and
-  hold repair leaves misses on port paths.
-- Flat timing across both levels runs, and fails at the top and across the boundary on the top's
-  estimated parasitics (`runs/top_route_01.rst`).
+- Top: detailed routing of `top_route_03` took 1 h 58 min for its first iteration on 8 threads and
+  ended it with 20,559 violations, mostly on M2 and M3; the later iterations, the timing ECO on the
+  routed database (`flow/dgb_top/timing_eco.tcl`, not run yet), the GDS and the top's sign-off run are
+  still to come.
+- Top hold on port paths (-72.7 ps at FF at global route: PHY training status, `cfg_rsp_ready`,
+  `rst_n`) and two clock gate enables at -10.9 ps at SS.
+- Flat timing across both levels runs and fails on the top's global route database with estimated
+  parasitics: setup -41.5 ps at the top, and the partitions' registers see the clock 68 to 74 ps
+  before the top's, since the trunk's balance compares late pin arrivals with a mid-way mean
+  (`runs/top_route_03.rst`).
 - The late ECO and the hand-off views.
 
 ## Known weaknesses
@@ -127,9 +130,11 @@ Open (each in `signoff/pending` with its figure):
   can lead them by the partitions' insertion delay. Port budgets count from that mean arrival, and
   every port path pays 5% on-chip variation on all of it, since OpenSTA gives no common-path credit
   between a port's reference register and the capturing one.
-- Station 0's write data clock gates take their enables from the `dfi_wrdata_en` ports through an
-  OR4, and their clocks arrive about 200 ps before the registers' mean; the enables miss setup by
-  about 110 ps (`runs/top_route_01.rst`). The tree step's repair cannot close it.
+- The clock gates of the stations take their enables from ports or long wires, and their clocks arrive
+  ahead of the registers' mean, since their gated subtrees follow them. Two of them still miss setup by
+  10.9 ps at global route (`runs/top_route_03.rst`).
+- The top has 10,873 hold buffers, mostly on the DFI inputs and on the partitions' outputs into
+  station 1, whose paths pay 5% variation on clock branches that share only the port repeaters.
 - PHY lane nets are kept free of repair buffers, since their ports face the partition pins with no
   rows between, so their hold misses at the top stay as they are.
 - The CI run takes about 30 minutes on this machine, over the 20 minutes aimed at: mutants take
@@ -163,14 +168,15 @@ Other targets:
 | `make channel-views` | the final partition's abstract, Liberty per corner and GDS for the top |
 | `make channel-eco` | timing ECO on the routed partition, ahead of its views and sign-off |
 | `make channel-signoff`, `make top-signoff` | the whole of `signoff` on one level |
-| `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | top flow to synthesis, placement, clock tree or GDS |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | top flow to synthesis, placement, clock tree, global route, detailed route, or the timing ECO and GDS |
 | `make top-image` | picture of the top's placement density |
 | `make top-congestion` | global route of the placed top with one round of overflow removal, and its congestion report |
 | `make top-scan-flush` | shift simulation through the top's 72 chains with the partition's netlist linked (about 20 minutes) |
-| `make signoff` | both levels to GDS, `signoff` on each, and the four-state and flat timing checks |
+| `make signoff` | both levels to GDS, `signoff` on each, and the four-state, scan flush, flat timing and size checks |
 | `scripts/xcheck.sh` | four-state reset simulation in Icarus at both levels |
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
-| `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA |
+| `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA, with the clock skew between them |
+| `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
 
 Build results go to `build/`, which each stage reruns when the content of its inputs changes.
 
