@@ -31,3 +31,5 @@ top_route_03,dgb_top,placement,placement,-17.7,-26.0,-25.3,,,11929.2,58730,10.5,
 top_route_03,dgb_top,clock tree (with hold_cells.tcl),placement,-163.0,-28712.2,-49.4,,,,,,
 top_route_03,dgb_top,global route (one round; tree before hold_cells.tcl),global route,-306.7,-135747.2,-47.1,469,,,,,
 top_route_03,dgb_top,global route (repaired),global route,-10.9,-12.7,-72.7,0,,,,,
+top_route_04 (not kept),dgb_top,clock tree,placement,-143.2,-23501.0,-49.5,,,,70601,,
+top_route_04 (not kept),dgb_top,global route,global route,-151.1,,-67.4,0,,,,,

@@ -95,7 +95,8 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing across both levels runs and fails on the top's global route database with estimated
   parasitics: setup -41.5 ps at the top, and the partitions' registers see the clock 68 to 74 ps
   before the top's, since the trunk's balance compares late pin arrivals with a mid-way mean
-  (`runs/top_route_03.rst`).
+  (`runs/top_route_03.rst`). Balanced on mid-way arrivals they read -31 to -52 ps, but that tree's
+  incremental global route stopped on GRT-0228 and the change was not kept (`runs/top_route_04.rst`).
 - The late ECO and the hand-off views.
 
 ## Known weaknesses
