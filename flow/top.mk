@@ -53,7 +53,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-congestion top-check-floorplan
-.PHONY: top-early top-clean top-image FORCE
+.PHONY: top-early top-clean top-image top-image-routed FORCE
 
 $(TOP_STAMPS)/synth.sha: FORCE
 	$(call top_stamp,$(TOP_SYNTH_INPUTS))
@@ -112,22 +112,39 @@ $(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
 	$(TOP_REPORT) DGB_REPORT_ODB=5_1_grt.odb DGB_REPORT_SDC=5_1_grt.sdc DGB_REPORT_OUT=$(TOP_WORK)/grt_timing.rpt \
 		RUN_LOG_NAME_STEM=5_0_timing run
 
+# Last detailed routing iteration, counted from 0. A first pass of the whole flow may stop early and keep
+# its violations (1 ends after two iterations, over three hours here); antenna repair, which routes again,
+# and the timing ECO then wait for a full route.
+TOP_ROUTE_ITERATIONS ?= 64
+TOP_DETAIL_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+	$(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),,SKIP_ANTENNA_REPAIR_POST_DRT=1)
+
+$(TOP_STAMPS)/detail.sha: $(TOP_STAMPS)/route.sha FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(TOP_STAMPS)/route.sha && echo '$(TOP_DETAIL_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
 # Detailed route, fill and the routed database with its extracted parasitics
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/grt.odb
+$(TOP_DIR)/routed.odb: $(TOP_STAMPS)/detail.sha $(TOP_DIR)/grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) $(TOP_DETAIL_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 		do-6_final.sdc do-6_report
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 # Timing ECO on the routed database (flow/dgb_top/timing_eco.tcl), then the final report and the GDS with the
 # partitions' GDS merged in, in a flow variant of their own
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/timing_eco
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/hold_cells.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/hold_cells.tcl
 
-$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha FORCE
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/detail.sha FORCE
 	$(call top_stamp,$(TOP_ECO_INPUTS))
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha $(TOP_DIR)/routed.odb
+ifneq ($(TOP_ROUTE_ITERATIONS),64)
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+else
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
@@ -138,6 +155,7 @@ $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha $(TOP_DIR)/routed.odb
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+endif
 
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
@@ -152,6 +170,11 @@ top-signoff: $(TOP_DIR)/final.odb
 top-image: $(TOP_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen DGB_IMAGE_DB=$(TOP_DIR)/placed.odb DGB_IMAGE_OUT=runs/img/top_place.png \
 	  DGB_IMAGE_DENSITY=1 openroad -gui -no_init -no_splash -exit flow/dgb_top/layout_image.tcl
+
+# Picture of the routed top's wires
+top-image-routed: $(TOP_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DGB_IMAGE_DB=$(TOP_DIR)/final.odb DGB_IMAGE_OUT=runs/img/top_route.png \
+	  DGB_IMAGE_ROUTING=1 openroad -gui -no_init -no_splash -exit flow/dgb_top/layout_image.tcl
 
 # Global route of the placed top, to read the congestion of the spine and the DFI band
 top-congestion: $(TOP_DIR)/placed.odb

@@ -7,6 +7,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
+# Layer adjustments in place of the platform's 0.25 on every layer. With 0.25, the spine's long vertical
+# buses took M3 (47.7% of its capacity) ahead of M5 (34.0%) and M7 (7.9%), and detailed routing's first
+# iteration left 20,559 violations, most on M2 and M3 where the cells' pins are reached, after two hours
+# (runs/top_route_03.rst). M2 and M3 keep room for pin access; M6 and M7 give their tracks to the long
+# wires, and over the partitions the sideband buses have only the free M6 bands.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.1
+set_global_routing_layer_adjustment M7 0.1
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

@@ -1,5 +1,6 @@
 # Picture of a dgb_top database (DGB_IMAGE_DB) into DGB_IMAGE_OUT: partitions and placement regions,
-# or with DGB_IMAGE_DENSITY set, the placement density of the top's cells
+# with DGB_IMAGE_DENSITY set the placement density of the top's cells, with DGB_IMAGE_ROUTING the signal
+# wires on M2 to M7
 
 read_db $::env(DGB_IMAGE_DB)
 gui::set_display_controls "*" visible false
@@ -10,6 +11,17 @@ if { [info exists ::env(DGB_IMAGE_DENSITY)] } {
   gui::set_display_controls "Misc/Regions" visible false
   gui::set_heatmap Placement rebuild
   gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+if { [info exists ::env(DGB_IMAGE_ROUTING)] } {
+  gui::set_display_controls "Misc/Regions" visible false
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Instances/Blocks" visible true
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
 }
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
