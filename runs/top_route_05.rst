@@ -1,6 +1,14 @@
 Top route 05: layer adjustments, and a first routed top
 =======================================================
 
+.. image:: img/top_route_05.png
+   :width: 200
+   :alt: signal and clock wires of dgb_top on M2 to M7 after two detailed routing iterations
+
+The picture shows the signal and clock wires on M2 to M7: the spine's buses on M7 along both edges of the
+spine, the sideband and training buses on the free M6 bands over the partitions, and the DFI band at the
+foot.
+
 This run took ``dgb_top`` from the placement of ``runs/top_route_03.rst`` through the clock tree, the
 global route and two iterations of detailed routing, on the views of the signed-off partition, with the
 flow of the commit that adds this record (4 threads, 8 for routing). The tree step reran with the
@@ -81,3 +89,85 @@ The second iteration took 2 h 1 min and ended with 1,249 violations, at 40.9 GB 
 
     Total wire length = 2748966 um
     Total number of vias = 715447
+
+Of those 1,249, 353 lie in the DFI band (y below 50 um) and 489 in the north band above the upper pair
+(y above 650 um); across x, 685 lie within 25 um of the spine's two edges, where the partitions' pins are
+reached on M4.
+
+The routed database then went through the flow's fill, final report (OpenRCX extraction, 81,060 nets)
+and the GDS with the partitions' GDS merged in. The flow's own IR analysis in the final report read
+1.46% on VDD at SS. ``make targets`` on it::
+
+    TARGETS dgb_top: 71505 cells, 13560.4 um2 of cells on 113265.2 um2 of free rows, utilization 12.0%
+    TARGETS dgb_top: SLVT 0 (0.0%), LVT 24585, RVT 46920
+
+The scan flush through all 72 chains passed on this database (``make top-scan-flush``).
+
+Sign-off run
+------------
+
+``signoff run signoff/dgb_top.toml -j 4`` ran in full on this GDS and database. A first try at ``-j 6``
+was stopped by the kernel when the sign-off process reached 30 GB while another router run was on the
+machine; the second ran alone. Items that pass now and were open before: structure, crossings, equiv,
+rtl, placement, macros, grid, power, parasitics, corners and antenna (the kit has no antenna rules).
+What fails:
+
+======================  ==========================================================================
+Item                    Figure
+======================  ==========================================================================
+slack                   setup -118.0 ps at SS, 187 endpoints (station 0 read data clock gate enable
+                        of channel 6, from station 1); output setup -59.1 ps (``phy_sb_rx_ready[6]``);
+                        hold -69.4 ps at FF, 1,745 endpoints (``rst_n`` into station 0's reset
+                        register)
+electrical              626 pins over the 320 ps slew limit at SS (worst 487 ps); 5,090 PHY lane
+                        ports reach partition pins without a buffer
+clocks                  port register skew 57.8 to 60.1 ps against 47.05 ps; clock slew 111.5 ps at
+                        TT at 10 register pins against 60 ps
+lvs                     37 shorts, from the router's violations left
+ir                      4.06% on VDD and 4.44% on VSS at the 50 um bumps (limit 2%), worst inside
+                        ``u_channel4`` and ``u_channel0``
+gatesim                 every run, at cycle 1 (below)
+======================  ==========================================================================
+
+Every gate-level run failed at cycle 1 with ``cfg: response ... with no request outstanding``. The
+netlists start from random or all-ones state, and in cycle 1 the router's response register still holds
+that state, one cycle before the specification (``doc/interface.rst``, Resets) requires
+``cfg_rsp_valid`` to be 0. The bench's link check already skipped cycle 1, but its configuration
+monitor took the handshake. The monitor now skips cycle 1 as well; with that, ``--only bench,gatesim``
+passed every gate-level run on the synthesis and final netlists, and the partition's bench passed
+again.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the sign-off layouts and extracted parasitics of both levels::
+
+    FLAT func slow setup worst: slack -118.0 ps from g_spine[6].u_station1/u_dfi/dfi_rddata_valid_out[1]$_SDFF_PN0_/QN
+                                to g_spine[6].u_station0/u_rddata_gate.u_icg/ENA
+    FLAT func slow setup crossing: slack 13.8 ps
+    FLAT func slow setup inside: slack 62.5 ps
+    FLAT func slow level mean: top 680.9 ps over 13369 registers
+    FLAT func fast hold worst: slack -102.7 ps from u_channel4/u_wr_side.u_wr_path.u_input.g_delay[3].data_q[159]$_DFF_P_/QN
+                               to scan_out_q[39]$_DFF_P_/D
+    FLAT func fast hold inside: slack 0.1 ps
+    FLAT func fast hold failing endpoints 5449
+
+At SS the partitions' registers see the clock 46.3 to 60.6 ps before the top's (two of eight within the
+47 ps limit), at FF 29.1 to 54.7 ps (six within). The worst hold paths cross from a partition into the
+top's chain end registers, where the partition's early clock counts against hold. On the partition's
+views, sign-off's worst hold is -69.4 ps, on a port path. The shift mode was not run flat.
+
+What is open
+------------
+
+- Detailed routing to the end, then antenna repair and the timing ECO (``flow/dgb_top/timing_eco.tcl``,
+  still not run). At 3 h 41 min for two iterations on 8 threads, a full route and the ECO do not fit in
+  one session as the router stands; fewer repeaters and hold buffers, or more threads within the
+  memory, come first.
+- The trunk's balance: a change that balances the partitions' pins on mid-way arrivals stopped the
+  incremental global route (GRT-0228, ``runs/top_route_04.rst``). A run of the global route step on it
+  in a scratch copy found the negative usage at a gcell edge in the spine beside ``u_channel7``; routing
+  the whole design again after repair in place of the incremental route ended without error but left
+  setup at -162.6 ps, so neither change is in the flow.
+- IR drop of the top's grid into the partitions, the 5,090 unbuffered PHY lane ports, the clock gate
+  enables, and hold on port paths.

@@ -412,7 +412,10 @@ module dgb_tb;
           break;
         end
 
-    cfg.step(cycle, cfg_req_ready === 1'b1, cfg_rsp_valid === 1'b1, cfg_rsp_data, cfg_valid, cfg_data, cfg_ready);
+    // The link's outputs hold from the cycle after rst_n is first sampled low, so a netlist that starts
+    // from random or all-ones state may show a handshake in cycle 1. The link check above skips it too.
+    cfg.step(cycle, cycle > 1 && cfg_req_ready === 1'b1, cycle > 1 && cfg_rsp_valid === 1'b1, cfg_rsp_data,
+             cfg_valid, cfg_data, cfg_ready);
     cfg_req_valid = cfg_valid;
     cfg_req_data = cfg_data;
     cfg_rsp_ready = cfg_ready;

@@ -15,13 +15,15 @@ if { [info exists ::env(DGB_IMAGE_DENSITY)] } {
 if { [info exists ::env(DGB_IMAGE_ROUTING)] } {
   gui::set_display_controls "Misc/Regions" visible false
   gui::set_display_controls "Instances/*" visible false
-  gui::set_display_controls "Instances/Blocks" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/*" visible true
 }
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

@@ -20,17 +20,19 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
 last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF PASS`,
-`runs/channel_route_03.rst`); the top is globally routed without overflow, and its detailed routing had not ended.
+`runs/channel_route_03.rst`); the top is routed with two detailed routing iterations (1,249 router
+violations left), has a GDS and a full sign-off run, and is not signed off (`runs/top_route_05.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +54.8 ps | `runs/channel_route_03.rst` |
 | Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics: setup -10.9 ps at SS (2 clock gate enables), hold -72.7 ps at FF (port paths) | `runs/top_route_03.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 13 rounds; detailed routing: see Status | `runs/top_route_03.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | setup at SS: inside partitions +62.5 ps, across the boundary +9.3 ps, top -41.5 ps; partitions' registers 68 to 74 ps before the top's, on the top's estimated parasitics | `runs/top_route_03.rst` |
-| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the clock tree database | `make top-scan-flush` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics: setup -13.4 ps at SS, hold -72.5 ps at FF (port paths) | `runs/top_route_05.rst` |
+| Top timing, extracted, sign-off | slack >= 0 | setup -118.0 ps at SS (a clock gate enable), hold -69.4 ps at FF (`rst_n`), before any timing ECO | `runs/top_route_05.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 12 rounds; detailed routing stopped after two iterations with 1,249 violations, 37 shorts in sign-off's LVS | `runs/top_route_05.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +62.5 ps, across the boundary +13.8 ps, top -118.0 ps; hold at FF inside +0.1 ps, across -102.7 ps; partitions' registers 46.3 to 60.6 ps before the top's at SS | `runs/top_route_05.rst` |
+| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_05.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
@@ -38,11 +40,11 @@ last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF 
 | Partition cells at synthesis | 22,000 planned, 44,000 ceiling | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
 | Top cells at synthesis | 14,000 planned, 28,000 ceiling | 40,439 and the eight partitions | `runs/top_place_04.rst` |
 | Partition utilization | 46% placed | 46.1% placed, 52.7% after the ECO | `runs/channel_place_02.rst`, `runs/channel_route_03.rst` |
-| Top utilization | none; reported | 10.5% of the rows outside the partitions, placed, 58,730 cells | `make targets`, `runs/top_route_03.rst` |
-| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed | `make targets`, `runs/top_route_03.rst` |
+| Top utilization | none; reported | 10.5% of the rows outside the partitions placed (58,730 cells), 12.0% routed (71,505 cells) | `make targets`, `runs/top_route_03.rst`, `runs/top_route_05.rst` |
+| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_05.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition 0.84%; top not run | `runs/channel_route_03.rst` |
+| Static IR drop | 1% partition, 2% top | partition 0.84%; top 4.06% VDD, 4.44% VSS at the 50 um bumps, worst inside two partitions | `runs/channel_route_03.rst`, `runs/top_route_05.rst` |
 | Partition clock slew at TT | <= 60 ps | no pin over after the timing ECO | `runs/channel_route_03.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
@@ -78,25 +80,32 @@ Closed:
   written one corner a session.
 - Top placed on the signed-off partition's views within 5% of the period (-17.7 ps, 3 endpoints,
   `runs/top_route_03.rst`), with station 0 of each channel in a lane of the spine's width in the DFI
-  band. Its global route ends without overflow after 13 rounds, and repair on the route's parasitics
-  leaves setup at -10.9 ps at SS (`runs/top_route_03.rst`). The floorplan check passes in full.
+  band. The floorplan check passes in full. Its global route ends without overflow after 12 rounds
+  with M2 and M3 derated by half, and repair on the route's parasitics leaves setup at -13.4 ps at SS.
+- Top routed with two detailed routing iterations, GDS, and a full `signoff run` (`runs/top_route_05.rst`,
+  `make top-final TOP_ROUTE_ITERATIONS=1`). Structure, crossings, equiv, rtl, placement, macros, grid,
+  power, parasitics and corners pass on it, and the gate-level runs pass on both netlists after the
+  bench's configuration monitor was made to skip cycle 1, as its link check did.
 - RTL freeze at `2e07a34`, with coverage at both levels in CI.
 - Scan shift through all 72 chains of the top with the partition's netlist linked
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
   clock tree database of this session.
 
 Open (each in `signoff/pending` with its figure):
-- Top: detailed routing of `top_route_03` took 1 h 58 min for its first iteration on 8 threads and
-  ended it with 20,559 violations, mostly on M2 and M3; the later iterations, the timing ECO on the
-  routed database (`flow/dgb_top/timing_eco.tcl`, not run yet), the GDS and the top's sign-off run are
-  still to come.
-- Top hold on port paths (-72.7 ps at FF at global route: PHY training status, `cfg_rsp_ready`,
-  `rst_n`) and two clock gate enables at -10.9 ps at SS.
-- Flat timing across both levels runs and fails on the top's global route database with estimated
-  parasitics: setup -41.5 ps at the top, and the partitions' registers see the clock 68 to 74 ps
-  before the top's, since the trunk's balance compares late pin arrivals with a mid-way mean
-  (`runs/top_route_03.rst`). Balanced on mid-way arrivals they read -31 to -52 ps, but that tree's
-  incremental global route stopped on GRT-0228 and the change was not kept (`runs/top_route_04.rst`).
+- Top: detailed routing to the end. Two iterations took 3 h 41 min on 8 threads and left 1,249
+  violations (37 shorts in LVS), so antenna repair, the timing ECO (`flow/dgb_top/timing_eco.tcl`, not
+  run yet) and a clean DRC are still to come. The router's memory (40.9 GB at 8 threads) bounds its
+  threads.
+- Top timing before any ECO: setup -118.0 ps at SS at a station 0 clock gate enable, hold -69.4 ps at FF
+  on port paths (1,745 endpoints), 626 pins over the slew limit, port register skew up to 60.1 ps and
+  clock slew 111.5 ps at 10 register pins.
+- Top IR drop 4.06% and 4.44% against 2%, worst inside the partitions, and 5,090 PHY lane ports with no
+  buffer between port and partition pin (`runs/top_route_05.rst`).
+- Flat timing across both levels fails on the extracted layouts: setup -118.0 ps at the top, hold
+  -102.7 ps at FF from the partitions into the chain end registers, and the partitions' registers see
+  the clock 46.3 to 60.6 ps before the top's at SS. Balanced on mid-way arrivals they read 31 to 52 ps
+  early on the tree's database, but that tree's incremental global route stopped on GRT-0228 and the
+  change was not kept (`runs/top_route_04.rst`, `runs/top_route_05.rst`).
 - The late ECO and the hand-off views.
 
 ## Known weaknesses
@@ -136,6 +145,8 @@ Open (each in `signoff/pending` with its figure):
   10.9 ps at global route (`runs/top_route_03.rst`).
 - The top has 10,873 hold buffers, mostly on the DFI inputs and on the partitions' outputs into
   station 1, whose paths pay 5% variation on clock branches that share only the port repeaters.
+- The testbench's configuration and link checks start at cycle 2, since the specification leaves the
+  link outputs free until the cycle after `rst_n` is first sampled low.
 - PHY lane nets are kept free of repair buffers, since their ports face the partition pins with no
   rows between, so their hold misses at the top stay as they are.
 - The CI run takes about 30 minutes on this machine, over the 20 minutes aimed at: mutants take
@@ -170,7 +181,7 @@ Other targets:
 | `make channel-eco` | timing ECO on the routed partition, ahead of its views and sign-off |
 | `make channel-signoff`, `make top-signoff` | the whole of `signoff` on one level |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | top flow to synthesis, placement, clock tree, global route, detailed route, or the timing ECO and GDS |
-| `make top-image` | picture of the top's placement density |
+| `make top-image`, `make top-image-routed` | picture of the top's placement density, or of its routed wires |
 | `make top-congestion` | global route of the placed top with one round of overflow removal, and its congestion report |
 | `make top-scan-flush` | shift simulation through the top's 72 chains with the partition's netlist linked (about 20 minutes) |
 | `make signoff` | both levels to GDS, `signoff` on each, and the four-state, scan flush, flat timing and size checks |
@@ -180,6 +191,9 @@ Other targets:
 | `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
 
 Build results go to `build/`, which each stage reruns when the content of its inputs changes.
+`TOP_ROUTE_ITERATIONS` (default 64) sets the top's last detailed routing iteration; with a lower value,
+as in `make top-final TOP_ROUTE_ITERATIONS=1`, the routed top goes to its GDS without antenna repair
+or the timing ECO. Pass the same value to `make top-signoff` and `make signoff`, or they route again.
 
 ## Layout of the repository
 
