@@ -69,7 +69,9 @@ Its time follows the wire rather than the violations. The partition's first iter
 262,000 um of wire on 8 threads, and the top has 11 times the wire and took 13 to 16 times as long.
 The memory is mostly the allocator's: during the iteration the router held 354 thread heaps of 64 MB
 with 23.1 GB resident, against 8.4 GB on the main heap, so the thread count is bound by memory and not by
-the 15 cores.
+the 15 cores. The partition's first iteration alone, from its global route database, took 14 min 41 s
+on 4 threads at 10.5 GB peak, against 7 min 33 s on 8 threads at 12.2 GB, so the memory grows much
+less than the thread count there; a run of the top on more threads was not tried.
 
 A full route of 64 iterations would not end within a session, so the flow now takes the last iteration
 from ``TOP_ROUTE_ITERATIONS`` (``flow/top.mk``, default 64). With another value the routed database
@@ -127,7 +129,12 @@ lvs                     37 shorts, from the router's violations left
 ir                      4.06% on VDD and 4.44% on VSS at the 50 um bumps (limit 2%), worst inside
                         ``u_channel4`` and ``u_channel0``
 gatesim                 every run, at cycle 1 (below)
+routing                 26 of 30 items, the router's violations by rule and layer (for example 246
+                        end-of-line keep-out on M2, 37 cut spacing on V4)
 ======================  ==========================================================================
+
+The drc item runs the deck on 459 windows of the die. When this record was written it had ended 264 of
+them after about 90 minutes, so its verdict, and those of levels and record, are not in this record.
 
 Every gate-level run failed at cycle 1 with ``cfg: response ... with no request outstanding``. The
 netlists start from random or all-ones state, and in cycle 1 the router's response register still holds
