@@ -133,8 +133,10 @@ routing                 26 of 30 items, the router's violations by rule and laye
                         end-of-line keep-out on M2, 37 cut spacing on V4)
 ======================  ==========================================================================
 
-The drc item runs the deck on 459 windows of the die. When this record was written it had ended 264 of
-them after about 90 minutes, so its verdict, and those of levels and record, are not in this record.
+The drc item ran the deck on 459 windows of the die in about two hours and failed 10 of its 13 items,
+on rules that stock blocks do not break (for example 24 of M4.S.2 and 14 of M4.AUX.3),
+from the router's violations. The levels item passed. The run ended ``SIGNOFF FAIL`` after
+7,270 s, with record open, since the top has no row in ``runs/signoff.csv``.
 
 Every gate-level run failed at cycle 1 with ``cfg: response ... with no request outstanding``. The
 netlists start from random or all-ones state, and in cycle 1 the router's response register still holds
