@@ -116,18 +116,29 @@ $(TOP_DIR)/grt.odb: $(TOP_STAMPS)/route.sha $(TOP_DIR)/cts.odb
 # its violations (1 ends after two iterations, over three hours here); antenna repair, which routes again,
 # and the timing ECO then wait for a full route.
 TOP_ROUTE_ITERATIONS ?= 64
-TOP_DETAIL_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+# Threads of detailed routing, and the number of glibc heaps (arenas) that the router's threads share. With
+# the default of eight heaps a core, the top's router held 354 heaps of 64 MB (23.1 GB) in its first
+# iteration on 8 threads. With 14 threads and 14 heaps that iteration took 43 min instead of 1 h 41 min,
+# with the same 17,709 violations, at 41.2 GB peak instead of 39.6 GB (runs/top_route_06.rst).
+TOP_DETAIL_CORES ?= 14
+TOP_DETAIL_ARENAS ?= 14
+TOP_DETAIL_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) NUM_CORES=$(TOP_DETAIL_CORES) \
 	$(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),,SKIP_ANTENNA_REPAIR_POST_DRT=1)
+TOP_DETAIL_ENV = env MALLOC_ARENA_MAX=$(TOP_DETAIL_ARENAS)
+
+# The timing ECO routes the whole top again (the router's first iterations visit every region even when only
+# the changed nets lack wires), so a full route may go to its GDS without it: TOP_TIMING_ECO=0.
+TOP_TIMING_ECO ?= 1
 
 $(TOP_STAMPS)/detail.sha: $(TOP_STAMPS)/route.sha FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(TOP_STAMPS)/route.sha && echo '$(TOP_DETAIL_SETTINGS)'; } > $@.new
+	@{ sha256sum $(TOP_STAMPS)/route.sha && echo '$(TOP_DETAIL_SETTINGS) $(TOP_DETAIL_ENV)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 # Detailed route, fill and the routed database with its extracted parasitics
 $(TOP_DIR)/routed.odb: $(TOP_STAMPS)/detail.sha $(TOP_DIR)/grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) $(TOP_DETAIL_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	$(TOP_DETAIL_ENV) $(TOP_ORFS) $(TOP_ROUTE_SETTINGS) $(TOP_DETAIL_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 		do-6_final.sdc do-6_report
 	cp $(TOP_RESULTS)/6_final.odb $@
 
@@ -137,10 +148,12 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/timing_eco
 TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/hold_cells.tcl
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/detail.sha FORCE
-	$(call top_stamp,$(TOP_ECO_INPUTS))
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(TOP_ECO_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) TOP_TIMING_ECO=$(TOP_TIMING_ECO)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha $(TOP_DIR)/routed.odb
-ifneq ($(TOP_ROUTE_ITERATIONS),64)
+ifneq ($(TOP_ROUTE_ITERATIONS)/$(TOP_TIMING_ECO),64/1)
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
@@ -150,8 +163,8 @@ else
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
-	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco RUN_SCRIPT=$(abspath flow/dgb_top/timing_eco.tcl) \
-		RUN_LOG_NAME_STEM=6_0_timing_eco run
+	$(TOP_DETAIL_ENV) $(TOP_ORFS) $(TOP_ROUTE_SETTINGS) NUM_CORES=$(TOP_DETAIL_CORES) FLOW_VARIANT=timing_eco \
+		RUN_SCRIPT=$(abspath flow/dgb_top/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco run
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
