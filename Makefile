@@ -25,7 +25,8 @@ bench:
 
 # both levels from synthesis to GDS, the whole of signoff on each, then the project's own checks:
 # four-state reset simulation, scan flush through the top's chains, flat timing across the levels with the
-# clock skew between them, and each level's cell count, threshold voltage shares and utilization.
+# clock skew between them, each level's cell count, threshold voltage shares and utilization, and the top's
+# IR drop with each partition's current spread along its supply pins.
 # Every step runs, and the target fails if any of them did.
 signoff:
 	$(MAKE) channel-views
@@ -35,6 +36,7 @@ signoff:
 	$(MAKE) top-scan-flush || status=1; \
 	bash scripts/flat_timing.sh || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) top-ir || status=1; \
 	exit $$status
 
 # size targets of each level's placed and final database
@@ -47,6 +49,18 @@ targets:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# static IR drop of the top with each partition's current spread along its supply pins, at the power of the
+# partition's sign-off run and the top's limit; TOP_IR_CASE=tests/cases/FILE.tcl changes the inputs
+TOP_IR_DB ?= build/dgb_top/final.odb
+top-ir:
+	mkdir -p $(BUILD)/verif/top_ir
+	DGB_IR_DB=$(TOP_IR_DB) DGB_IR_CHANNEL_LIB=build/dgb_channel/views/dgb_channel_slow.lib DGB_IR_OUT=$(BUILD)/verif/top_ir \
+	  DGB_IR_CHANNEL_MW=$$(awk -F, '$$1 == "dgb_channel" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
+	  DGB_IR_LIMIT=$$(sed -n 's/^ir_drop_pct = //p' signoff/dgb_top.limits.toml) \
+	  $(if $(TOP_IR_CASE),DGB_IR_CASE=$(abspath $(TOP_IR_CASE))) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/top_ir.tcl 2>&1 | grep '^TOP_IR\|rror'; \
+	  exit $${PIPESTATUS[0]}
 
 # signoff's early checks on each level's placed database
 early: channel-early top-early
