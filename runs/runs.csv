@@ -35,3 +35,4 @@ top_route_04 (not kept),dgb_top,clock tree,placement,-143.2,-23501.0,-49.5,,,,70
 top_route_04 (not kept),dgb_top,global route,global route,-151.1,,-67.4,0,,,,,
 top_route_05,dgb_top,global route (repaired),global route,-13.4,-29.2,-72.5,0,,,,,
 top_route_05,dgb_top,detailed route (two iterations),extracted (signoff),-118.0,-7317.0,-69.4,,1249,13560.4,71505,12.0,0.0
+top_route_06,dgb_top,detailed route (to the end),extracted (signoff),-117.9,-7312.0,-69.3,,7,13560.4,71505,12.0,0.0

@@ -20,8 +20,9 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
 last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF PASS`,
-`runs/channel_route_03.rst`); the top is routed with two detailed routing iterations (1,249 router
-violations left), has a GDS and a full sign-off run, and is not signed off (`runs/top_route_05.rst`).
+`runs/channel_route_03.rst`); the top is routed to the end (seven router violations left, all at one
+spot of the partitions' abstract), has a GDS and a full sign-off run before its timing ECO, and is not
+signed off (`runs/top_route_06.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,10 +30,10 @@ violations left), has a GDS and a full sign-off run, and is not signed off (`run
 | Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
 | Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics: setup -13.4 ps at SS, hold -72.5 ps at FF (port paths) | `runs/top_route_05.rst` |
-| Top timing, extracted, sign-off | slack >= 0 | setup -118.0 ps at SS (a clock gate enable), hold -69.4 ps at FF (`rst_n`), before any timing ECO | `runs/top_route_05.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 12 rounds; detailed routing stopped after two iterations with 1,249 violations, 37 shorts in sign-off's LVS | `runs/top_route_05.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +62.5 ps, across the boundary +13.8 ps, top -118.0 ps; hold at FF inside +0.1 ps, across -102.7 ps; partitions' registers 46.3 to 60.6 ps before the top's at SS | `runs/top_route_05.rst` |
-| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_05.rst` |
+| Top timing, extracted, sign-off | slack >= 0 | setup -117.9 ps at SS (a clock gate enable), hold -69.3 ps at FF (`rst_n`), before any timing ECO | `runs/top_route_06.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 12 rounds; detailed routing to the end in 2 h 9 min on 14 threads, 7 M5 shorts left against a partition obstruction | `runs/top_route_06.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels, both modes: setup at SS inside partitions +62.5 ps, across the boundary +13.3 ps, top -117.9 ps, shift mode met; hold at FF inside +0.1 ps, across -100.6 ps; partitions' registers 46.3 to 60.5 ps before the top's at SS | `runs/top_route_06.rst` |
+| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_06.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
@@ -40,11 +41,11 @@ violations left), has a GDS and a full sign-off run, and is not signed off (`run
 | Partition cells at synthesis | 22,000 planned, 44,000 ceiling | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
 | Top cells at synthesis | 14,000 planned, 28,000 ceiling | 40,439 and the eight partitions | `runs/top_place_04.rst` |
 | Partition utilization | 46% placed | 46.1% placed, 52.7% after the ECO | `runs/channel_place_02.rst`, `runs/channel_route_03.rst` |
-| Top utilization | none; reported | 10.5% of the rows outside the partitions placed (58,730 cells), 12.0% routed (71,505 cells) | `make targets`, `runs/top_route_03.rst`, `runs/top_route_05.rst` |
-| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_05.rst` |
+| Top utilization | none; reported | 10.5% of the rows outside the partitions placed (58,730 cells), 12.0% routed (71,505 cells) | `make targets`, `runs/top_route_03.rst`, `runs/top_route_06.rst` |
+| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_06.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition 0.84%; top 4.06% VDD, 4.44% VSS at the 50 um bumps, worst inside two partitions | `runs/channel_route_03.rst`, `runs/top_route_05.rst` |
+| Static IR drop | 1% partition, 2% top | partition 0.84%; top 1.64% VDD, 1.20% VSS with each partition's current along its supply pins (`make top-ir`), 4.06% and 4.44% in sign-off, which feeds it at one point a strap | `runs/channel_route_03.rst`, `runs/top_route_06.rst` |
 | Partition clock slew at TT | <= 60 ps | no pin over after the timing ECO | `runs/channel_route_03.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
@@ -82,28 +83,31 @@ Closed:
   `runs/top_route_03.rst`), with station 0 of each channel in a lane of the spine's width in the DFI
   band. The floorplan check passes in full. Its global route ends without overflow after 12 rounds
   with M2 and M3 derated by half, and repair on the route's parasitics leaves setup at -13.4 ps at SS.
-- Top routed with two detailed routing iterations, GDS, and a full `signoff run` (`runs/top_route_05.rst`,
-  `make top-final TOP_ROUTE_ITERATIONS=1`). Structure, crossings, equiv, rtl, placement, macros, grid,
-  power, parasitics and corners pass on it, and the gate-level runs pass on both netlists after the
-  bench's configuration monitor was made to skip cycle 1, as its link check did.
+- Top routed to the end on 14 threads in 2 h 9 min, GDS, and a full `signoff run` before the timing ECO
+  (`runs/top_route_06.rst`, `make top-final TOP_TIMING_ECO=0`). 22 items pass on it, among them drc
+  (on the 459 of 2,294 windows that the command draws), lvs (partitions traced to their pins), equiv,
+  gatesim, levels and record, and `runs/signoff.csv` holds the top's figures. Seven router violations
+  are left, all M5 shorts at one spot of the partitions' abstract.
+- Flat timing run across both levels in both modes at both corners on the extracted layouts.
 - RTL freeze at `2e07a34`, with coverage at both levels in CI.
 - Scan shift through all 72 chains of the top with the partition's netlist linked
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
   clock tree database of this session.
 
 Open (each in `signoff/pending` with its figure):
-- Top: detailed routing to the end. Two iterations took 3 h 41 min on 8 threads and left 1,249
-  violations (37 shorts in LVS), so antenna repair, the timing ECO (`flow/dgb_top/timing_eco.tcl`, not
-  run yet) and a clean DRC are still to come. The router's memory (40.9 GB at 8 threads) bounds its
-  threads.
-- Top timing before any ECO: setup -118.0 ps at SS at a station 0 clock gate enable, hold -69.4 ps at FF
-  on port paths (1,745 endpoints), 626 pins over the slew limit, port register skew up to 60.1 ps and
-  clock slew 111.5 ps at 10 register pins.
-- Top IR drop 4.06% and 4.44% against 2%, worst inside the partitions, and 5,090 PHY lane ports with no
-  buffer between port and partition pin (`runs/top_route_05.rst`).
-- Flat timing across both levels fails on the extracted layouts: setup -118.0 ps at the top, hold
-  -102.7 ps at FF from the partitions into the chain end registers, and the partitions' registers see
-  the clock 46.3 to 60.6 ps before the top's at SS. Balanced on mid-way arrivals they read 31 to 52 ps
+- Top: seven M5 shorts between sideband nets and the partitions' obstruction, under a gap in the
+  partition's M6 obstruction (the routing item). The global route step now closes M5 over the
+  partitions; detailed routing with it has not run.
+- Top timing before the timing ECO: setup -117.9 ps at SS at a station 0 clock gate enable, hold
+  -69.3 ps at FF on port paths (1,735 endpoints), 627 pins over the slew limit, port register skew and
+  clock slew at register pins. The ECO script stops in its setup repair (RSZ-0074), since the routed
+  database carries no global route for the incremental route that repair starts.
+- 5,090 PHY lane ports with no buffer between port and partition pin.
+- Top IR drop in sign-off 4.06% and 4.44% against 2%, open as a tool item; the project's own check
+  reads 1.64% and 1.20% (`make top-ir`, `runs/top_route_06.rst`).
+- Flat timing across both levels fails on the extracted layouts: setup -117.9 ps at the top, hold
+  -100.6 ps at FF from the partitions into the chain end registers, and the partitions' registers see
+  the clock 46.3 to 60.5 ps before the top's at SS. Balanced on mid-way arrivals they read 31 to 52 ps
   early on the tree's database, but that tree's incremental global route stopped on GRT-0228 and the
   change was not kept (`runs/top_route_04.rst`, `runs/top_route_05.rst`).
 - The late ECO and the hand-off views.
@@ -160,6 +164,12 @@ is signed off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and rumur (Debian package,
 for `make model` only).
 
+One `signoff` item is open against the command itself: its IR analysis of the top feeds each
+partition's whole current into one point of each of the partition's M6 supply straps, and so counts a
+concentrated drop along the partition's own strap against the top's share (`runs/top_route_06.rst`).
+Until that changes, `make top-ir` stands in for it: the same kind of analysis with the partition's
+supply pins cut into 1 um pieces, which fails above the top's 2%.
+
 ## Use
 
 The test command, which CI runs on every landing:
@@ -184,16 +194,20 @@ Other targets:
 | `make top-image`, `make top-image-routed` | picture of the top's placement density, or of its routed wires |
 | `make top-congestion` | global route of the placed top with one round of overflow removal, and its congestion report |
 | `make top-scan-flush` | shift simulation through the top's 72 chains with the partition's netlist linked (about 20 minutes) |
-| `make signoff` | both levels to GDS, `signoff` on each, and the four-state, scan flush, flat timing and size checks |
+| `make signoff` | both levels to GDS, `signoff` on each, and the four-state, scan flush, flat timing, size and IR checks |
 | `scripts/xcheck.sh` | four-state reset simulation in Icarus at both levels |
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
 | `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA, with the clock skew between them |
 | `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
+| `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins |
 
 Build results go to `build/`, which each stage reruns when the content of its inputs changes.
 `TOP_ROUTE_ITERATIONS` (default 64) sets the top's last detailed routing iteration; with a lower value,
 as in `make top-final TOP_ROUTE_ITERATIONS=1`, the routed top goes to its GDS without antenna repair
-or the timing ECO. Pass the same value to `make top-signoff` and `make signoff`, or they route again.
+or the timing ECO. `TOP_TIMING_ECO=0` takes a full route to its GDS without the timing ECO, as in
+`runs/top_route_06.rst`. Pass the same values to `make top-signoff` and `make signoff`, or they route
+again. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.7 GB, so a
+machine with less than 48 GB needs fewer threads.
 
 ## Layout of the repository
 
