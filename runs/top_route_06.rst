@@ -186,18 +186,24 @@ The drc item draws a fifth of the die's windows, so the seven M5 shorts, which l
 partitions' outlines, were not necessarily among them; the lvs item traces the partitions to their pins
 only. Both passes therefore say nothing about those seven spots.
 
-Changes after this run
-----------------------
+Tried after this run, and taken back
+------------------------------------
 
-``flow/dgb_top/global_route.tcl`` now puts an M5 obstruction over each partition, 1 um in from its
-edges. A global route of this run's tree database with the obstruction over the whole outline (a
-scratch copy of the step, stopped after the route) reached zero overflow in 9 min 30 s::
+An M5 obstruction over each partition, 1 um in from its edges, was added to the global route step to
+take that layer away from the top there. A global route of this run's tree database with it (over the
+whole outline) reached zero overflow in 9 min 30 s, and the step itself then left setup at -61.2 ps at SS
+after repair (a sideband input behind a 205 ps hold buffer) against -13.4 ps before. Detailed routing
+made it worse: after its first two iterations (18,960 and 1,454 violations) it was down to 73 shorts by
+iteration 6, every one of them on M5 against the new obstruction, at 48.2 to 49.6 um across (about
+32 um across in the partition's own coordinates) on many sideband transmit nets::
 
-    M5             3132498       1536879           49.06%             0 /  0 /  0
-    M7             4423403        753231           17.03%             0 /  0 /  0
-    Total         20365423       4837071           23.75%             0 /  0 /  0
+    violation type: Short
+        srcs: obstruction:  net:phy_sb_tx_data[86]
+        bbox = (49.5360, 314.8690) - (49.5600, 314.9530) on Layer M5
 
-with 2,911,947 um of wire (2,906,490 before). Detailed routing with it has not run.
+So the sideband nets drop to M5 near that column of the partition at many heights, and M5 cannot simply
+be closed there. Why they leave their M6 bands there was not found; the partition's M6 obstruction near
+that column is the first place to look. The run was stopped there and the change reverted.
 
 What is open
 ------------
@@ -205,6 +211,7 @@ What is open
 - The timing ECO on the routed top, which needs another way to estimate the nets it changes (above).
   Until then the top misses setup at the station clock gate enables (-117.9 ps) and hold on port paths
   (-69.3 ps at FF, 1,735 endpoints).
-- Detailed routing with M5 closed over the partitions, to remove the seven shorts.
+- The seven M5 shorts, which need the sideband nets' drop to M5 near 32 um across each partition to be
+  understood first.
 - The 5,090 PHY lane ports without a buffer, the port register skew and the clock slew at seven
   register pins, and the trunk's balance against the partitions (level skew 46 to 61 ps at SS).

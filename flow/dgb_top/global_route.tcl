@@ -19,21 +19,6 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.1
 
-# M5 is closed to the top's signals over the partitions, where the top needs only M6 and M7. The abstract
-# keeps the partition's real M5 shapes, and detailed routing left seven sideband nets shorted to them under
-# a 0.8 um gap in the partition's M6 obstruction through 57 iterations (runs/top_route_06.rst). The edges
-# stay open for 1 um, so that the partition's M4 pins can still be reached through a via.
-set block [ord::get_db_block]
-set m5 [[ord::get_db_tech] findLayer M5]
-set margin [expr { [$block getDbUnitsPerMicron] }]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [expr { [$box xMin] + $margin }] [expr { [$box yMin] + $margin }] \
-      [expr { [$box xMax] - $margin }] [expr { [$box yMax] - $margin }]
-  }
-}
-
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

@@ -96,8 +96,8 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - Top: seven M5 shorts between sideband nets and the partitions' obstruction, under a gap in the
-  partition's M6 obstruction (the routing item). The global route step now closes M5 over the
-  partitions; detailed routing with it has not run.
+  partition's M6 obstruction (the routing item). Closing M5 over the partitions made 73 shorts against
+  the new obstruction and was taken back (`runs/top_route_06.rst`).
 - Top timing before the timing ECO: setup -117.9 ps at SS at a station 0 clock gate enable, hold
   -69.3 ps at FF on port paths (1,735 endpoints), 627 pins over the slew limit, port register skew and
   clock slew at register pins. The ECO script stops in its setup repair (RSZ-0074), since the routed
