@@ -43,6 +43,54 @@ puts $report [format "corner %s clock pins %d insertion min %.1f mean %.1f max %
   [lindex $arrivals 0] [expr { $sum / $count }] [lindex $arrivals end]]
 close $report
 
+# Layers below M6 closed to the top
+# Each shape below M6 written as an obstruction of its own left gaps that the top's router used to jog
+# through the partition on M3 to M5, and seven of those jogs ended in shorts (runs/top_route_06.rst). One
+# obstruction a layer now covers the partition, but for 1 um strips along the pin edges, where the shapes
+# stay as drawn so that the pins keep their access.
+proc cover_lower_layers { path } {
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+  set inner_lx 1.0
+  set inner_ux [expr { $width - 1.0 }]
+  set closed {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5}
+
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set in_obstructions 0
+  set layer ""
+  set dropped 0
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    if { [lindex $words 0] eq "OBS" } {
+      set in_obstructions 1
+    } elseif { $in_obstructions && [lindex $words 0] eq "END" } {
+      set in_obstructions 0
+    } elseif { $in_obstructions && [lindex $words 0] eq "LAYER" } {
+      set layer [lindex $words 1]
+      lappend output $line
+      if { $layer in $closed } {
+        lappend output [format "     RECT  %.3f 0 %.3f %.3f ;" $inner_lx $inner_ux $height]
+      }
+      continue
+    } elseif { $in_obstructions && [lindex $words 0] eq "RECT" && $layer in $closed } {
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      if { $x1 >= $inner_lx && $x2 <= $inner_ux } {
+        incr dropped
+        continue
+      }
+    }
+    lappend output $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  utl::info FLW 960 "$dropped obstructions below M6 replaced by one cover a layer"
+}
+
 # The abstract keeps each shape as an obstruction, so the top can route the reserved M6 bands. The
 # bands themselves are routing obstructions for the partition's router only, and are left out.
 if { $corner eq "slow" } {
@@ -52,4 +100,5 @@ if { $corner eq "slow" } {
     }
   }
   write_abstract_lef $views/dgb_channel.lef
+  cover_lower_layers $views/dgb_channel.lef
 }

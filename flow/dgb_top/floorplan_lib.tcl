@@ -204,8 +204,9 @@ proc dgb_place_phy_lanes { channel inst } {
   return $count
 }
 
-# Free M6 spans over a placed partition in die coordinates: its height less the M6 obstructions and pins
-# that cross most of its width
+# Free M6 bands over a placed partition in die coordinates: gaps of 5 um or more between any of its M6
+# shapes, so clear across its whole width. Sideband ports in the narrower gaps between the partition's own
+# M6 wires were routed through the partition on M3 to M5 (runs/top_route_06.rst).
 proc dgb_free_m6_bands { inst } {
   set master [$inst getMaster]
   set height [$master getHeight]
@@ -218,21 +219,20 @@ proc dgb_free_m6_bands { inst } {
     }
   }
   foreach box $boxes {
-    if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > $width / 2 } {
+    if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" } {
       lappend taken [list [$box yMin] [$box yMax]]
     }
   }
   set free {}
   set y 0
+  set least [expr { round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  lappend taken [list $height $height]
   foreach span [lsort -integer -index 0 $taken] {
     lassign $span lo hi
-    if { $lo > $y } {
+    if { $lo - $y >= $least } {
       lappend free [list $y $lo]
     }
     set y [expr { max($y, $hi) }]
-  }
-  if { $y < $height } {
-    lappend free [list $y $height]
   }
   set origin [[$inst getBBox] yMin]
   set bands {}
@@ -251,7 +251,7 @@ proc dgb_m6_band_slots { inst x } {
     lassign $band lo hi
     foreach y [$grid getGridY] {
       set y_um [dgb_um $y]
-      if { $y_um > $lo + 0.15 && $y_um < $hi - 0.15 } {
+      if { $y_um > $lo + 0.5 && $y_um < $hi - 0.5 } {
         lappend slots [list $x $y_um M6]
       }
     }
