@@ -40,7 +40,8 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_t
 
 include flow/dgb_top/cts.mk
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
-	flow/dgb_top/post_cts.tcl flow/dgb_top/hold_cells.tcl flow/dgb_top/partition_clock.tcl $(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
+	flow/dgb_top/post_cts.tcl flow/dgb_top/hold_cells.tcl flow/dgb_top/partition_clock.tcl flow/dgb_top/clone_gates.tcl \
+	$(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
 include flow/dgb_top/route.mk
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk flow/dgb_top/global_route.tcl \
 	$(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
