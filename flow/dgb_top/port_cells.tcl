@@ -48,3 +48,44 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 929 "$moved port cells moved beside their ports"
+
+# Sideband and training ports lie on the far side of their partition from their station, with no rows
+# between, so each port buffer goes beside the station cells on its other net: the loads' centre for an
+# input, the driver for an output. Left to global placement, such buffers went to the nearest gap between
+# pairs, off the straight route.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if { ![string match phy_sb_* [$bterm getName]] && ![string match phy_train_* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if { ![regexp {^BUF} [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set far_pin [expr { [$bterm getIoType] eq "INPUT" ? "Y" : "A" }]
+    set far_net [[$buffer findITerm $far_pin] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach far_iterm [$far_net getITerms] {
+      set cell [$far_iterm getInst]
+      if { $cell eq $buffer || ($far_pin eq "A" && ![$far_iterm isOutputSignal]) } {
+        continue
+      }
+      set box [$cell getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+    if { $count > 0 } {
+      $buffer setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+      incr moved
+    }
+  }
+}
+utl::info FLW 932 "$moved sideband and training port buffers moved beside their station cells"
