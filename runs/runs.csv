@@ -36,3 +36,7 @@ top_route_04 (not kept),dgb_top,global route,global route,-151.1,,-67.4,0,,,,,
 top_route_05,dgb_top,global route (repaired),global route,-13.4,-29.2,-72.5,0,,,,,
 top_route_05,dgb_top,detailed route (two iterations),extracted (signoff),-118.0,-7317.0,-69.4,,1249,13560.4,71505,12.0,0.0
 top_route_06,dgb_top,detailed route (to the end),extracted (signoff),-117.9,-7312.0,-69.3,,7,13560.4,71505,12.0,0.0
+top_route_07 A,dgb_top,placement,placement,-1.8,-1.9,-25.3,,,,,,
+top_route_07 A,dgb_top,clock tree,placement,-124.4,-18710.0,-42.1,,,,,,
+top_route_07 B (no sideband port buffers),dgb_top,global route (before repair),global route,-249.8,,-96.1,0,,,72869,,
+top_route_07 A,dgb_top,global route (before repair),global route,-136.8,,-54.7,0,,,73390,,

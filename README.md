@@ -102,7 +102,15 @@ Open (each in `signoff/pending` with its figure):
   -69.3 ps at FF on port paths (1,735 endpoints), 627 pins over the slew limit, port register skew and
   clock slew at register pins. The ECO script stops in its setup repair (RSZ-0074), since the routed
   database carries no global route for the incremental route that repair starts.
-- 5,090 PHY lane ports with no buffer between port and partition pin.
+- 5,090 top ports without a buffer in sign-off's electrical item. 5,000 are PHY lane ports that face
+  their partition pins 2 um away; sign-off stops at the partition pin, and `make top-port-buffers`
+  checks the partition's own buffer behind each (passed on `runs/top_route_06.rst`). The other 90 are
+  sideband ports, which now get port buffers beside their stations; that flow has reached global
+  routing only (`runs/top_route_07.rst`).
+- The fixes for the seven M5 shorts (partition abstract closed below M6 but at its pin edges, sideband
+  ports only in M6 gaps of 5 um or more) and for the sideband ports have not been routed: the repair
+  after global routing stops on GRT-0228 in the incremental route with the new placement
+  (`runs/top_route_07.rst`). Before that repair, setup reads -136.8 ps at SS and hold -54.7 ps at FF.
 - Top IR drop in sign-off 4.06% and 4.44% against 2%, open as a tool item; the project's own check
   reads 1.64% and 1.20% (`make top-ir`, `runs/top_route_06.rst`).
 - Flat timing across both levels fails on the extracted layouts: setup -117.9 ps at the top, hold
@@ -199,6 +207,7 @@ Other targets:
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
 | `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA, with the clock skew between them |
 | `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
+| `make top-port-buffers` | the partition's own buffer behind each top port that reaches only partition pins |
 | `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins |
 
 Build results go to `build/`, which each stage reruns when the content of its inputs changes.
