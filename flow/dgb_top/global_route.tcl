@@ -43,7 +43,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 repair_design_helper
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+# Without buffer removal and gate cloning. With them, the incremental route stopped during setup repair with
+# a negative edge usage (GRT-0228) on every placement since runs/top_route_04.rst; on the tree database of
+# runs/top_route_08.rst it stopped so with the repair run whole, in rounds of 50 iterations and in rounds
+# after a full route, and ran to its end without those two moves.
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
