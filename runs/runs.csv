@@ -40,3 +40,6 @@ top_route_07 A,dgb_top,placement,placement,-1.8,-1.9,-25.3,,,,,,
 top_route_07 A,dgb_top,clock tree,placement,-124.4,-18710.0,-42.1,,,,,,
 top_route_07 B (no sideband port buffers),dgb_top,global route (before repair),global route,-249.8,,-96.1,0,,,72869,,
 top_route_07 A,dgb_top,global route (before repair),global route,-136.8,,-54.7,0,,,73390,,
+top_route_08,dgb_top,clock tree,placement,-124.4,-18710.0,-42.1,,,,,,
+top_route_08,dgb_top,global route (repaired without buffer removal and gate cloning),global route,-98.9,-1241.3,-70.7,0,,,73649,,
+top_route_08,dgb_top,detailed route (to the end),extracted (signoff),-207.3,-6119.0,-74.0,,0,14093.9,73649,12.4,0.0

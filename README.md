@@ -20,20 +20,19 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
 last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF PASS`,
-`runs/channel_route_03.rst`); the top is routed to the end (seven router violations left, all at one
-spot of the partitions' abstract), has a GDS and a full sign-off run before its timing ECO, and is not
-signed off (`runs/top_route_06.rst`).
+`runs/channel_route_03.rst`); the top is routed to the end without router violations, has a GDS and a
+full sign-off run before its timing ECO, and is not signed off (`runs/top_route_08.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +54.8 ps | `runs/channel_route_03.rst` |
 | Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics: setup -13.4 ps at SS, hold -72.5 ps at FF (port paths) | `runs/top_route_05.rst` |
-| Top timing, extracted, sign-off | slack >= 0 | setup -117.9 ps at SS (a clock gate enable), hold -69.3 ps at FF (`rst_n`), before any timing ECO | `runs/top_route_06.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 12 rounds; detailed routing to the end in 2 h 9 min on 14 threads, 7 M5 shorts left against a partition obstruction | `runs/top_route_06.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels, both modes: setup at SS inside partitions +62.5 ps, across the boundary +13.3 ps, top -117.9 ps, shift mode met; hold at FF inside +0.1 ps, across -100.6 ps; partitions' registers 46.3 to 60.5 ps before the top's at SS | `runs/top_route_06.rst` |
-| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_06.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics, without buffer removal and gate cloning: setup -98.9 ps at SS (clock gate copy enables), hold -70.7 ps at FF | `runs/top_route_08.rst` |
+| Top timing, extracted, sign-off | slack >= 0 | setup -207.3 ps at SS (a clock gate copy enable, 194 endpoints), hold -74.0 ps at FF (`rst_n`, 1,519 endpoints), before any timing ECO | `runs/top_route_08.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 15 rounds; detailed routing clean after 7 iterations, 1 h 20 min on 14 threads; sign-off routing item passes | `runs/top_route_08.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels, both modes: setup at SS inside partitions +62.5 ps, across the boundary +41.3 ps, top -207.3 ps, shift mode met; hold at FF inside +0.1 ps, across -74.8 ps, top -115.8 ps; partitions' registers 54.7 to 71.2 ps before the top's at SS | `runs/top_route_08.rst` |
+| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_08.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
@@ -41,11 +40,11 @@ signed off (`runs/top_route_06.rst`).
 | Partition cells at synthesis | 22,000 planned, 44,000 ceiling | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
 | Top cells at synthesis | 14,000 planned, 28,000 ceiling | 40,439 and the eight partitions | `runs/top_place_04.rst` |
 | Partition utilization | 46% placed | 46.1% placed, 52.7% after the ECO | `runs/channel_place_02.rst`, `runs/channel_route_03.rst` |
-| Top utilization | none; reported | 10.5% of the rows outside the partitions placed (58,730 cells), 12.0% routed (71,505 cells) | `make targets`, `runs/top_route_03.rst`, `runs/top_route_06.rst` |
-| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_06.rst` |
+| Top utilization | none; reported | 10.5% of the rows outside the partitions placed (58,730 cells), 12.4% routed (73,649 cells) | `make targets`, `runs/top_route_03.rst`, `runs/top_route_08.rst` |
+| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_08.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition 0.84%; top 1.64% VDD, 1.20% VSS with each partition's current along its supply pins (`make top-ir`), 4.06% and 4.44% in sign-off, which feeds it at one point a strap | `runs/channel_route_03.rst`, `runs/top_route_06.rst` |
+| Static IR drop | 1% partition, 2% top | partition 0.84%; top 1.71% VDD, 1.20% VSS with each partition's current along its supply pins (`make top-ir`), 4.06% and 4.45% in sign-off, which feeds it at one point a strap | `runs/channel_route_03.rst`, `runs/top_route_08.rst` |
 | Partition clock slew at TT | <= 60 ps | no pin over after the timing ECO | `runs/channel_route_03.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
@@ -83,39 +82,35 @@ Closed:
   `runs/top_route_03.rst`), with station 0 of each channel in a lane of the spine's width in the DFI
   band. The floorplan check passes in full. Its global route ends without overflow after 12 rounds
   with M2 and M3 derated by half, and repair on the route's parasitics leaves setup at -13.4 ps at SS.
-- Top routed to the end on 14 threads in 2 h 9 min, GDS, and a full `signoff run` before the timing ECO
-  (`runs/top_route_06.rst`, `make top-final TOP_TIMING_ECO=0`). 22 items pass on it, among them drc
-  (on the 459 of 2,294 windows that the command draws), lvs (partitions traced to their pins), equiv,
-  gatesim, levels and record, and `runs/signoff.csv` holds the top's figures. Seven router violations
-  are left, all M5 shorts at one spot of the partitions' abstract.
+- Top routed to the end without router violations (7 iterations, 1 h 20 min on 14 threads), GDS, and a
+  full `signoff run` before the timing ECO (`runs/top_route_08.rst`, `make top-final TOP_TIMING_ECO=0`):
+  routing, lvs, equiv, gatesim and the other items named there pass. The partition abstract closed
+  below M6 but for its pin edges, with the sideband ports in the free M6 bands, removed the seven M5
+  shorts of `runs/top_route_06.rst`.
+- The repair after global routing runs without buffer removal and gate cloning: with them the
+  incremental route stopped with GRT-0228 on every recent placement (`runs/top_route_08.rst`).
 - Flat timing run across both levels in both modes at both corners on the extracted layouts.
 - RTL freeze at `2e07a34`, with coverage at both levels in CI.
 - Scan shift through all 72 chains of the top with the partition's netlist linked
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
-  clock tree database of this session.
+  routed database of `runs/top_route_08.rst`.
 
 Open (each in `signoff/pending` with its figure):
-- Top: seven M5 shorts between sideband nets and the partitions' obstruction, under a gap in the
-  partition's M6 obstruction (the routing item). Closing M5 over the partitions made 73 shorts against
-  the new obstruction and was taken back (`runs/top_route_06.rst`).
-- Top timing before the timing ECO: setup -117.9 ps at SS at a station 0 clock gate enable, hold
-  -69.3 ps at FF on port paths (1,735 endpoints), 627 pins over the slew limit, port register skew and
-  clock slew at register pins. The ECO script stops in its setup repair (RSZ-0074), since the routed
-  database carries no global route for the incremental route that repair starts.
-- 5,090 top ports without a buffer in sign-off's electrical item. 5,000 are PHY lane ports that face
-  their partition pins 2 um away; sign-off stops at the partition pin, and `make top-port-buffers`
-  checks the partition's own buffer behind each (passed on `runs/top_route_06.rst`). The other 90 are
-  sideband ports, which now get port buffers beside their stations; that flow has reached global
-  routing only (`runs/top_route_07.rst`).
-- The fixes for the seven M5 shorts (partition abstract closed below M6 but at its pin edges, sideband
-  ports only in M6 gaps of 5 um or more) and for the sideband ports have not been routed: the repair
-  after global routing stops on GRT-0228 in the incremental route with the new placement
-  (`runs/top_route_07.rst`). Before that repair, setup reads -136.8 ps at SS and hold -54.7 ps at FF.
-- Top IR drop in sign-off 4.06% and 4.44% against 2%, open as a tool item; the project's own check
-  reads 1.64% and 1.20% (`make top-ir`, `runs/top_route_06.rst`).
-- Flat timing across both levels fails on the extracted layouts: setup -117.9 ps at the top, hold
-  -100.6 ps at FF from the partitions into the chain end registers, and the partitions' registers see
-  the clock 46.3 to 60.5 ps before the top's at SS. Balanced on mid-way arrivals they read 31 to 52 ps
+- Top timing before the timing ECO (`runs/top_route_08.rst`): setup -207.3 ps at SS at the station 1
+  write data clock gate copies of channel 7, whose enable comes up the spine from station 0 while the
+  gate's clock arrives about 300 ps before the launching register's; hold -74.0 ps at FF on `rst_n`
+  (1,519 endpoints); 641 pins over the slew limit at SS; port register skew up to 60.5 ps and clock
+  slew 104.1 ps at two register pins. The ECO script stops in its setup repair (RSZ-0074), since the
+  routed database carries no global route for the incremental route that repair starts.
+- 5,000 top ports without a buffer in sign-off's electrical item: the PHY lane ports, which face their
+  partition pins 2 um away; sign-off stops at the partition pin, and `make top-port-buffers` checks the
+  partition's own buffer behind each (passed on `runs/top_route_08.rst`). The sideband ports now have
+  port buffers beside their stations and no longer fail it.
+- Top IR drop in sign-off 4.06% and 4.45% against 2%, open as a tool item; the project's own check
+  reads 1.71% and 1.20% (`make top-ir`, `runs/top_route_08.rst`).
+- Flat timing across both levels fails on the extracted layouts: setup -207.3 ps at the top, hold
+  -115.8 ps at FF at the top (`rst_n`) and -74.8 ps from the partitions into station 1, and the
+  partitions' registers see the clock 54.7 to 71.2 ps before the top's at SS. Balanced on mid-way arrivals they read 31 to 52 ps
   early on the tree's database, but that tree's incremental global route stopped on GRT-0228 and the
   change was not kept (`runs/top_route_04.rst`, `runs/top_route_05.rst`).
 - The late ECO and the hand-off views.
@@ -153,8 +148,9 @@ Open (each in `signoff/pending` with its figure):
   every port path pays 5% on-chip variation on all of it, since OpenSTA gives no common-path credit
   between a port's reference register and the capturing one.
 - The clock gates of the stations take their enables from ports or long wires, and their clocks arrive
-  ahead of the registers' mean, since their gated subtrees follow them. Two of them still miss setup by
-  10.9 ps at global route (`runs/top_route_03.rst`).
+  ahead of the registers' mean, since their gated subtrees follow them. The copies of 32 registers each did not change that: the tree
+  step builds two levels of BUFx24 below each copy, and the worst copy enable misses setup by 207.3 ps
+  at sign-off (`runs/top_route_08.rst`).
 - The top has 10,873 hold buffers, mostly on the DFI inputs and on the partitions' outputs into
   station 1, whose paths pay 5% variation on clock branches that share only the port repeaters.
 - The testbench's configuration and link checks start at cycle 2, since the specification leaves the
@@ -214,8 +210,9 @@ Build results go to `build/`, which each stage reruns when the content of its in
 `TOP_ROUTE_ITERATIONS` (default 64) sets the top's last detailed routing iteration; with a lower value,
 as in `make top-final TOP_ROUTE_ITERATIONS=1`, the routed top goes to its GDS without antenna repair
 or the timing ECO. `TOP_TIMING_ECO=0` takes a full route to its GDS without the timing ECO, as in
-`runs/top_route_06.rst`. Pass the same values to `make top-signoff` and `make signoff`, or they route
-again. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.7 GB, so a
+`runs/top_route_08.rst`. Pass the same values to every target that reads the final database
+(`make top-signoff`, `make signoff`, `make top-image-routed`, `make top-scan-flush`), or it runs the
+timing ECO first. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.9 GiB resident (`runs/top_route_08.rst`), so a
 machine with less than 48 GB needs fewer threads.
 
 ## Layout of the repository
