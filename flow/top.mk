@@ -128,8 +128,10 @@ TOP_DETAIL_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) NUM_C
 TOP_DETAIL_ENV = env MALLOC_ARENA_MAX=$(TOP_DETAIL_ARENAS)
 
 # The timing ECO routes the whole top again (the router's first iterations visit every region even when only
-# the changed nets lack wires), so a full route may go to its GDS without it: TOP_TIMING_ECO=0.
-TOP_TIMING_ECO ?= 1
+# the changed nets lack wires), so a full route may go to its GDS without it: TOP_TIMING_ECO=0. The ECO
+# script stops in its setup repair on a routed database (RSZ-0074, runs/top_route_06.rst), so the default
+# takes the full route to its GDS without it and `make signoff` reaches the end; TOP_TIMING_ECO=1 runs it.
+TOP_TIMING_ECO ?= 0
 
 $(TOP_STAMPS)/detail.sha: $(TOP_STAMPS)/route.sha FORCE
 	@mkdir -p $(dir $@)

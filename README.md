@@ -209,10 +209,11 @@ Other targets:
 Build results go to `build/`, which each stage reruns when the content of its inputs changes.
 `TOP_ROUTE_ITERATIONS` (default 64) sets the top's last detailed routing iteration; with a lower value,
 as in `make top-final TOP_ROUTE_ITERATIONS=1`, the routed top goes to its GDS without antenna repair
-or the timing ECO. `TOP_TIMING_ECO=0` takes a full route to its GDS without the timing ECO, as in
-`runs/top_route_08.rst`. Pass the same values to every target that reads the final database
-(`make top-signoff`, `make signoff`, `make top-image-routed`, `make top-scan-flush`), or it runs the
-timing ECO first. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.9 GiB resident (`runs/top_route_08.rst`), so a
+or the timing ECO. By default (`TOP_TIMING_ECO=0`) a full route goes to its GDS without the timing
+ECO, as in `runs/top_route_08.rst`, since the ECO script stops in its setup repair on a routed database;
+`TOP_TIMING_ECO=1` runs it. Pass the same values to every target that reads the final database
+(`make top-signoff`, `make signoff`, `make top-image-routed`, `make top-scan-flush`), or it routes or
+runs the ECO again. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.9 GiB resident (`runs/top_route_08.rst`), so a
 machine with less than 48 GB needs fewer threads.
 
 ## Layout of the repository
