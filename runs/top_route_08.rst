@@ -27,8 +27,8 @@ from ``build/dgb_channel/views/insertion_*.txt``::
 
     SIGNOFF PASS dgb_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Its figures equal those in ``runs/signoff.csv`` (setup +54.8 ps, hold +0.09 ps, 200,580 um of wire,
-48.349 mW, 5,320.3 um2 of cells).
+The figures it printed equal those in ``runs/signoff.csv`` to the digits printed (setup 0.054835 ns, hold
+8.6e-05 ns, 2.0058e+05 um of wire, 48.349 mW, 5,320.3 um2 of cells).
 
 Top to the tree
 ---------------
@@ -150,7 +150,8 @@ but for the own checks above. Items as the run printed them (times in seconds fr
 
     PASS  lock, size, structure, design, crossings, equiv (scan_en = 0, test_mode = 0), bench, coverage,
           grid, macros, power, gatesim (18 of 18), placement, parasitics, corners, lvs (7 of 7, 1279 s),
-          rtl, exceptions, constrained, sdc
+          rtl, exceptions, constrained, sdc, mutants, drc (3 of 3, on 459 of the die's 2,294 windows,
+          6462 s), levels, goals
     OPEN  electrical  6 of 13: slew at SS 641 pins over 320 ps (worst g_spine[0].u_station0/_0712_/Y,
                       502.3 ps), 7 at TT and 6 at FF (worst wire30218/A, 417.6 ps); port_buffers:
                       5,000 ports meet logic with no buffer (the PHY lane ports)
@@ -166,6 +167,18 @@ but for the own checks above. Items as the run printed them (times in seconds fr
                       g_spine[7].u_station0/dfi_wrdata_slot_out[4]); clock slew at TT 104.1 ps at
                       2 of 13,369 register pins against 60 ps
 
+The run ended after 6,462 s::
+
+    SIGNOFF FAIL dgb_top (not signed off): 24 passed; failed: routing; open: ir, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+With the routing row removed from ``signoff/pending`` the routing item has nothing left to fail on, so
+the top stays open on slack, clocks, electrical and the ir 'tool:' row. ``--record`` wrote the top's 19
+figures to ``runs/signoff.csv`` (setup -0.207259 ns, hold -0.074028 ns, 2,756,830 um of wire,
+438.997 mW, 14,093.9 um2 of cells, 73,832 timed endpoints). The mutants item passes with one survivor noted, the reset
+value of ``in_ready_q`` in the request skid buffer of the router's link 8 stuck at 1; the README lists it
+among the known weaknesses.
+
 The ir item, tried again on this new layout with signoff 1.6d, reads the same as on ``top_route_06``
 (4.06% and 4.45%), so its 'tool:' row stays.
 
@@ -178,8 +191,12 @@ Next
 ----
 
 - Station 1 clock gate copies: the tree step builds a two-level BUFx24 subtree below each copy of 32
-  registers, so the copy's clock pin sits about 300 ps ahead of the registers. One buffer level below
-  each copy, or the copy's enable registered in station 1, would give the enable that time back.
+  registers, so the copy's clock pin sits about 300 ps ahead of the registers. Smaller copies do not
+  change that: a tree step from the same placement with copies of 16 registers (480 copies, a scratch
+  flow variant, not kept) read the worst copy enable at -86.5 ps against -87.4 ps with 32, setup
+  -123.2 ps and hold -45.4 ps at FF against -124.4 and -42.1 (placement parasitics). A copy that drives
+  its registers without a tree of its own, with its clock pin moved later by the delay so saved, or the
+  enable registered in station 1, would give the enable that time back.
 - Port inputs: the hold buffers that FF needs on ``rst_n``, ``cfg_rsp_ready`` and the sideband inputs cost
   up to 145 ps each at SS, against budgets that already lose about 100 ps to the derated mean arrival.
 - Hold at FF by an ECO on the routed database (the script in ``flow/dgb_top/timing_eco.tcl`` stops in its

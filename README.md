@@ -84,7 +84,10 @@ Closed:
   with M2 and M3 derated by half, and repair on the route's parasitics leaves setup at -13.4 ps at SS.
 - Top routed to the end without router violations (7 iterations, 1 h 20 min on 14 threads), GDS, and a
   full `signoff run` before the timing ECO (`runs/top_route_08.rst`, `make top-final TOP_TIMING_ECO=0`):
-  routing, lvs, equiv, gatesim and the other items named there pass. The partition abstract closed
+  24 items pass, among them drc (on the 459 of 2,294 windows that the command draws), lvs, equiv,
+  gatesim, levels and goals, and `runs/signoff.csv` holds the top's figures. Its verdict is SIGNOFF FAIL:
+  routing failed only on its stale pending row, now removed, and slack, clocks, electrical and ir stay
+  open. The partition abstract closed
   below M6 but for its pin edges, with the sideband ports in the free M6 bands, removed the seven M5
   shorts of `runs/top_route_06.rst`.
 - The repair after global routing runs without buffer removal and gate cloning: with them the
@@ -125,6 +128,11 @@ Open (each in `signoff/pending` with its figure):
   its next request a cycle sooner, which the specification leaves free. Sign-off's own mutation
   run since then caught all of its sampled mutants and 85% of the control mutants
   (`runs/channel_route_03.rst`).
+- Sign-off's mutation run on the top (`runs/top_route_08.rst`) left one survivor: the reset value of
+  `in_ready_q` in the request skid buffer of the router's link 8 (`rtl/dgb_skid_buffer.sv:33`) stuck at
+  1. By reading the RTL, not by a test or proof: the buffer raises that ready anyway in the first cycle
+  after its reset, and the router cannot offer a request to a link before `cfg_req_ready` rises in
+  cycle `r + 2`, so no port can show the change. No test was added for it.
 - The router's copy of `TRAIN_CTRL` written one cycle late cannot be seen at the ports, since the
   earliest read behind a write comes four cycles after its data word.
 - The flow's own SDC (`constraints/dgb_channel/flow.sdc`) carries a two-cycle multicycle path from
