@@ -15,13 +15,13 @@ sdc = ["constraints/dgb_channel/func.sdc"]
 name = "shift"
 sdc = ["constraints/dgb_channel/shift.sdc"]
 
-# Port budgets in the functional mode: the PHY's 424 ps and the top's 2 um of wire on every port,
+# Port budgets in the functional mode: the PHY's 424 ps and the top's port strip (110 ps) on every port,
 # tightened to 60% of the period on the west edge, where a top station can stand 90 um away
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns = [0.0, 0.534]
+output_ns = [0.0, 0.534]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"

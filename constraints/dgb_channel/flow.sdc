@@ -2,7 +2,7 @@
 
 set period 941
 set west_budget 565
-set east_budget 425
+set east_budget 534
 
 # The flow reads a copy of this file from its results folder, and finds the others through CHANNEL_ROOT
 set sdc_dir constraints/dgb_channel
@@ -24,6 +24,7 @@ source $sdc_dir/east.sdc
 set_case_analysis 0 [get_ports test_mode]
 
 # scan_en changes only between shift and capture, paced by the 10 ns shift clock. Two cycles keep the flow
-# from building a 941 ps tree to every flop, while the scan inputs stay timed for hold repair.
+# from building a 941 ps tree to every flop, while the scan inputs stay timed for hold repair. A test leaves
+# the first clock edge after a change of scan_en idle, and the scan flush testbench fails on a pulse there.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]

@@ -2,9 +2,10 @@
 
 set period 941
 
-# Outside delays: 60% of the period toward the spine; on the PHY edge 424 ps, plus 1 ps for the top's 2 um of wire
+# Outside delays: 60% of the period toward the spine; on the PHY edge the PHY's 424 ps plus 110 ps for the
+# top's port buffer and hold delay cells in its strip at the die edge
 set west_budget 565
-set east_budget 425
+set east_budget 534
 
 # The flow reads a copy of this file from its results folder, and finds the others through CHANNEL_ROOT
 set sdc_dir constraints/dgb_channel

@@ -76,7 +76,10 @@ dict for {name pins} $ram_pins {
 set ::clock_tree_built 1
 source $::env(CHANNEL_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Hold repair needs about 6,800 buffers, most of them five to an input on the RAMs' write data (50 ps of hold
+# at every corner), right at the default cap of 20% of the cells: with a PHY-edge budget of 484 ps it
+# stopped there (RSZ-0060) with the RAM inputs still 67 ps short.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
