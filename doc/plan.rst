@@ -280,13 +280,15 @@ jogs from M7 into the spine.
 Top
 ~~~
 
-The top is 303.2 um wide and 734.56 um tall. A DFI band 58.56 um tall runs along the
-south edge and holds station 0 of every channel, with the ``dfi_`` ports,
-``clk`` and ``rst_n`` on the south edge in channel and lane order. Above it
+The top is 310.112 um wide and 734.56 um tall. A DFI band 58.56 um tall runs along the
+south edge and holds station 0 of every channel, with the ``dfi_`` ports
+and ``rst_n`` on the south edge in channel and lane order. Above it
 the four pairs stack with 6 um plain channels between them, within the limit
 of 10 um. The spine, 140.9 um wide, runs up the middle to the north edge, where
 the ``cfg_``, ``scan_`` and ``test_mode`` ports are. The ``phy_`` ports of each channel lie on the west or
-east die edge, 2 um from its partition's PHY edge.
+east die edge, 5.456 um from its partition's PHY edge, with a strip of rows
+between them for the lane ports' buffers. ``clk`` enters on the west edge in
+the plain channel between pairs 1 and 2 (see Clock tree).
 
 Station 0 of each channel sits in the band in a lane of the spine's width,
 about 17 um wide, the lanes in the order of the south ports (channels 0, 2,
@@ -310,33 +312,70 @@ Clock and power
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge, between the pins of channels
-3 and 4. The top's own registers, 13,369 clock pins with the stations' 32
-clock gates, get the tree builder's H-tree, with repeaters every 100 um. Its
-repeaters from the port end about 240 um up the spine, and there the
-partitions' trunk begins (``flow/dgb_top/partition_clock.tcl``). The trunk
-runs north and south along the middle of the spine with a tap at each pair's
-height, and a branch buffer at each tap drives the wire across the spine to
-each partition's clock pin, at the middle of its spine-side edge. Each
-partition balances its own tree from its clock pin.
+Every register of the design, in the top and in the partitions, should see the
+clock edge at the same time, the target insertion delay ``T``. The partitions
+balance their own trees from their clock pins, with a mean insertion delay ``I``
+of 204.7 ps at SS and 133.9 ps at FF (``views/insertion_*.txt``), so each
+partition pin must see the clock ``I`` before ``T``. The top's own registers sit
+in three places: station 0 of every channel in the DFI band at the south end,
+the station 1 strips beside each pair, and the router at the north end. The
+farthest of these from any single entry point sets ``T``.
 
-The top's tree delivers the clock to each partition pin earlier than to its
-own registers by the partition's mean insertion delay, as the partition's
-views report it (204.7 ps at SS and 133.9 ps at FF, ``views/insertion_*.txt``).
-The trunk costs about 0.7 ps a um, so the north pair's pins cannot see the
-clock before about 520 ps at SS. The register tree's roots therefore get delay
-buffers until the north pins meet their target, and each nearer branch gets
-its own, so that partition registers and top registers see the same edge at
-the same time. In the partition's own constraints, the port budgets are
-referred to that time, one insertion delay after the edge at the clock pin.
+``clk`` enters at mid-height on the west edge, in the 6 um plain channel
+between pairs 1 and 2. From there a trunk runs through the channel to a hub in
+the middle of the spine and on north and south. The DFI band and the router
+are then about 500 um of trunk from the port, and the partition pins of pairs
+0 and 3 about 470 um. With ``clk`` at the south edge beside the DFI ports, the
+north pins were about 700 um up the trunk, and ``T`` had to cover that as well
+as ``I``. Every port path pays 5% variation on the whole clock arrival at both
+of its ends, so a shorter trunk is worth about a tenth of its delay on every
+port budget.
+
+The trunk uses ``BUFx24`` repeaters at most 100 um apart. With the clock wires
+estimated on M5 (19.3 ohm/um and 0.172 fF/um), a repeater stage costs about
+27 ps of cell delay at SS plus the wire's own Elmore delay and the next
+repeater's input load. Per micron this falls from 0.8 ps at 50 um to about
+0.55 ps at 100 to 150 um, and at 100 um the slew at the next repeater stays
+near 55 ps. A tap is a trunk node at the height of each station group: the
+DFI band, the middle of each pair and the router. Each tap drives two local
+trees that the tree builder builds, one for the ungated registers and one for
+the clock gates. Each gate copy drives its 16 registers directly as the tree's
+last stage, so its clock pin is only one gate delay ahead of them. At each pair
+tap a branch buffer drives the wire across the spine to each partition's pin.
+
+The estimate for ``T`` at SS follows the longest run, to the partition pins
+of pairs 0 and 3:
+
+==================================================  ===============
+Item                                                ps
+==================================================  ===============
+root buffer and 150 um from the port to the hub     110
+hub to the pair 3 tap, 246 um                       135
+branch buffer and 70 um across the spine            35
+partition insertion ``I``                           205
+``T``                                               485 *(estimate)*
+==================================================  ===============
+
+The nearer taps and branches get delay buffers ahead of their tap buffers
+until every group's mean arrival meets the latest one at SS
+(``flow/dgb_top/clock_trunk.tcl``). The test run of the trunk on the placement
+of ``runs/top_route_08.rst`` reached 598.7 ps, since the local trees below the
+gates and the band's 4,000 gated registers take longer than the estimate. The
+same design with ``clk`` at the south edge reached 816 ps on that placement
+(``runs/top_route_09.rst``).
+
+Delay buffers are cells, whose delay shrinks to about 0.6 of its SS value at
+FF, while the trunk's wire delay does not shrink. Groups with many delay
+buffers therefore arrive early at FF. With the entry at mid-height the band and
+the router, which hold most of the port registers, both hang at the far ends
+of the trunk and need few delay buffers, and the groups that need the most,
+pairs 1 and 2, are the nearest.
+
 Skew between a top station and the partition registers it talks to
 stays within 5% of the period, 47 ps, in flat timing (*Physically Aware
-Synthesis and Hierarchical Design*, section 4).
-
-The price is a mean clock arrival at the registers of about 750 ps at SS.
-Port budgets count from that mean, and OpenSTA gives no common-path credit
-between a port's reference register and the capturing one, so every port path
-pays 5% on-chip variation on the whole arrival on both sides.
+Synthesis and Hierarchical Design*, section 4). Port budgets count from the
+registers' mean clock arrival, and OpenSTA gives no common-path credit between
+a port's reference register and the capturing one.
 
 Registers with an enable in banks of 64 bits or more are clock gated through
 ``dgb_clock_gate``, whose test enable is ``scan_en``.
@@ -401,6 +440,15 @@ core area at 46%                                    6,186 / 0.46 = 13,448 um²
 utilization at synthesis                            (4,770 + 936) / 13,448 = 42%
 ==================================================  ===============================
 
+The planned counts were corrected after the first full-size syntheses. The
+partition's synthesis at D = 2 (``runs/channel_synth_02.rst``) counted 30,779
+cells, so the partition is planned at 31,000 with a ceiling of 62,000. The
+top's synthesis, with the partitions as black boxes, counted 40,447 cells in
+sign-off's size item (``runs/signoff.csv``, ``synth_cells``), most of them the
+two stations per direction and channel, so the top is planned at 41,000 with a
+ceiling of 82,000. The outline above rests on the first estimate and was kept,
+since the placed partition met its utilization.
+
 When the first synthesis reports the cell area ``A``, the width becomes
 ``sqrt((1.10 A + 936) / (2 x 0.46))`` and the height twice that, rounded up to
 whole rows (0.27 um) and sites (0.054 um). After the first placement, the
@@ -459,7 +507,11 @@ Top outline and spine
 
 The width is two partitions, their 2 um to the die edge and the spine:
 2 + 79.2 + 140.9 + 79.2 + 2 = 303.2 um, which also covers the 234 um that the south
-edge needs. The height is the DFI band, four pairs and three channels, with
+edge needs. After the RTL freeze each PHY edge was widened by 3.456 um for the
+strip of port buffers (see Partition port budgets), twice 1.728 um, the common
+multiple of the 0.054 um site and the M3, M5 and M7 pitches, so that the
+partitions stay on the same tracks. The die is then 310.112 um wide and
+227,796 um2. The height is the DFI band, four pairs and three channels, with
 about 2 um left at the north edge: 58.56 + 4 x 158.2 + 3 x 6 + 2 = 734.56 um.
 Both the band and the spine grew in steps of 4.32 um, the common multiple of
 the row height and the M4 to M7 pitches, so that the partitions stay on the
@@ -519,8 +571,8 @@ It would also add 4,264 flops, about 30% of the top's estimate.
 
 The long hops need repeaters about every 180 um, roughly two per DFI wire on
 average, about 8,500 buffers over the eight channels *(estimate)*. They are not
-part of the 14,000-cell estimate, which counts the synthesized top, and they
-fit within the 28,000-cell ceiling.
+part of the top's cell count, which sign-off takes from the synthesized top
+with buffers left out.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +591,7 @@ Edge    Pins                                  Outside (input and output    Insid
                                               delay)                       uncertainty
 ======  ====================================  ===========================  ========================
 west    DFI, configuration, reset, scan       0.60 x 941 = 565 ps          941 - 565 - 28 = 348 ps
-east    PHY lanes                             424 ps + 2 um of wire        941 - 424 - 28 = 489 ps
+east    PHY lanes                             424 ps + 110 ps of strip     941 - 534 - 28 = 379 ps
 ======  ====================================  ===========================  ========================
 
 The inside share on the west edge, 376 ps before uncertainty, is the same 40%
@@ -549,9 +601,18 @@ driving 90 um of M5 (65 ps), with OCV, take about 150 ps of 565 ps. Inside, a
 port buffer and setup take about 60 ps of 348 ps.
 
 On the east edge the partition sees the top's PHY budget of 424 ps plus the
-2 um of M4 between its pin and the top port. That wire is 0.4 fF and 41 ohm,
-well under 1 ps, so the east pins are constrained at 424 ps with 0.4 fF added
-to the port load. In shift mode every port has 3 ns, as at the top. After the
+top's strip between the die edge and the partition. Each lane port has a
+``BUFx4`` there (34 ps at SS into the 4 fF port load), and its hold padding
+stands there too, since a lane register inside the partition sees the clock
+at the registers' mean like a top register. A port's input delay counts from
+the mean taken early at FF, and its capture register from the mean taken
+late, so about 10% of the 415 ps mean arrival at FF, with the 10 ps hold
+uncertainty, has to be made up by delay on the lane: about 40 ps at FF after
+the buffer's own 17 ps, which delay cells give as about 70 ps at SS. The
+strip's share is therefore 34 + 70 = 104 ps, rounded to 110 ps, and the east
+pins are constrained at 424 + 110 = 534 ps. The partition keeps 379 ps, still
+more than the 348 ps of the west edge, and every east pin has its register at
+the pin. In shift mode every port has 3 ns, as at the top. After the
 first synthesis the arrival at each port is compared with its budget, and a
 difference of more than 15% sends us back to the budget.
 

@@ -36,11 +36,12 @@ TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v flow/dgb_top/config.mk $(TOP_SDC) $(TO
 	flow/dgb_top/scan_insert.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/dgb_top/config.mk flow/dgb_top/buffer_ports.tcl \
 	flow/dgb_top/post_global_place.tcl flow/dgb_top/scan_stitch.tcl flow/dgb_top/port_cells.tcl \
-	flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl flow/dgb_top/place_repair.tcl
+	flow/dgb_top/release_regions.tcl flow/dgb_top/clear_partitions.tcl flow/dgb_top/place_repair.tcl \
+	flow/dgb_top/reset_tree.tcl
 
 include flow/dgb_top/cts.mk
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts.mk flow/dgb_top/pre_cts.tcl \
-	flow/dgb_top/post_cts.tcl flow/dgb_top/hold_cells.tcl flow/dgb_top/partition_clock.tcl flow/dgb_top/clone_gates.tcl \
+	flow/dgb_top/post_cts.tcl flow/dgb_top/hold_cells.tcl flow/dgb_top/clock_trunk.tcl flow/dgb_top/clone_gates.tcl \
 	$(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
 include flow/dgb_top/route.mk
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk flow/dgb_top/global_route.tcl \

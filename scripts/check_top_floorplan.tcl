@@ -41,7 +41,7 @@ dict for {channel inst} $partitions {
   check partition_$channel [expr { $side_ok && $orient_ok && $status in {FIRM LOCKED COVER} }] \
     "[$inst getName] $orient $status at ([dgb_um [$box xMin]], [dgb_um [$box yMin]])"
   set phy_gap [dgb_um [expr { $west ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax] }]]
-  check phy_gap_$channel [expr { abs($phy_gap - 2.0) < 0.2 }] "PHY edge $phy_gap um from the die edge"
+  check phy_gap_$channel [expr { abs($phy_gap - 5.456) < 0.2 }] "PHY edge $phy_gap um from the die edge"
 }
 
 # Plain channels between stacked partitions at most 10 um
@@ -65,7 +65,10 @@ foreach bterm [$block getBTerms] {
   }
   set box [port_box $name]
   set layer [port_layer $name]
-  if { [regexp {^(dfi_\w+|clk|rst_n)} $name] } {
+  if { $name eq "clk" } {
+    set ok [expr { [$box xMin] == [$die xMin] && [$box yMin] > [$die yMin] && [$box yMax] < [$die yMax] }]
+    set layer_ok [expr { $layer eq "M4" }]
+  } elseif { [regexp {^(dfi_\w+|rst_n)} $name] } {
     set ok [expr { [$box yMin] == [$die yMin] }]
     set layer_ok [expr { $layer in {M5 M7} }]
   } elseif { [regexp {^(cfg_\w+|scan_\w+|test_mode)} $name] } {

@@ -1,6 +1,6 @@
-# Cells that placement or repair left over a partition, or between a partition and the die edge, move
-# to the partition's spine-side edge at the same height. Neither area has rows, and legalization would
-# otherwise search up to 80 um for each of them.
+# Cells that placement or repair left over a partition move to the partition's spine-side edge at the same
+# height. The partition has no rows, and legalization would otherwise search up to 80 um for each of them.
+# The strip between the partition and the die edge has rows of its own for the PHY lane port buffers.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -12,8 +12,8 @@ foreach partition [$block getInsts] {
   }
   set box [$partition getBBox]
   set west [expr { [$box xMax] <= $die_centre }]
-  set lx [expr { $west ? [$die xMin] : [$box xMin] }]
-  set ux [expr { $west ? [$box xMax] : [$die xMax] }]
+  set lx [$box xMin]
+  set ux [$box xMax]
 
   # First legal site beside the partition, from the rows that the halo left
   set edge [expr { $west ? [$die xMax] : [$die xMin] }]

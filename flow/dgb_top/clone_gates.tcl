@@ -1,9 +1,9 @@
-# Station clock gates, one copy for each group of its registers
-# Each station's read and write data gates clock 256 registers, and the tree below such a gate took about
-# 280 ps at SS. The gate's clock pin then sat that far ahead of its registers, and the enable from the next
-# station up the spine missed setup by up to 118 ps (runs/top_route_06.rst). A copy of the gate beside every
-# group of 32 registers, all on the same enable, brings each gate's clock pin within one tree level of its
-# registers.
+# Station clock gates, one copy for each group of 16 registers
+# Each station's read and write data gates clock 256 registers. With a tree below each gate or copy, the
+# gate's clock pin sat 280 to 300 ps ahead of its registers, and the enable from the next station up the
+# spine missed setup by up to 207 ps (runs/top_route_08.rst). Each copy now drives its 16 registers directly
+# as the tree's last stage. An ICGx5 drives the 16 clock pins and their short wires with about 35 ps of slew
+# at TT, under the 60 ps limit.
 
 namespace eval dgb_gates {}
 
@@ -32,8 +32,9 @@ proc dgb_gates::center { group } {
   return [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
 }
 
-proc dgb_gates::clone_all { size } {
+proc dgb_gates::clone_all { size master_name } {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
   set gates {}
   foreach inst [$block getInsts] {
     if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -51,11 +52,12 @@ proc dgb_gates::clone_all { size } {
       }
     }
     set groups [dgb_gates::split $sinks $size]
+    $gate swapMaster $master
     $gate setLocation {*}[dgb_gates::center [lindex $groups 0]]
     set index 0
     foreach group [lrange $groups 1 end] {
       incr index
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
       set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
       $copy_net setSigType [$gated_net getSigType]
       foreach pin {CLK ENA SE} {
@@ -75,5 +77,5 @@ proc dgb_gates::clone_all { size } {
   utl::info FLW 970 "[llength $gates] clock gates, $copies copies beside their register groups"
 }
 
-dgb_gates::clone_all 32
+dgb_gates::clone_all 16 ICGx5_ASAP7_75t_L
 detailed_placement

@@ -36,10 +36,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_LIB_FAST)
 
 # Floorplan
-export DIE_AREA = 0 0 303.2 734.56
+# The die is 303.2 um of partitions and spine plus a strip of 3.456 um at each PHY edge for the PHY lane
+# ports' buffers (3.456 um is twice 1.728 um, the common multiple of the site and the M3, M5 and M7 pitches,
+# so that the partitions stay on the tracks).
+export DIE_AREA = 0 0 310.112 734.56
 # The core stands 1 um clear of the south and north edges, where the ports on M5 would otherwise
 # take the vias of the first supply rail.
-export CORE_AREA = 0.540 1.080 302.616 733.320
+export CORE_AREA = 0.540 1.080 309.528 733.320
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
@@ -65,6 +68,12 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buffer_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/clear_partitions.tcl
+
+# Repair keeps slew and capacitance 20% under the library's limits. On sign-off's extracted wires, 641 pins at
+# SS read up to 502 ps of slew against 320 ps after repair on global-route parasitics, most of them register
+# inputs at the end of a station-to-station spine wire (runs/top_route_08.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Setup repair after placement works on all violating endpoints. With the stations' and router's regions
 # in place, about 120 endpoints fail before repair; with thousands, repair of all had made no visible

@@ -15,7 +15,8 @@ set channel_width [ord::dbu_to_microns [$channel_master getWidth]]
 set channel_height [ord::dbu_to_microns [$channel_master getHeight]]
 set band_height 58.56
 set plain_channel 6.0
-set phy_gap 2.0
+# The partitions' PHY edges stand 2 um from the die edge plus the port buffer strip (config.mk)
+set phy_gap 5.456
 
 set partitions [dgb_partitions]
 if { [dict size $partitions] != 8 } {
@@ -54,12 +55,19 @@ set south_order {}
 foreach channel {0 2 4 6} {
   lappend south_order {*}[dgb_ports_by_partition_pin $channel dfi_ [dict get $partitions $channel] increasing]
 }
-lappend south_order clk rst_n
+lappend south_order rst_n
 foreach channel {7 5 3 1} {
   lappend south_order {*}[dgb_ports_by_partition_pin $channel dfi_ [dict get $partitions $channel] decreasing]
 }
 dgb_place_in_slots $south_order $south_slots
 utl::info FLW 904 "[llength $south_order] ports on [llength $south_slots] south slots"
+
+# Clock port at mid-height on the west edge, in the plain channel between pairs 1 and 2
+# From there the trunk reaches the DFI band at the south end and the router at the north end over about the
+# same length, and the partitions' pins of pairs 0 and 3 a little sooner (clock_trunk.tcl, doc/plan.rst).
+set clock_y [expr { ([dgb_um [[[dict get $partitions 2] getBBox] yMax]] + [dgb_um [[[dict get $partitions 4] getBBox] yMin]]) / 2.0 }]
+dgb_place_port clk M4 0.0 $clock_y 0
+utl::info FLW 914 "clk on the west edge at $clock_y um"
 
 # PHY lanes opposite their partition, each at the height of the partition pin it drives or reads
 dict for {channel inst} $partitions {

@@ -1,7 +1,6 @@
 # Global route of dgb_top, then slew and setup repair on its parasitics, in place of the flow's own step
 # The flow's step ends with an incremental route after power recovery, which failed on any overflow
-# (GRT-0116). Here the route must end without overflow (global_route stops with an error otherwise), and
-# the PHY lane nets keep the do-not-touch mark that the tree step gave them.
+# (GRT-0116). Here the route must end without overflow (global_route stops with an error otherwise).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt

@@ -13,6 +13,9 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 estimate_parasitics -placement
+# No driver takes more than 150 um of wire. At repair's estimate a 300 um spine segment met the slew limit, and
+# its extracted slew at the far register was up to 450 ps (runs/top_route_08.rst).
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@
 # the north ports' buffers and the scan outputs' inverters out, up to 270 um down the spine, and the
 # scan_out ports missed setup by 167 ps (runs/top_route_01.rst). Each port's buffer, and for an output
 # the inverter ahead of it, goes 2 um inside the core from its port; legalization spreads them from there.
-# PHY lane ports have no buffer, and the clock port is the tree's.
+# PHY lane ports' buffers go into the strip at the die edge (below), and the clock port is the tree's.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,6 +48,31 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 929 "$moved port cells moved beside their ports"
+
+# PHY lane port buffers in the strip between the die edge and the partition, level with their ports
+set die [$block getDieArea]
+set die_centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match phy_* $name] || [string match phy_sb_* $name] || [string match phy_train_* $name] } {
+    continue
+  }
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] ok port_x port_y
+  if { $net eq "NULL" || !$ok } {
+    continue
+  }
+  set inward [expr { $port_x < $die_centre_x ? 1 : -1 }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+      $inst setLocation [expr { $port_x + $inward * round(1.5 * $dbu) }] $port_y
+      incr moved
+    }
+  }
+}
+utl::info FLW 933 "$moved PHY lane port buffers moved into the strip beside their ports"
 
 # Sideband and training ports lie on the far side of their partition from their station, with no rows
 # between, so each port buffer goes beside the station cells on its other net: the loads' centre for an
