@@ -169,15 +169,28 @@ A burst that fails more often than ``RETRY_LIMIT`` allows is retired. Its slot
 number goes to ``RETIRED_SLOT``, ``STATUS.RETIRED`` is set, and it counts as
 passed, so the history moves on and the channel never hangs on one burst.
 
+The late ECO moves the start of a replay back, because the DRAM can report a
+corruption on the EDC of the next burst. A mismatch against the oldest
+unchecked slot n, or against a burst before it that the replay sent again,
+starts the replay at n - b. The span b counts the bursts that have passed since
+the last reset or retirement, up to 2, and the frozen release starts at n.
+After a retirement of slot r, a mismatch at r + 1 or r + 2 therefore starts at
+r + 1, fewer than two bursts back. Going back further would send the retired
+burst again, and a result of a re-sent burst still due at the retirement would
+be counted against a slot with no check due (``doc/retry_model.rst``).
+
 Where two events meet on one slot or lane, the outcome is fixed as follows.
 
 ==============================================  ====================================================
 Events                                          Outcome
 ==============================================  ====================================================
 replay read of the slot written in that cycle   the replay waits one cycle
-mismatch during a replay                        the replay is abandoned and restarts from the slot
-                                                that failed, and its results still due are
-                                                discarded
+mismatch during a replay                        the replay is abandoned and its results still due
+                                                are discarded. The frozen release restarts from
+                                                the slot that failed. The ECO'd design restarts
+                                                at the oldest unchecked slot less its span
+                                                (n - b), also when the mismatch was that of a
+                                                re-sent earlier burst
 write EDC due while read data is on the lanes   the write's check counts as a mismatch and
                                                 ``STATUS.EDC_COLLISION`` is set
 history full of unchecked bursts                the stall is raised at 46 unchecked slots, so the
@@ -645,17 +658,37 @@ is judged again when a slow-corner figure for the access exists.
 Decision-stage reserve
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The late ECO starts a replay two bursts before the failing one, never before
-the first burst since reset. It adds a subtract of 2 from the registered
-failing slot and a clamp to the start slot, ahead of the RAM's read address.
-The subtract is a borrow across bits 5 to 1, two levels deep (a NOR of the
-lower bits, then an XOR). The clamp forces the result to slot 0 while the
-history has not yet wrapped and the failing slot is below 2. Its select comes
-from registered values in parallel, so it adds one AND level. In LVT at the
-slow corner these three levels take about 52 + 41 + 36 = 129 ps, and the
-decision stage keeps 150 ps of setup slack at sign-off to cover them with
-some wire. The start slot is computed in one place, from the registered
-failing slot and ``HISTORY.VALID``, so the ECO changes only that logic.
+The decision stage runs from the registered EDC result to the RAM's read
+address and read enable, which the RAM's address latch samples at edge 4 of
+the retry loop. The late ECO's start rule sits on this path, so the frozen
+design keeps setup slack there for it.
+
+As built, the ECO keeps the oldest unchecked slot and the span b in two
+registers (6 and 2 bits). A result counts if its slot is the oldest unchecked
+one, or if it is another slot and b is not 0. The path therefore runs through
+a 6-bit compare of the result's slot with the oldest slot, the counted term,
+the retire term and two muxes. The first mux picks the start slot (the oldest
+plus 1 on a retirement, the oldest less b otherwise), and the second picks the
+read address (the start slot on a decision, the replay pointer otherwise).
+Both start-slot candidates are formed from registers in parallel and stay off
+the path.
+
+The frozen path already had the counted and retire terms and the address mux,
+with a one-bit tag compare ahead of counted and an increment by retire where
+the start-slot mux now is. What the ECO adds in series is the compare and the
+span test: an XOR per bit, a NOR3 and a NAND2 across the six bits, and an OR
+with the span test into counted. In LVT at the slow corner these four levels
+take about 41 + 52 + 36 + 36 = 165 ps *(estimate)*, with the NAND2 and the OR
+at an AND's delay and no credit for the tag compare that they replace.
+
+That is more than the 150 ps first kept, which was sized for a subtract of 2
+and a clamp on the failing slot (three levels, 129 ps), a rule that the models
+showed to be insufficient (``doc/retry_model.rst``). After placement the
+frozen partition has a slack of +300.7 ps in this stage at the RAM's address
+and of +324.0 ps at its read enable (``runs/channel_place_02.rst``, on the
+macro's typical-only model), which leaves about 135 ps for wire. The estimate is
+confirmed at the ECO's sign-off, which times this stage on the ECO database
+with extracted parasitics.
 
 Read latency
 ~~~~~~~~~~~~

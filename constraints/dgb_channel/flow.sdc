@@ -24,7 +24,6 @@ source $sdc_dir/east.sdc
 set_case_analysis 0 [get_ports test_mode]
 
 # scan_en changes only between shift and capture, paced by the 10 ns shift clock. Two cycles keep the flow
-# from building a 941 ps tree to every flop, while the scan inputs stay timed for hold repair. A test leaves
-# the first clock edge after a change of scan_en idle, and the scan flush testbench fails on a pulse there.
+# from building a 941 ps tree to every flop, while the scan inputs stay timed for hold repair.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]

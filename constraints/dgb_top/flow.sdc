@@ -16,5 +16,6 @@ source constraints/dgb_top/test.sdc
 
 # scan_en and test_mode hold one value in each mode that sign-off times, so their own paths are never
 # timed there. Their setup paths are left out of repair here, where they would otherwise ask for a
-# 941 ps net across the die to every clock gate and partition.
+# 941 ps net across the die to every clock gate and partition. Both stay at 0 in functional operation, and a
+# test leaves a 100 MHz cycle idle after every change of either, which the scan flush testbench checks.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
