@@ -182,3 +182,94 @@ carry every fix below, and no requirement was eased.
        arrives with no enable outstanding and is discarded.
      - ``+test=resets`` with reads in flight at each reset and reads from the
        first cycle the stall allows
+
+Late ECO
+--------
+
+The late ECO changes the retry architecture, so it got the same review from a
+reviewer who had only the requirements, the plan and ``interface.rst``. Each
+finding was checked against the patch (``eco/replay_start_rtl.patch``) and the
+models before the documents were changed. None of them showed the RTL or a
+model wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 8 34 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 19
+     - Burst 30 fails, the replay sends 28, 29, 30 and on, and the re-sent 29
+       mismatches. The plan's event table restarted from the slot that failed
+       (29), while ``interface.rst`` and the RTL restart at 28.
+     - medium
+     - The plan's row gives both releases. The frozen one restarts from the
+       slot that failed, the ECO'd one at the oldest unchecked slot less its
+       span. The pipeline model with ``START_BACK`` 2 already forms the start
+       that way.
+     - ``+test=eco``, restarts at 28 (channel 4) and at n - 2 after a re-sent
+       burst's mismatch (channel 5)
+   * - 20
+     - The plan's decision-stage reserve still derived the superseded rule
+       (failing slot less 2, clamped by ``HISTORY.VALID``), and its 150 ps
+       was never checked against the logic as built.
+     - low
+     - The section derives the path as built (6-bit compare, counted, retire,
+       two muxes). It adds about four levels in series, 165 ps (estimate),
+       since the start-slot mux takes the place of the frozen increment. That
+       is above the 150 ps first kept and within the +300.7 ps of the placed
+       frozen partition.
+     - document only. The ECO's sign-off times the stage.
+   * - 21
+     - A datapath reset with ``DRAIN`` 16, ``EDC_LAT`` 16 and
+       ``WR_SHIFT[5:4]`` 3 wipes the checks still due, so up to 18 bursts
+       already sent are never checked.
+     - medium
+     - Frozen behaviour, kept. ``interface.rst`` asks software to set
+       ``DRAIN`` to at least ``EDC_LAT + 15 + WR_SHIFT[5:4]``, counted from
+       the pipeline tables, and the README lists the case as a known
+       weakness.
+     - document only
+   * - 22
+     - Every write of slot n - 1 is corrupted and reported on the EDC of n.
+       Slot n is retired and the replay goes on at n + 1, so n - 1 is never
+       repaired. The specification called the slots before n suspect only
+       when a re-sent burst's mismatch retired n.
+     - medium
+     - After every retirement, ``RETIRED_SLOT`` and the two slots before it
+       are suspect, whichever result retired it. The pipeline model's
+       reference already excuses the slot before a retired one in every
+       case.
+     - document only. The bench does not model EDC reported one burst late.
+   * - 23
+     - Burst X is written in the decision edge. It leaves as a new burst with
+       the old tag, its result is discarded, and the replay sends it again,
+       so the controller sees its mark twice, which ``interface.rst`` did not
+       say.
+     - low
+     - The replay steps and the example in ``interface.rst`` say so (marks
+       28, 22 to 27 and 28).
+     - ``make eco-bench``, ``+test=retry`` channel 3, where n + 3 is written
+       in the decision edge and every mark is checked
+   * - 24
+     - Reads right after a replay. The stall falls once the replay has sent
+       its newest slot, while the EDC of the re-sent bursts is due
+       ``EDC_LAT`` later, so a controller that times its reads from the stall
+       meets that EDC on the lanes.
+     - low
+     - ``interface.rst`` counts the controller's read hold-off from every
+       mark, new or re-sent.
+     - ``make eco-bench``, whose controller model holds reads off from every
+       mark (``+test=retry``, ``+test=random``)
+   * - 25
+     - After slot r is retired, a mismatch at r + 1 or r + 2 starts at r + 1,
+       fewer than two bursts back, which the plan did not explain.
+     - low
+     - The plan states the exception and its reason. Going back past r would
+       send the retired burst again and count a re-sent burst's result
+       against a slot with no check due.
+     - ``+test=eco`` channel 3, where 9 is retired, 11 fails and the replay
+       starts at 10

@@ -7,8 +7,10 @@ messages between the controller, the gearbox and the DRAM behind the PHY, with
 no notion of cycles. ``model/retry_pipeline.m`` describes the retry pipeline of
 one partition cycle by cycle, with its registers and tables. Both are checked
 with rumur, and the same properties are written into both. Three rules of
-``interface.rst`` had to be changed or made precise, one was confirmed, and two
-questions are left open for the late ECO. All are described below.
+``interface.rst`` had to be changed or made precise and one was confirmed. The
+late ECO, which starts a replay two bursts before the failing one, needed three
+more rules, and the models showed that the start slot alone could not carry
+it. All are described below.
 
 Running the models
 ------------------
@@ -22,24 +24,26 @@ and the model has to be cut down. ``make -C model counterexamples`` runs the rej
 rules of the second table and passes only if each run still finds its
 counterexample. The output goes to ``build/model``.
 
-The figures were measured with ``make -C model check counterexamples`` on a
-machine that other jobs were loading at the same time, so the times are only a
-guide.
+The figures were measured with ``make model THREADS=2`` and then
+``make -C model counterexamples THREADS=2`` on a machine that other jobs were
+loading at the same time, so the times are only a guide.
 
-=====================  ============================================  =========  ======
-Run                    Configuration                                 States     Time
-=====================  ============================================  =========  ======
-``messages``           8 slots, threshold 4, window 2                1,092,831  33 s
-``messages_eco``       8 slots, start two bursts back, threshold 3   894,733    28 s
-``pipeline``           12 slots, threshold 7, stall delay 2          2,872,746  65 s
-``pipeline_liveness``  8 slots, threshold 3, liveness proved         3,408,804  131 s
-``pipeline_eco``       12 slots, start two bursts back, threshold 6  3,140,838  61 s
-=====================  ============================================  =========  ======
+=====================  ==================================================  =========  ======
+Run                    Configuration                                       States     Time
+=====================  ==================================================  =========  ======
+``messages``           8 slots, threshold 4, window 2                      1,092,831  25 s
+``messages_eco``       8 slots, start two bursts back, threshold 3,        3,078,596  75 s
+                       retry limit 2
+``pipeline``           12 slots, threshold 7, stall delay 2                2,872,746  36 s
+``pipeline_liveness``  8 slots, threshold 3, liveness proved               3,408,804  94 s
+``pipeline_eco``       12 slots, start two bursts back, threshold 6,       4,448,364  58 s
+                       retry limit 2
+=====================  ==================================================  =========  ======
 
 Every run ends with "No error found", and every cover statement in it is
 reached. The counterexample runs stop within a second each, except the
-liveness one, which has to explore the whole state space first (43 s). The
-whole command took 7 min 8 s.
+liveness one, which has to explore the whole state space first (31 s). The two
+commands took 6 min 4 s together.
 
 What the models describe
 ------------------------
@@ -73,7 +77,8 @@ from the PHY register to the compare (``EDC_LAT`` + 2 entries), the mismatch
 register and the decision, which is the RAM's read address latch. The tables
 are the slot counter, the oldest unchecked slot and the unchecked count, the
 count of slots written since reset, the generation tag, the replay pointer,
-the retry count of the oldest slot and the stall register. The replay reads
+the retry count of the oldest slot, the number of slots a replay may go back
+over (for the ECO) and the stall register. The replay reads
 one slot per edge, and a slot is never read in the edge in which it is
 written, so the replay then waits one edge. The stall is raised by a replay
 and by the registered unchecked count at the threshold. No other stall or
@@ -92,7 +97,10 @@ Sizes
 The history is cut from 64 slots to 8 or 12. The two kept slots are a count
 of bursts, not a share of the history, so they stay at 2. The threshold is
 set as high as the rule allows, so that the history can become exactly full
-and the check has no slack. The design leaves 3 slots spare.
+and the check has no slack. The design leaves 3 slots spare. The ECO runs
+lower the threshold by one, as the design's spare slots require (see the
+findings), and raise the retry limit to 2, so that a mismatch of a re-sent
+burst can restart a replay without retiring the failing one.
 
 =====================================  =======  =======  ==========  ===========
 Setting                                Design   Message  Pipeline    Liveness
@@ -138,7 +146,11 @@ What the models leave out
   outcome.
 * Whole-cycle write shifts. They only lengthen the new-burst path and the
   window, which the threshold already covers.
-* ``EDC_LAT`` above 1 in the pipeline, and retry limits other than 1.
+* ``EDC_LAT`` above 1 in the pipeline, and retry limits other than 1 (2 in
+  the ECO runs).
+* EDC attributed one burst late. Each result belongs to its own transmission,
+  and its outcome is a free choice, so a corruption that the DRAM reports one
+  burst late is covered as a mismatch of the next burst.
 * The two-cycle lead of the marks at the partition pin. A mark travels with
   its burst.
 * In the message model, any bound on the delay of a result.
@@ -174,15 +186,21 @@ Deadlock      Once the controller stops sending and every EDC passes, or
 and livelock  only the oldest burst keeps failing, the channel always drains:
               every check is done and the stall is low. The failing burst is
               retired at its ``RETRY_LIMIT`` + 1-th mismatch.
-ECO           A replay that starts two bursts before the failing one, or
-              fewer after a reset, finds those slots intact.
+ECO           A replay that starts two bursts before the oldest unchecked
+              one, or fewer after a reset or a retirement, finds those slots
+              intact and starts where the reference does. A result of a
+              re-sent earlier burst is told from the oldest's own by its
+              slot, and its mismatch counts against the oldest. The message
+              model also checks the DRAM's last write of every re-sent burst.
 ============  ==============================================================
 
 Cover statements make sure that each run reaches the cases where events meet.
 These are a burst accepted during a replay and after the stall rose, a
 mismatch during a replay, a discarded result, a retirement, the replay waiting
 for a slot being written, a collision on the EDC lanes, and the history at its
-limit with the stall raised by the threshold alone.
+limit with the stall raised by the threshold alone. The ECO runs also reach a
+mismatch of a re-sent earlier burst, a replay restarted by one, and a start
+clamped by the history.
 
 Findings
 --------
@@ -324,39 +342,93 @@ Test: ``replay_abandoned``, a mismatch on the first replayed burst of a replay
 longer than ``EDC_LAT`` + 8 slots, checking the restart, the discarded results
 and the data.
 
-Open points for the late ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Late ECO: replay start two bursts back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A replay that starts two bursts before the failing one, clamped by
-``HISTORY.VALID``, always finds both slots intact. The kept slots are enough,
-and the replay still leaves 7 cycles after the EDC. After a retirement, the
-models keep the base rule and restart at n + 1. Two further points must be
-decided in the ECO's own specification.
+The plan gave the ECO a subtract of 2 and a clamp to slot 0 on the registered
+failing slot, and nothing else. The models show that this is not enough and
+fix three rules, which ``interface.rst`` states. The directed tests are in the
+ECO testbench (``eco/replay_start_tb.patch``, run ``+test=eco``, one case per
+channel), and ``make eco-cases`` runs that testbench against the RTL with each
+rule broken again (``tests/cases/eco_bench_*.patch``) and against the frozen
+RTL.
 
-Results of the re-sent earlier bursts. These slots lie before the oldest
-unchecked one, so their results are discarded. A corrupted re-send is then
-never noticed (run ``messages_eco_resent``).
+Results of the re-sent earlier bursts. Slots ``n - 2`` and ``n - 1`` passed
+before, so their new results do not belong to the oldest unchecked slot. If
+every result with the current generation tag counts for the oldest, as in the
+frozen controller, the pass of a re-sent ``n - 2`` is taken as the pass of
+``n`` (run ``pipeline_eco_start_only``).
 
 #. Burst 0 passes, and burst 1 mismatches.
-#. The replay starts at burst 0, one back, because only one burst lies before
+#. The replay starts at slot 0, one back, since only one burst lies before
    burst 1 since reset.
+#. The re-sent burst 0 passes, and the decision counts it for slot 1, which
+   has not been checked again.
+
+If the results are told apart and discarded instead, a corrupted re-send is
+never noticed (run ``messages_eco_resent``).
+
+#. Burst 0 passes, and burst 1 mismatches. The replay starts at burst 0.
 #. The re-sent burst 0 mismatches. Its result is discarded, burst 1 passes, and
    the DRAM keeps a corrupted burst 0 with no status set.
 
-The ECO must state what a mismatch of a re-sent earlier burst does, for
-example that it counts against the failing slot and starts the replay again.
-Until that is decided, the ECO runs leave these writes out of the DRAM check
-(``CHECK_RESENT`` at 0).
+Rule: the decision keeps the oldest unchecked slot in a register and tells a
+re-sent earlier burst by a slot that differs from it. The pass of a re-sent
+burst is discarded. Its mismatch counts against the oldest unchecked slot,
+raises that slot's retry count and restarts the replay two slots back, or
+retires the slot at the limit.
+
+Tests: ``mid-traffic`` (channel 4), where the re-sent bursts 28 and 29 pass
+and burst 30 mismatches again, and ``re-sent-mismatch`` (channel 5), where the
+re-sent burst 8 mismatches and the replay restarts at 8. Both are checked by
+the order of the bursts at the PHY, the marks, ``REPLAY_COUNT`` and
+``EDC_FAIL_COUNT``, and by the DRAM's contents.
+
+The base of the start slot. The failing result can be that of a re-sent burst,
+so going back from the failing result's slot goes back four bursts from the
+oldest unchecked one, into slots that have left the history (run
+``pipeline_eco_failing_slot``).
+
+#. Burst 0 passes, and burst 1 mismatches. The replay starts at burst 0.
+#. The re-sent burst 0 mismatches, which counts against burst 1.
+#. The replay starts one back from slot 0, at slot 11, which holds nothing.
+
+Rule: the start slot is formed from the registered oldest unchecked slot, not
+from the failing result's slot. Test: ``re-sent-mismatch`` (channel 5).
+
+Results after a retirement. When a re-sent burst's mismatch retires the oldest
+slot ``n``, the re-send of ``n`` itself can still be due, with the current tag
+if no replay started. Counted as a re-sent burst, its mismatch then falls on
+an empty history (run ``pipeline_eco_retired_span``).
+
+#. Burst 0 passes, and burst 1 mismatches. The replay sends bursts 0 and 1
+   again.
+#. The re-sent burst 0 mismatches, and burst 1 reaches its limit of 1 and is
+   retired. Burst 1 is the newest, so no replay starts and the tag stays.
+#. The re-sent burst 1 mismatches, and the decision counts it against the
+   oldest unchecked slot, of which there is none.
+
+In the RTL such a decision would start a replay at the slot counter and send a
+slot that holds nothing. Rule: a retirement empties the span that a replay may
+go back over, so results still due from re-sent bursts are discarded, and no
+later replay goes back past the retired burst. The span then grows by one with
+each burst that passes, up to two. The same count gives the clamp after a
+reset. Test: ``re-sent-retirement`` (channel 7), and ``retirement``
+(channel 3), where a mismatch of the second burst after the retired one starts
+at the first after it.
 
 A history without a spare slot. If the threshold leaves no slot spare, the
 start two bursts back can equal the slot counter. A replay that runs until the
 pointer reaches the slot counter then sends nothing (run
 ``messages_eco_full_history``). With 6 bursts unchecked and 2 kept in 8 slots,
 the oldest mismatches, the replay is empty, and the stall stays up. The design
-leaves 3 slots spare, so this cannot happen there. The ECO must keep at least
-one spare slot, or count the replay's length.
+leaves 3 slots spare, so this cannot happen there, and the ECO runs lower the
+threshold by one. Test: ``history-limit`` (channel 6), where burst 10 fails
+three times while the controller fills the history to 50 unchecked bursts, and
+every replay starts at 8 and sends every burst that had left.
 
-Tests for the ECO: ``eco_resent_corrupted``, a mismatch on the re-sent burst
-n - 2 of an ECO replay, and ``eco_replay_at_history_limit``, a mismatch on the
-oldest burst with the history at its limit, checking that n - 2 to the newest
-are all sent.
+With these rules the replay still leaves 7 cycles after the first EDC word,
+and the kept slots are enough. The remaining cases of the start rule are
+tested in the same run: ``first-burst`` and ``second-burst`` (channels 0 and 1,
+both starting at slot 0) and ``slot-wrap`` (channel 2, bursts 64 and 129
+starting at slots 62 and 63).

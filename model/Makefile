@@ -16,7 +16,7 @@ messages_MODEL := retry_messages.m
 messages_SET :=
 
 messages_eco_MODEL := retry_messages.m
-messages_eco_SET := START_BACK=2 CHECK_RESENT=0 STALL_AT=3
+messages_eco_SET := START_BACK=2 STALL_AT=3 RETRY_LIMIT=2
 
 pipeline_MODEL := retry_pipeline.m
 pipeline_SET :=
@@ -26,11 +26,12 @@ pipeline_liveness_MODEL := retry_pipeline.m
 pipeline_liveness_SET := SLOTS=8 STALL_AT=3 CHECK_LIVENESS=1 COLLISIONS=0
 
 pipeline_eco_MODEL := retry_pipeline.m
-pipeline_eco_SET := START_BACK=2 STALL_AT=6
+pipeline_eco_SET := START_BACK=2 STALL_AT=6 RETRY_LIMIT=2
 
 # Runs of rejected rules that must still find their counterexample
 COUNTEREXAMPLES := messages_replay_marks messages_stall_late messages_eco_resent \
-  messages_eco_full_history pipeline_replay_marks pipeline_gen_at_queue pipeline_retire_newest
+  messages_eco_full_history pipeline_replay_marks pipeline_gen_at_queue pipeline_retire_newest \
+  pipeline_eco_start_only pipeline_eco_retired_span pipeline_eco_failing_slot
 
 messages_replay_marks_MODEL := retry_messages.m
 messages_replay_marks_SET := MARK_EVERY_BURST=0
@@ -41,7 +42,7 @@ messages_stall_late_SET := STALL_AT=5
 messages_stall_late_EXPECT := burst arrives with no free slot
 
 messages_eco_resent_MODEL := retry_messages.m
-messages_eco_resent_SET := START_BACK=2 CHECK_RESENT=1 STALL_AT=3
+messages_eco_resent_SET := START_BACK=2 RESENT_COUNTS=0 STALL_AT=3
 messages_eco_resent_EXPECT := quiet channel leaves every burst in the DRAM
 
 messages_eco_full_history_MODEL := retry_messages.m
@@ -59,6 +60,18 @@ pipeline_gen_at_queue_EXPECT := result counted or discarded against its transmis
 pipeline_retire_newest_MODEL := retry_pipeline.m
 pipeline_retire_newest_SET := RETIRE_INCLUDES_WRITE=1
 pipeline_retire_newest_EXPECT := first replayed burst later than the retry loop
+
+pipeline_eco_start_only_MODEL := retry_pipeline.m
+pipeline_eco_start_only_SET := START_BACK=2 RESENT_BY_SLOT=0 STALL_AT=6
+pipeline_eco_start_only_EXPECT := result counted or discarded against its transmission
+
+pipeline_eco_retired_span_MODEL := retry_pipeline.m
+pipeline_eco_retired_span_SET := START_BACK=2 RESENT_SPAN=0 STALL_AT=6
+pipeline_eco_retired_span_EXPECT := EDC result for a slot with no check due
+
+pipeline_eco_failing_slot_MODEL := retry_pipeline.m
+pipeline_eco_failing_slot_SET := START_BACK=2 START_FROM_OLDEST=0 STALL_AT=6 RETRY_LIMIT=2
+pipeline_eco_failing_slot_EXPECT := read of undefined value in ram
 
 .PHONY: all check counterexamples clean
 .SECONDEXPANSION:

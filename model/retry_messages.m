@@ -16,6 +16,23 @@ const
   -- Replay start, bursts before the failing one (2 for the late ECO)
   START_BACK: 0;
 
+  -- The gearbox tells a result of a re-sent earlier burst by its slot, which
+  -- differs from the oldest unchecked one. Otherwise every result of the
+  -- current generation counts for the oldest unchecked slot.
+  RESENT_BY_SLOT: 1;
+
+  -- A mismatch of a re-sent earlier burst counts against the oldest unchecked
+  -- slot and restarts the replay. Otherwise the result is discarded.
+  RESENT_COUNTS: 1;
+
+  -- A re-sent result counts only while the replay's span before the oldest
+  -- unchecked slot is not empty, which a retirement makes it
+  RESENT_SPAN: 1;
+
+  -- The replay goes back from the oldest unchecked slot, and not from the slot
+  -- whose result failed
+  START_FROM_OLDEST: 1;
+
   -- After a retirement the replay restarts at the next slot
   RETIRE_REPLAY: 1;
 
@@ -64,6 +81,7 @@ var
   replaying: boolean;
   gen: Gen;
   retries: 0..RETRY_LIMIT;
+  replay_back: 0..START_BACK;
   stall: boolean;
 
   -- transmissions whose EDC result has not yet returned
@@ -78,6 +96,8 @@ var
   ref_epoch: Epoch;
   restart_due: boolean;
   restart_id: Id;
+  floor_set: boolean;
+  floor: Id;
   dram: array [Slot] of DramState;
   retired: array [Slot] of boolean;
   quiet: boolean;
@@ -142,10 +162,43 @@ begin
   return distance >= 1 & distance <= KEEP;
 end;
 
--- whether the checker counts a returning result
+-- whether the checker counts a returning result as the oldest burst's own
 function ref_live(t: Transmission): boolean;
 begin
   return t.epoch = ref_epoch & !restart_due & !ref_kept(t.id);
+end;
+
+-- bursts a replay may go back over: since reset, and after the last retirement
+function ref_back(): 0..IDS;
+var back: 0..IDS;
+begin
+  if START_BACK = 0 then
+    return 0;
+  end;
+  back := min(START_BACK, accepted - id_ahead(next_id, ref_oldest));
+  if floor_set then
+    back := min(back, id_ahead(ref_oldest, floor));
+  end;
+  return back;
+end;
+
+-- a burst before the oldest unchecked one, sent again by the running replay
+function ref_resent(t: Transmission): boolean;
+var distance: 0..IDS - 1;
+begin
+  distance := id_ahead(ref_oldest, t.id);
+  return t.epoch = ref_epoch & !restart_due & distance >= 1
+    & (distance <= ref_back() | (RESENT_SPAN = 0 & distance <= KEEP));
+end;
+
+procedure ref_advance();
+begin
+  ref_oldest := id_plus(ref_oldest, 1);
+  ref_fails := 0;
+  if floor_set & id_ahead(ref_oldest, floor) >= START_BACK then
+    floor_set := false;
+    undefine floor;
+  end;
 end;
 
 function forced_outcome(t: Transmission): Outcome;
@@ -238,6 +291,7 @@ begin
   replaying := false;
   gen := 0;
   retries := 0;
+  replay_back := 0;
   stall := false;
 
   undefine wire;
@@ -250,6 +304,8 @@ begin
   ref_epoch := 0;
   restart_due := false;
   undefine restart_id;
+  floor_set := false;
+  undefine floor;
   undefine dram;
   undefine retired;
   quiet := false;
@@ -355,9 +411,18 @@ var
   t: Transmission;
   s: Slot;
   live: boolean;
-  counted: boolean;
+  resent: boolean;
+  current: boolean;
+  own: boolean;
+  other: boolean;
   failed: boolean;
+  fail_now: boolean;
+  pass_now: boolean;
+  ref_fail: boolean;
+  ref_pass: boolean;
+  retired_id: Id;
   back: 0..IDS;
+  base: Slot;
 begin
   t := wire[0];
   s := slot_of(t.id);
@@ -370,6 +435,7 @@ begin
   undefine wire[wire_count];
 
   live := ref_live(t);
+  resent := ref_resent(t);
   failed := outcome != PASS;
 
   -- The DRAM keeps the last write of each burst. Only the final write of an
@@ -387,50 +453,75 @@ begin
     assert t.id = ref_oldest "EDC result arrives out of order";
   end;
 
-  -- gearbox
-  counted := t.gen = gen & !is_kept(s);
-  assert counted = live "result counted or discarded against its transmission";
-  if counted then
-    assert unchecked > 0 & s = oldest "EDC result for a slot with no check due";
+  -- gearbox: the tag, then the slot against the oldest unchecked one
+  current := t.gen = gen;
+  own := current & (s = oldest | RESENT_BY_SLOT = 0);
+  other := current & !own & (replay_back != 0 | RESENT_SPAN = 0);
+  if other then
+    assert (oldest + SLOTS - s) % SLOTS <= replay_back | RESENT_SPAN = 0
+      "re-sent result outside the replay's span";
+  end;
+  pass_now := own & !failed;
+  fail_now := (own | (other & RESENT_COUNTS = 1)) & failed;
+  ref_pass := live & !failed;
+  ref_fail := (live | (resent & RESENT_COUNTS = 1)) & failed;
+  assert (pass_now | fail_now) = (ref_pass | ref_fail) "result counted or discarded against its transmission";
+  assert fail_now = ref_fail "mismatch counted against the wrong burst";
+  cover START_BACK = 0 | (resent & failed) "mismatch of a re-sent earlier burst";
+  if pass_now | fail_now then
+    assert unchecked > 0 & (s = oldest | !own) "EDC result for a slot with no check due";
     cover failed & replaying & to_send > 0 "mismatch abandons a running replay";
-    if !failed then
+    if pass_now then
       advance_oldest();
+      if replay_back < START_BACK then
+        replay_back := replay_back + 1;
+      end;
     elsif retries = RETRY_LIMIT then
       cover true "burst retired";
       advance_oldest();
+      replay_back := 0;
       if RETIRE_REPLAY = 1 & unchecked > 0 then
         start_replay(oldest);
       end;
     else
+      cover START_BACK = 0 | RETRY_LIMIT < 2 | !own "replay restarted by a re-sent burst";
       retries := retries + 1;
-      back := min(START_BACK, filled - unchecked);
-      cover START_BACK = 0 | back < START_BACK "replay start clamped to the history";
-      start_replay(slot_minus(s, back));
+      base := oldest;
+      if START_FROM_OLDEST = 0 then
+        base := s;
+      end;
+      cover START_BACK = 0 | replay_back < START_BACK "replay start clamped to the history";
+      start_replay(slot_minus(base, replay_back));
     end;
   end;
   update_stall();
 
   -- reference
-  if live then
-    if !failed then
-      ref_oldest := id_plus(ref_oldest, 1);
-      ref_fails := 0;
-    elsif ref_fails = RETRY_LIMIT then
-      retired[s] := true;
-      ref_oldest := id_plus(ref_oldest, 1);
-      ref_fails := 0;
+  if ref_pass then
+    ref_advance();
+  elsif ref_fail then
+    if ref_fails = RETRY_LIMIT then
+      -- A retirement leaves the re-sent bursts before it as they were last written.
+      retired_id := ref_oldest;
+      back := ref_back();
+      for k: 0..START_BACK do
+        if k <= back & k < KEEP then
+          retired[slot_of(id_minus(retired_id, k))] := true;
+        end;
+      end;
+      ref_advance();
+      floor_set := START_BACK > 0;
+      if floor_set then
+        floor := ref_oldest;
+      end;
       if RETIRE_REPLAY = 1 & ref_oldest != next_id then
         restart_due := true;
         restart_id := ref_oldest;
       end;
     else
       ref_fails := ref_fails + 1;
-      back := 0;
-      if START_BACK > 0 then
-        back := min(START_BACK, accepted - id_ahead(next_id, t.id));
-      end;
       restart_due := true;
-      restart_id := id_minus(t.id, back);
+      restart_id := id_minus(ref_oldest, ref_back());
     end;
   end;
 

@@ -15,6 +15,23 @@ const
   -- Replay start, bursts before the failing one (2 for the late ECO)
   START_BACK: 0;
 
+  -- The decision tells a result of a re-sent earlier burst by its slot, which
+  -- differs from the oldest unchecked one. Otherwise every result of the
+  -- current generation counts for the oldest unchecked slot.
+  RESENT_BY_SLOT: 1;
+
+  -- A mismatch of a re-sent earlier burst counts against the oldest unchecked
+  -- slot and restarts the replay. Otherwise the result is discarded.
+  RESENT_COUNTS: 1;
+
+  -- A re-sent result counts only while the replay's span before the oldest
+  -- unchecked slot is not empty, which a retirement makes it
+  RESENT_SPAN: 1;
+
+  -- The replay goes back from the oldest unchecked slot, and not from the slot
+  -- whose result failed
+  START_FROM_OLDEST: 1;
+
   -- After a retirement the replay restarts at the next slot
   RETIRE_REPLAY: 1;
 
@@ -100,6 +117,7 @@ var
   oldest: Slot;
   unchecked: Count;
   retries: 0..RETRY_LIMIT;
+  replay_back: 0..START_BACK;
   gen: Gen;
 
   -- EDC check queue and retry loop
@@ -120,6 +138,8 @@ var
   ref_epoch: Epoch;
   restart_due: boolean;
   restart_id: Id;
+  floor_set: boolean;
+  floor: Id;
   loop_timer: 0..REPLAY_DEPTH;
   dram: array [Slot] of DramState;
   retired: array [Slot] of boolean;
@@ -186,6 +206,39 @@ end;
 function ref_live(c: Check): boolean;
 begin
   return c.epoch = ref_epoch & !restart_due & !ref_kept(c.id);
+end;
+
+-- bursts a replay may go back over: since reset, and after the last retirement
+function ref_back(): 0..IDS;
+var back: 0..IDS;
+begin
+  if START_BACK = 0 then
+    return 0;
+  end;
+  back := min(START_BACK, accepted - id_ahead(next_id, ref_oldest));
+  if floor_set then
+    back := min(back, id_ahead(ref_oldest, floor));
+  end;
+  return back;
+end;
+
+-- a burst before the oldest unchecked one, sent again by the running replay
+function ref_resent(c: Check): boolean;
+var distance: 0..IDS - 1;
+begin
+  distance := id_ahead(ref_oldest, c.id);
+  return c.epoch = ref_epoch & !restart_due & distance >= 1
+    & (distance <= ref_back() | (RESENT_SPAN = 0 & distance <= KEEP));
+end;
+
+procedure ref_advance();
+begin
+  ref_oldest := id_plus(ref_oldest, 1);
+  ref_fails := 0;
+  if floor_set & id_ahead(ref_oldest, floor) >= START_BACK then
+    floor_set := false;
+    undefine floor;
+  end;
 end;
 
 -- stall register value that still limits a burst captured at the next edge
@@ -265,6 +318,7 @@ begin
   oldest := 0;
   unchecked := 0;
   retries := 0;
+  replay_back := 0;
   gen := 0;
 
   for j: 1..COMPARE_AGE do
@@ -285,6 +339,8 @@ begin
   ref_epoch := 0;
   restart_due := false;
   undefine restart_id;
+  floor_set := false;
+  undefine floor;
   loop_timer := 0;
   undefine dram;
   undefine retired;
@@ -317,8 +373,17 @@ var
   b: Burst;
   expected: Id;
   jump: boolean;
-  counted: boolean;
+  current: boolean;
+  own: boolean;
+  other: boolean;
+  pass_now: boolean;
+  fail_now: boolean;
   live: boolean;
+  resent: boolean;
+  ref_pass: boolean;
+  ref_fail: boolean;
+  retired_id: Id;
+  base: Slot;
   failed: boolean;
   replay_starts: boolean;
   first: Slot;
@@ -389,48 +454,76 @@ begin
   replay_starts := false;
   if mismatch_now.valid then
     failed := mismatch_now.failed;
-    counted := mismatch_now.gen = gen_now & !is_kept(mismatch_now.slot);
+    current := mismatch_now.gen = gen_now;
+    own := current & (mismatch_now.slot = oldest | RESENT_BY_SLOT = 0);
+    other := current & !own & (replay_back != 0 | RESENT_SPAN = 0);
+    if other then
+      assert (oldest + SLOTS - mismatch_now.slot) % SLOTS <= replay_back | RESENT_SPAN = 0
+        "re-sent result outside the replay's span";
+    end;
+    pass_now := own & !failed;
+    fail_now := (own | (other & RESENT_COUNTS = 1)) & failed;
     live := ref_live(mismatch_now);
-    assert counted = live "result counted or discarded against its transmission";
+    resent := ref_resent(mismatch_now);
+    ref_pass := live & !failed;
+    ref_fail := (live | (resent & RESENT_COUNTS = 1)) & failed;
+    assert (pass_now | fail_now) = (ref_pass | ref_fail) "result counted or discarded against its transmission";
+    assert fail_now = ref_fail "mismatch counted against the wrong burst";
     if START_BACK = 0 & mismatch_now.epoch = ref_epoch & !restart_due then
       assert mismatch_now.id = ref_oldest "EDC result arrives out of order";
     end;
-    cover !counted "EDC result discarded";
+    cover !(pass_now | fail_now) "EDC result discarded";
+    cover START_BACK = 0 | (resent & failed) "mismatch of a re-sent earlier burst";
 
-    if counted then
-      assert unchecked > 0 & mismatch_now.slot = oldest "EDC result for a slot with no check due";
+    if pass_now | fail_now then
+      assert unchecked > 0 & (mismatch_now.slot = oldest | !own) "EDC result for a slot with no check due";
       -- A replay outlasts the retry loop only when more bursts are unchecked
       -- than the loop holds, which small histories do not reach.
       cover (failed & replay_now) | STALL_AT + STALL_DELAY + 1 < EDC_LAT + 9
         "mismatch during a replay";
-      if !failed then
+      if pass_now then
         advance_oldest();
+        if replay_back < START_BACK then
+          replay_back := replay_back + 1;
+        end;
       elsif retries = RETRY_LIMIT then
         cover true "burst retired";
         advance_oldest();
+        replay_back := 0;
         if RETIRE_REPLAY = 1 & (unchecked > 0 | (RETIRE_INCLUDES_WRITE = 1 & writing)) then
           replay_starts := true;
           first := oldest;
         end;
       else
         retries := retries + 1;
-        back := min(START_BACK, filled - unchecked);
+        base := oldest;
+        if START_FROM_OLDEST = 0 then
+          base := mismatch_now.slot;
+        end;
         replay_starts := true;
-        first := slot_minus(mismatch_now.slot, back);
+        first := slot_minus(base, replay_back);
       end;
     end;
 
     -- reference
-    if live then
-      if !failed then
-        dram[mismatch_now.slot] := GOOD;
-        ref_oldest := id_plus(ref_oldest, 1);
-        ref_fails := 0;
-      elsif ref_fails = RETRY_LIMIT then
-        dram[mismatch_now.slot] := BAD;
-        retired[mismatch_now.slot] := true;
-        ref_oldest := id_plus(ref_oldest, 1);
-        ref_fails := 0;
+    if ref_pass then
+      dram[slot_of(ref_oldest)] := GOOD;
+      ref_advance();
+    elsif ref_fail then
+      if ref_fails = RETRY_LIMIT then
+        -- A retirement leaves the re-sent bursts before it as they were last written.
+        retired_id := ref_oldest;
+        dram[slot_of(retired_id)] := BAD;
+        for k: 0..START_BACK do
+          if k <= ref_back() & k < KEEP then
+            retired[slot_of(id_minus(retired_id, k))] := true;
+          end;
+        end;
+        ref_advance();
+        floor_set := START_BACK > 0;
+        if floor_set then
+          floor := ref_oldest;
+        end;
         if RETIRE_REPLAY = 1
           & id_ahead(next_id, ref_oldest) > ((writing & RETIRE_INCLUDES_WRITE = 0) ? 1 : 0) then
           restart_due := true;
@@ -438,12 +531,8 @@ begin
         end;
       else
         ref_fails := ref_fails + 1;
-        back := 0;
-        if START_BACK > 0 then
-          back := min(START_BACK, accepted - id_ahead(next_id, mismatch_now.id));
-        end;
         restart_due := true;
-        restart_id := id_minus(mismatch_now.id, back);
+        restart_id := id_minus(ref_oldest, ref_back());
       end;
       if restart_due then
         loop_timer := REPLAY_DEPTH;
@@ -451,7 +540,7 @@ begin
     end;
     assert oldest = slot_of(ref_oldest) "oldest unchecked slot differs from the reference";
     assert retries = ref_fails "retry count differs from the reference";
-    assert replay_starts = (live & restart_due) "replay decision differs from the reference";
+    assert replay_starts = ((ref_pass | ref_fail) & restart_due) "replay decision differs from the reference";
   end;
 
   -- replay pointer and read address
