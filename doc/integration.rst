@@ -1,195 +1,314 @@
 Integration notes
 =================
 
-Mundilfari-DGB is delivered as one hard block, ``dgb_top``, 260 x 700 um in
-ASAP7, with the eight channel partitions already placed inside it. The memory
-controller connects on the south edge, the eight PHY macros on the west and
-east edges beside their channels, and the management fabric and scan on the
-north edge. Every port is synchronous to ``clk`` and is registered just inside
-the block. The port behaviour is specified in ``interface.rst``, and the
-floorplan and clocking in ``plan.rst``. These notes list what the block needs
-from its neighbours and what is handed over.
+Mundilfari-DGB is delivered as one hard block, ``dgb_top``, 303.2 x 734.56 um in
+ASAP7, with its eight channel partitions (``dgb_channel``, 79.164 x 158.22 um)
+placed and merged inside it. The memory controller connects on the south edge,
+the PHY of each channel on the west edge (even channels) or the east edge (odd
+channels) beside its partition, and the management fabric and scan on the north
+edge. Signals are routed on M2 to M7, and M8 and M9 carry the supplies. The port
+behaviour is specified in ``interface.rst`` and the floorplan and clocking in
+``plan.rst``. These notes give what chip integration needs to place, connect,
+clock, power and time the block.
 
-Memory controller
------------------
+The partition is handed over as well, for flat timing of the block and for
+teams that place the channel on its own. Its views describe the same master
+that is placed eight times inside the top.
 
-Each channel's DFI ports are driven and sampled on ``core_clk``. A write burst
-or a read enable is one cycle with all four enable bits at 1. The block adds
-fixed latencies that the controller must account for.
-
-=====================================================  =========================
-Path at the top ports                                  Cycles
-=====================================================  =========================
-``dfi_wrdata`` to the burst's UI 0 at ``phy_wrdata``   6 + ``WR_SHIFT[5:4]``
-``dfi_rddata_en`` to ``dfi_rddata_valid``              ``RD_LAT`` + 6
-stall raised in a partition to ``dfi_retry_stall``     2
-=====================================================  =========================
-
-The controller must keep these rules on every channel.
-
-Stall
-  When ``dfi_retry_stall[c]`` is 1 in cycle t, the controller sends no write
-  burst and no read enable on channel c from cycle t + 4 until it sees the
-  stall at 0 again. Transfers in cycles t to t + 3 are accepted.
-
-Replays
-  Every accepted write burst takes the next of 64 slots, counted from 0 after
-  each reset of the channel (``rst_n`` or its datapath reset). The controller
-  keeps the command of each slot. For every burst marked by
-  ``dfi_wrdata_sent``, new or replayed, it issues a write command for the slot
-  given on ``dfi_wrdata_slot``, in the order marked, and it issues none when
-  it sends a burst. It must not assume that a replay starts at the failing
-  burst, because the history allows a start up to two bursts earlier.
-
-Read scheduling
-  The controller keeps read data off DQ from the cycle in which it sends a
-  write until that write's EDC outcome has reached it, and during a replay. A
-  failing write shows as the stall at most ``EDC_LAT + 8`` cycles after its
-  UI 0 left ``phy_wrdata``, which is at most ``EDC_LAT + 14 +
-  WR_SHIFT[5:4]`` cycles after the write was sent. The stall also stops read
-  enables.
-
-Read latency
-  ``RD_LAT`` is programmed to the same value on every channel, ``L + 2``,
-  where L is the number of cycles from ``dfi_rddata_en`` at the top port to
-  the first read word at ``phy_rddata`` of the latest channel. Data then
-  appears at every channel's DFI outputs in the same cycle, ``RD_LAT + 6``
-  after the enable. Channels may arrive up to ``ALIGN_FIFO_DEPTH`` cycles
-  (4) ahead of the latest. ``RD_LAT`` is 6 bits wide, so L is at most 61.
-
-After reset
-  The read round trip, from a read enable at the port to the last word of its
-  data at ``phy_rddata``, must be shorter than 64 cycles. Each channel keeps
-  its stall at 1 for 64 cycles after ``rst_n`` is released and discards read
-  data that arrives meanwhile. A datapath reset waits for outstanding reads
-  itself.
-
-Settings
-  ``WR_SHIFT``, ``EDC_LAT``, ``RD_LAT`` and the slips are changed only while
-  the channel is idle. ``DRAIN`` must cover the stations, the honour window
-  and the write pipeline.
-
-PHY
----
-
-Each partition drives 18 lane words of 16 bits on ``phy_wrdata`` and receives
-20 on ``phy_rddata``, UI 0 in bit 0 of each word. Lanes 0 to 15 are DQ, 16
-and 17 DBI, and 18 and 19 EDC of bytes 0 and 1. ``phy_wrdata_en[b]`` marks
-the bit positions that carry a UI of a burst. DBI is active low, as on the
-DRAM pin. The PHY ports of channel c lie on the die edge beside
-``u_channel<c>``, in lane order with byte 0 to the south.
-
-The block needs the following from each PHY.
-
-* Write data is paired with write commands in order. A replayed burst reaches
-  ``phy_wrdata`` in the same cycle as its mark reaches the controller, so its
-  command comes later, and the PHY must hold write data until its command
-  arrives.
-* ``phy_rddata_valid`` is 1 in the cycle of a read burst's first word. Bursts
-  may follow in consecutive cycles.
-* Each read lane has a fixed slip of 0 to 15 UI, found by training and
-  programmed in ``SLIP0`` to ``SLIP2``.
-* Write EDC returns on lanes 18 and 19, with the same slips, ``EDC_LAT``
-  cycles (1 to 31) after the burst's UI 0 was at ``phy_wrdata``. The code is
-  CRC-8 (0x07), most significant bit first.
-* The sideband link answers every request with exactly one word. The router
-  waits for it without a time limit, so a PHY that never answers blocks the
-  configuration link.
-* ``phy_train_status`` is quasi-static. It is registered once in the channel's
-  station before the router reads it, and ``phy_train_ctrl`` follows a router
-  register write two cycles after its data word.
-
-Management fabric
------------------
-
-The ``cfg_`` link is a 32-bit valid/ready pair in each direction. A request is
-a header word and, for a write, one data word, and every request gets exactly
-one response word. The router keeps one request outstanding, so responses
-come in request order. Targets 0 to 7 are the channel register blocks, 8 to
-15 the PHY sideband links and 16 the router's own registers. Other targets
-answer 0xFFFFFFFF. While ``rst_n`` is active ``cfg_req_ready`` and
-``cfg_rsp_valid`` are 0, and ready rises in the second cycle after release.
-
-Port timing
------------
-
-The budgets below are the part of the period left outside the block. Each is
-given for the slow corner and applies as input and output delay, with 0 ps as
-the minimum.
-
-===================================  ================  =============================
-Ports                                Budget (ps)       Drive and load assumed
-===================================  ================  =============================
-``dfi_*``                            376               ``BUFx4_ASAP7_75t_R``, 4 fF
-``phy_*``                            424               ``BUFx4_ASAP7_75t_R``, 4 fF
-``cfg_*``, reset and test            471               ``BUFx4_ASAP7_75t_R``, 4 fF
-every port, shift mode               3,000             ``BUFx4_ASAP7_75t_R``, 4 fF
-===================================  ================  =============================
-
-Clocking
---------
-
-The block has one clock, ``core_clk`` at 941 ps on port ``clk``, in the middle
-of the south edge. In scan shift it runs at 10 ns. Inside, the top's tree
-delivers the clock to each partition's clock pin earlier than to its own
-registers by the partition's insertion delay, so the partition registers and
-the top registers see each edge together. To the chip the block therefore
-looks like one clock sink with the top's own insertion delay, which the
-Liberty view reports. The chip's tree balances ``clk`` against the
-controller's and PHYs' registers with that figure.
-
-Power
------
-
-The block has VDD and VSS only. It has M8 and M9 straps over the whole die
-and expects a bump array on M9 above it, with no supply pins on its edges.
-The static drop from the bumps to any cell is held within 3% per rail, shared
-as 1% inside each partition and 2% in the top, because a partition cell sees
-both drops. The drop ahead of the bumps belongs to the chip. The IR analysis
-assumes 1.5 mW per retry RAM, 48 mW for the 32 RAMs. The block's total power
-is not yet measured.
-
-Scan
-----
-
-The block has 72 scan chains. ``scan_en`` and ``test_mode`` are 1 in shift
-mode and 0 in functional mode.
-
-=================================  =====================================
-Chains                             Registers
-=================================  =====================================
-``8c`` to ``8c+7`` (c = 0 to 7)    partition ``u_channel<c>``, about
-                                   790 flops each (channel_synth_02), and one
-                                   register of the top at each end
-64 to 71                           the top's stations and router
-=================================  =====================================
-
-Clock gates are opened by ``scan_en``. While ``test_mode`` is 1 the retry RAM
-write enables are held off. The RAMs are not on the chains, and the block has
-no memory test of its own.
+The partition is signed off (``SIGNOFF PASS``, ``runs/channel_route_03.rst``).
+The top is routed and has its GDS, but it is not signed off: setup, hold, slew,
+port register skew and the tool's IR item are open (``runs/top_route_08.rst``,
+and the weaknesses at the end of these notes). The views are those of the
+databases before the late ECO.
 
 Hand-off views
 --------------
 
-``make`` builds each view for the partition and for the top from a clean
-checkout. None has been built yet.
+``make handoff`` collects or writes every view into ``build/handoff/dgb_channel/``
+and ``build/handoff/dgb_top/``, checks that each one is present, not empty and
+names its design, and lists them with size, SHA-256 and source in
+``build/handoff/MANIFEST.txt``. The source databases are make variables
+(``HANDOFF_CHANNEL_DB``, ``HANDOFF_TOP_DB``, ``HANDOFF_TOP_SIGNOFF`` and the
+others in ``flow/handoff.mk``), so the ECO'd databases are handed over by
+naming them.
 
-==============  ==============================================================  =======
-View            Content                                                         Status
-==============  ==============================================================  =======
-GDS             layout of ``dgb_channel`` and of ``dgb_top`` with the           planned
-                partitions merged
-LEF             abstract with signal pins, obstructions and supply pins          planned
-                (M6 on the partition, M9 on the top)
-Liberty         timing model per corner, slow for setup and fast for hold       planned
-netlist         gate-level Verilog of each level                                planned
-SPEF            extracted parasitics per corner                                 planned
-SDC             constraints for the modes ``func`` and ``shift``                planned
-==============  ==============================================================  =======
+==============================  ===========================================  =============================================
+View                            Files                                        Source
+==============================  ===========================================  =============================================
+GDS                             ``dgb_channel.gds``, ``dgb_top.gds``         the flows' final GDS; the top's holds the
+                                                                             partitions' layout
+LEF                             ``dgb_channel.lef``, ``dgb_top.lef``         abstracts written from the final databases
+                                                                             (``flow/dgb_channel/views.tcl``,
+                                                                             ``flow/dgb_top/views.tcl``)
+Liberty                         ``<level>_slow.lib``, ``_typ.lib``,          ``write_timing_model``, one corner a session,
+                                ``_fast.lib``                                with the clock alone in the SDC
+netlist                         ``dgb_channel.v``, ``dgb_top.v``             the final netlists, without taps and fill
+SPEF                            ``<level>_slow.spef``, ``_typ.spef``,        sign-off's extraction
+                                ``_fast.spef``
+SDC                             ``<level>_func.sdc``, ``<level>_shift.sdc``  each mode read on the final database and
+                                                                             written back as one file
+==============================  ===========================================  =============================================
 
-Every functional port is registered just inside the block, so the Liberty
-arcs are short paths between a port and its register.
-The late ECO, which starts a replay two bursts before a failing one, keeps
-the outline, pins and macro placement. Its views replace the base views
-without any change at the ports, and the controller's replay rule above
-already covers the earlier start.
+The corners are SS at 0.63 V and 100 C (slow), TT (typ) and FF (fast). ASAP7 has
+one set of extraction rules, so the three SPEF files of a level are the same
+extraction. The SDC files are in ps and fF, the units of the kit's Liberty. Each
+has every part that the mode's constraints source, and port delays with a
+``-reference_pin`` at the register whose clock arrival is nearest the level's
+mean (see *Port budgets*), so they serve only with the netlist and parasitics
+handed over with them.
+
+The top's timing views were written without a driving cell on ``clk``, because
+``write_timing_model`` counts the clock port's driver into every arc. The chip
+applies its own uncertainty, derates, drivers and loads to them. Every arc of
+a view starts or ends at ``clk``, so the block's own clock insertion is inside
+each one.
+
+Ports and pins
+--------------
+
+Every signal pin of the top lies on the die edge, 0.5 um long. Every
+functional input is captured, and every output launched, by a register near its
+pin: a station register, a router register or, for the PHY lanes, the
+partition's pin register. Only ``cfg_req_ready`` and ``cfg_rsp_valid`` pass one
+AND gate with the router's port reset on the way out. The
+table gives the edges as they stand in ``build/dgb_top/final.odb``
+(``make handoff-report``, ``build/handoff/reports/dgb_top_pins.txt``). Positions
+are in um along the edge, from the die's south-west corner.
+
+=======================================  =====  =======  ===========================================
+Ports                                    Edge   Layer    Place
+=======================================  =====  =======  ===========================================
+``dfi_*``, eight channels                south  M5, M7   one slice of 37.6 um a channel, from the
+                                                         west: 0, 2, 4, 6, then 7, 5, 3, 1
+``clk``                                  south  M5       151.548, between the slices of channels 6
+                                                         and 7
+``rst_n``                                south  M5       151.644, beside ``clk``
+``phy_wrdata``, ``phy_wrdata_en``,       west   M4       level with the partition's pin on the same
+``phy_rddata``, ``phy_rddata_valid``     east            net, 2 um away; pair k (channels 2k and
+                                                         2k + 1) from about 59.8 + 164.2k to
+                                                         215.6 + 164.2k
+``phy_sb_*``, ``phy_train_*``            west   M6       the M6 bands that the partition keeps free,
+                                         east            pair k from about 68.0 + 164.2k to
+                                                         210.5 + 164.2k
+``cfg_*``                                north  M5       124.6 to 167.2
+``scan_en``, ``test_mode``               north  M5       167.8 and 168.3
+``scan_in``, ``scan_out``                north  M5       83.9 to 219.2, around the ``cfg_`` ports
+=======================================  =====  =======  ===========================================
+
+The supplies are the top's M9 straps, 1.6 um wide and running the full height
+of the die, VDD and VSS alternating every 4 um. They are the ``VDD`` and
+``VSS`` pins of ``dgb_top.lef``. The abstract closes every layer from M1 to M9
+over the whole die, so nothing of the chip may route across the block.
+
+The partition's pins are all on M4. Its west edge, which faces the spine, holds
+the DFI, configuration, clock, reset and scan pins, and its east edge the PHY
+lanes. ``clk`` is at the middle of the west edge (79.116 um). Its supply pins
+are M6 straps, 20 for each rail, which the top joins from M7.
+
+Pin order
+~~~~~~~~~
+
+Each DQ lane crosses the partition at one height. On the partition's west edge,
+lane d (0 to 15) holds ``dfi_wrdata`` and ``dfi_rddata`` bit 64(u/4) + 16(u%4) + d
+for UI u = 0 to 15, the write bit and then the read bit of each UI, upward. Its
+east edge holds ``phy_wrdata`` and ``phy_rddata`` bit 16d + u in the same order at
+the same heights. Byte 0 (lanes 0 to 7) fills the south half and byte 1 the
+north half. Above each byte's eight DQ lanes come, on the east edge, its DBI
+lane (write and read bit of each UI), its EDC lane and then ``phy_rddata_valid``
+and ``phy_wrdata_en[7:0]`` (byte 0) or ``phy_wrdata_en[15:8]`` (byte 1). On the
+west edge the same two gaps hold the DFI enables, stall, replay marks, read
+valid and CRC error, ``rst_n`` and the configuration request (south gap), and
+the configuration response and the scan ports (north gap).
+
+The top's PHY lane ports repeat the partition's east-edge order at the same
+heights, since even partitions are mirrored about the vertical axis and keep
+their heights. The DFI slice of each channel repeats the partition's west-edge
+order along x, from west to east for channels 0, 2, 4 and 6 and from east to
+west for channels 7, 5, 3 and 1, so the two halves of the south edge mirror
+each other about ``clk``. The sideband and training ports of a channel run
+upward in the order ``phy_sb_rx_data``, ``_rx_ready``, ``_rx_valid``,
+``phy_sb_tx_data``, ``_tx_ready``, ``_tx_valid``, ``phy_train_ctrl``,
+``phy_train_status``, each bus from bit 0. On the north edge, from the west, come
+the scan chains of channels 6, 4, 2 and 0, the ``cfg_`` ports, ``scan_en``,
+``test_mode``, the top's chains 64 to 71 and the chains of channels 1, 3, 5 and
+7, each chain's input and output side by side.
+
+Clock
+-----
+
+The block has one clock, ``core_clk`` on ``clk``, at 941 ps in the functional
+mode and 10 ns in scan shift. ``clk`` enters at the middle of the south edge.
+The tree builder's H-tree serves the top's 13,369 register clock pins, and a
+trunk up the middle of the spine, starting where the H-tree's repeaters from
+the port end, feeds a branch buffer at each partition's clock pin
+(``flow/dgb_top/partition_clock.tcl``). Each partition pin gets the clock
+earlier than the top's registers by about the partition's own insertion
+delay, so that the partitions' registers and the top's see an edge together.
+
+To the chip the block is therefore one large clock sink. Its mean insertion at
+the registers is what the chip's tree must allow for when it balances ``clk``
+against the controller's and the PHYs' registers. The figures below are
+arrivals from ``clk`` in the functional mode, with the SDC's ``BUFx4`` driving
+``clk``, sign-off's parasitics and no derate (``make handoff-report`` on
+``build/dgb_top/final.odb``, ``build/handoff/reports/dgb_top_clock_*.txt``).
+Port registers are the registers right behind each input and ahead of each
+output. The partition pins' arrival is that of the PHY lane registers less the
+partition's mean insertion from its views (204.7, 159.4 and 133.9 ps).
+
+====================================================  ==============  ==============  ==============
+Arrival at (ps)                                       SS              TT              FF
+====================================================  ==============  ==============  ==============
+every register of the top, mean                       739.9           574.2           479.8
+top port registers, fewest to latest                  726.2 to 815.5  561.0 to 642.9  466.1 to 544.1
+station clock gates behind ``dfi_wrdata_en``          from 641.9      from 503.5      from 424.1
+partition clock pins                                  499.9 to 517.1  387.3 to 398.3  312.6 to 336.6
+partition alone, its registers, mean                  225.5           170.3           139.9
+partition alone, its port registers                   223.2 to 250.3  163.0 to 195.7  129.8 to 165.5
+====================================================  ==============  ==============  ==============
+
+Sign-off measures the skew of the port registers against the mean, midway
+between early and late arrival: 60.5 ps at SS, 56.6 ps at TT and 53.9 ps at FF
+for the top, against 47.05 ps (``runs/top_route_08.rst``), and 20.5 ps for the
+partition (its sign-off run in ``runs/top_route_08.rst``). Flat timing of both levels finds the partitions' registers 54.7 to
+71.2 ps ahead of the top's mean at SS and 46.2 to 65.8 ps at FF
+(``runs/top_route_08.rst``), so the balance above is coarser than the plan's
+47 ps.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the level's own
+registers, set in the SDC with ``-reference_pin`` at the register nearest that
+mean at each corner (``at_mean_arrival`` of sign-off's ``sdc.tcl``). At the top
+that mean is 739.9 ps after ``clk`` at SS. All minimum delays are 0 ps. The
+top's budgets are the specification's outside delays at the subsystem edge, and
+the top keeps the rest of the period less the 28 ps setup uncertainty. The
+partition's follow *Physically Aware Synthesis and Hierarchical Design*,
+section 3, as derived in ``plan.rst`` (*Partition port budgets*).
+
+===========  ==============================================  ============  ============  ========================================
+Level        Ports                                           Input (ps)    Output (ps)   Derivation
+===========  ==============================================  ============  ============  ========================================
+dgb_top      ``dfi_*``                                       376           376           40% of 941 ps outside, 537 ps inside
+dgb_top      ``phy_*`` (lanes, sideband, training)           424           424           45% of 941 ps outside, 489 ps inside
+dgb_top      ``cfg_*``                                       471           471           50% of 941 ps outside, 442 ps inside
+dgb_top      ``rst_n``, ``scan_*``, ``test_mode``            471           471           the configuration link's budget
+dgb_channel  west: ``dfi_*``, ``cfg_*``, ``rst_n``,          565           565           60% of 941 ps to the top's stations and
+             ``scan_*``, ``test_mode``                                                   wire, 348 ps inside
+dgb_channel  east: ``phy_*``                                 425           425           the top's 424 ps and 1 ps for its 2 um of
+                                                                                         M4, 488 ps inside; 4.4 fF on outputs
+both         every port, shift mode                          3,000         3,000         30% of the 10 ns shift period
+===========  ==============================================  ============  ============  ========================================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+4 fF, at both levels, with the exception above. The budgets are held in
+``constraints/<level>/`` and in the ``[[timing.port]]`` tables of
+``signoff/dgb_top.limits.toml`` and ``signoff/dgb_channel.toml``.
+
+Because each budget counts from the mean arrival and OpenSTA gives no
+common-path credit between a port's reference register and the capturing one,
+every port path pays the 5% derate on the whole arrival, about 37 ps at SS at
+the top.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It must meet the input
+budget above like any port, and the testbench holds it low for 8 cycles; no
+shorter pulse was run. The sequence, with edge k the first at which ``rst_n`` is
+sampled 0 and edge r the first at which it is sampled 1 again:
+
+#. From edge k, station 0 in the DFI band, which takes ``rst_n`` straight from
+   the port, holds every ``dfi_retry_stall`` at 1 and every
+   ``dfi_rddata_valid`` and ``dfi_wrdata_sent`` at 0.
+#. From edge k + 1 the router and each station's link and sideband handshakes,
+   which take ``rst_n`` registered twice, hold ``cfg_req_ready``,
+   ``cfg_rsp_valid``, ``phy_sb_tx_valid`` and ``phy_sb_rx_ready`` at 0, up to
+   cycle r + 1. A word that moves at edge k or k + 1 on those links is lost
+   without a response.
+#. The reset reaches every partition through both stations in the same cycle,
+   and each partition registers it once more at its pin.
+#. After release, ``cfg_req_ready`` and ``phy_sb_rx_ready`` rise in cycle
+   r + 2. Each channel keeps its stall at 1 for 64 cycles counted at the
+   partition, so that read bursts from before the reset are discarded. The
+   controller's read round trip must be shorter than that.
+
+Each channel also has a datapath reset of its own (register ``DP_RESET``),
+which is specified in ``interface.rst``. The retry RAMs keep their contents over
+both resets.
+
+Power
+-----
+
+The block has VDD and VSS only, and expects a bump array on M9 above it. The
+static drop is limited to 3% per rail for a cell in a partition, and the drops
+of the two levels add, so the limit is shared out as below (``plan.rst``,
+*IR drop split*). The drop ahead of the bumps belongs to the chip. Sign-off of
+the top assumes each rail's bumps 50 um apart in both directions on 16 um pads,
+VSS offset from VDD by half a pitch (``signoff/dgb_top.toml``), and 1.5 mW per
+retry RAM.
+
+===========  ========================  ==========  ==================================================  ==========================
+Level        Share                     At 0.70 V   Measured                                            Run
+===========  ========================  ==========  ==================================================  ==========================
+dgb_channel  1%, M6 pins to cells      7 mV        0.84%                                               ``runs/channel_route_03``
+dgb_top      2%, bumps to partition    14 mV       1.71% VDD, 1.20% VSS (``make top-ir``); sign-off    ``runs/top_route_08``
+             pins and top cells                    reads 4.06% and 4.45% with each partition's
+                                                   current fed at one point of each strap
+===========  ========================  ==========  ==================================================  ==========================
+
+Sign-off puts the block's power at 439.0 mW at TT on the workload run, of
+which 386.8 mW are the eight partitions at 48.35 mW each
+(``runs/signoff.csv``, ``runs/top_route_08.rst``).
+
+Scan and test modes
+-------------------
+
+The block has full scan on ASAP7's ``SDFH`` flops, which have only an inverted
+output, so every chain inverts at each flop. There are 72 chains, 63,969 flops
+in all (``make top-scan-flush`` on the database of ``runs/top_route_08.rst``):
+
+=========================  ==================================================  ==========
+Chains                     Registers                                           Length
+=========================  ==================================================  ==========
+8c to 8c + 7 (c 0 to 7)    chain 0 to 7 of ``u_channel<c>``, with a plain      792 or 793
+                           register of the top at each end beside the ports
+64 to 71                   the top's stations and router                       1,655 or
+                                                                               1,656
+=========================  ==================================================  ==========
+
+===========  ===========  =============  =============  =====================================================
+Mode         ``scan_en``  ``test_mode``  Clock          Use
+===========  ===========  =============  =============  =====================================================
+``func``     0            0              941 ps         operation
+``shift``    1            1              10 ns          scan shift: clock gates open, retry RAM writes held off
+===========  ===========  =============  =============  =====================================================
+
+A capture cycle should keep ``test_mode`` at 1 with ``scan_en`` at 0, so that
+the retry RAMs are not written. It has no constraints of its own in the
+hand-off. The
+RAMs are not on the chains, and the block has no memory test.
+
+Known weaknesses
+----------------
+
+- The top is not signed off. Setup misses by 207.3 ps at SS on the station 1
+  clock gate copies of channel 7, hold by 74.0 ps at FF on ``rst_n`` into
+  station 0, 641 pins exceed the 320 ps slew limit at SS, and the port
+  registers' skew reaches 60.5 ps against 47.05 ps (``runs/top_route_08.rst``).
+  The timing ECO has not run on the routed top.
+- The PHY lane ports reach the partition pins 2 um away with no buffer at the
+  top; the partition's own buffer stands behind each pin
+  (``make top-port-buffers``). Lane nets take no hold buffers at the top, so
+  their hold misses stay.
+- The block's clock insertion is about 740 ps at SS, which the chip's tree has
+  to absorb, and every port path pays 5% variation on all of it.
+- The station clock gates take their enables from ``dfi_wrdata_en`` or long
+  spine wires and see the clock about 100 ps before the port registers.
+- Each partition's configuration link moves at most one word every second
+  cycle, and the router waits without limit for a PHY sideband answer, so a
+  PHY that never answers blocks the ``cfg_`` link.
+- The retry RAM has a typical-only timing model, so its arcs at SS and FF are
+  the typical ones derated by 10%.
+- The partitions' IR drop in the top's sign-off run is an open tool item; the
+  project's own check stands in for it.
