@@ -32,12 +32,23 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+# A step that ran in the background: its output, then its status
+finish() {
+    local pid=$1
+    local output=$2
+    wait "$pid"
+    local status=$?
+    cat "$output"
+    return $status
+}
+
 mkdir -p build/ci
 
 # sources, testbench, coverage (from the RTL freeze on) and mutants
-step "top: lock, design, bench, coverage, mutants" \
-    signoff_step build/ci/function_top.log signoff/dgb_top.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
+# The top's run writes only to its own folders, so it runs alongside the partition's steps and is counted last.
+signoff_step build/ci/function_top.log signoff/dgb_top.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top > build/ci/function_top.out 2>&1 &
+function_top=$!
 step "channel: lock, design, bench, coverage" \
     signoff_step build/ci/function_channel.log signoff/dgb_channel.toml \
     --only lock,design,bench,coverage --out build/signoff/ci_function_channel
@@ -54,6 +65,8 @@ step "top: synthesis" make top-synth
 step "top: early constraints" \
     signoff_step build/ci/early_top.log signoff/dgb_top.toml \
     --early build/dgb_top/synth.v --out build/signoff/ci_early_top
+
+step "top: lock, design, bench, coverage, mutants" finish "$function_top" build/ci/function_top.out
 
 if [ "$failed" -gt 0 ]; then
     printf 'failed: %s\n' "${failures[@]}"

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 usage="usage: scripts/scan_flush.sh NETLIST.v|DB.odb TOP [OTHER_NETLIST.v ...] [--max-length N]
        scripts/scan_flush.sh --case tests/cases/CASE.sed
-SCAN_FLUSH_WORK names the work folder, build/verif/scan by default."
+SCAN_FLUSH_WORK names the work folder, build/verif/scan by default. A case damages its netlist with sed,
+or gives the testbench plusargs (# plusargs: +idle_edges=0) and links the netlist as it is."
 work=${SCAN_FLUSH_WORK:-build/verif/scan}
 mkdir -p "$work"
 netlists=()
@@ -23,13 +24,15 @@ done
 
 # A case damages a copy of its netlist and links the others as they are
 run=$top
+plusargs=()
 if [ -n "$case_file" ]; then
   source_netlist=$(sed -n 's/^# netlist: *//p' "$case_file")
   top=$(sed -n 's/^# top: *//p' "$case_file")
   run=$(basename "$case_file" .sed)
+  plusargs=($(sed -n 's/^# plusargs: *//p' "$case_file"))
   netlists=("$work/case_$(basename "$source_netlist")" $(sed -n 's/^# link: *//p' "$case_file"))
   sed -f "$case_file" "$source_netlist" > "${netlists[0]}" || exit 2
-  if cmp -s "$source_netlist" "${netlists[0]}"; then
+  if [ ${#plusargs[@]} -eq 0 ] && cmp -s "$source_netlist" "${netlists[0]}"; then
     echo "scan_flush: $case_file changes nothing in $source_netlist" >&2
     exit 2
   fi
@@ -95,7 +98,7 @@ iverilog -g2012 -s dgb_scan_flush -DDUT="$top" -P dgb_scan_flush.CHAINS="$chains
   -P dgb_scan_flush.MAX_LENGTH="$max_length" -o "$work/$run.vvp" \
   tests/scan/dgb_scan_flush.sv "${netlists[@]}" "$work/cells.v" "$work/$run.extra_cells.v" macros/fakeregfile_64x64.v \
   > "$log" 2>&1 || { head -20 "$log"; echo "scan_flush: $top does not elaborate"; exit 2; }
-vvp -n "$work/$run.vvp" >> "$log" 2>&1
+vvp -n "$work/$run.vvp" "${plusargs[@]}" >> "$log" 2>&1
 grep '^SCAN' "$log"
 status=2
 if grep -q '^SCAN PASS' "$log"; then

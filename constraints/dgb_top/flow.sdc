@@ -15,7 +15,9 @@ source constraints/dgb_top/cfg.sdc
 source constraints/dgb_top/test.sdc
 
 # scan_en and test_mode hold one value in each mode that sign-off times, so their own paths are never
-# timed there. Their setup paths are left out of repair here, where they would otherwise ask for a
-# 941 ps net across the die to every clock gate and partition. Both stay at 0 in functional operation, and a
-# test leaves a 100 MHz cycle idle after every change of either, which the scan flush testbench checks.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# timed there. Both stay at 0 in functional operation, and a test leaves a 100 MHz cycle idle after every
+# change of either, which the scan flush testbench checks. Ten core cycles (9.41 ns) are within that 10 ns,
+# so repair sees their real bound: with a false path, scan_en reached its last register through 75
+# repeaters 7.2 ns after the port (runs/top_route_09.rst).
+set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
