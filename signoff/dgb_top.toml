@@ -236,6 +236,7 @@ sources.VSS = [
   ["M9", 242.540, 50.000],
   ["M9", 250.540, 50.000],
   ["M9", 298.540, 50.000],
+  ["M9", 306.540, 50.000],
   ["M9", 42.540, 100.000],
   ["M9", 50.540, 100.000],
   ["M9", 98.540, 100.000],
@@ -247,6 +248,7 @@ sources.VSS = [
   ["M9", 242.540, 100.000],
   ["M9", 250.540, 100.000],
   ["M9", 298.540, 100.000],
+  ["M9", 306.540, 100.000],
   ["M9", 42.540, 150.000],
   ["M9", 50.540, 150.000],
   ["M9", 98.540, 150.000],
@@ -258,6 +260,7 @@ sources.VSS = [
   ["M9", 242.540, 150.000],
   ["M9", 250.540, 150.000],
   ["M9", 298.540, 150.000],
+  ["M9", 306.540, 150.000],
   ["M9", 42.540, 200.000],
   ["M9", 50.540, 200.000],
   ["M9", 98.540, 200.000],
@@ -269,6 +272,7 @@ sources.VSS = [
   ["M9", 242.540, 200.000],
   ["M9", 250.540, 200.000],
   ["M9", 298.540, 200.000],
+  ["M9", 306.540, 200.000],
   ["M9", 42.540, 250.000],
   ["M9", 50.540, 250.000],
   ["M9", 98.540, 250.000],
@@ -280,6 +284,7 @@ sources.VSS = [
   ["M9", 242.540, 250.000],
   ["M9", 250.540, 250.000],
   ["M9", 298.540, 250.000],
+  ["M9", 306.540, 250.000],
   ["M9", 42.540, 300.000],
   ["M9", 50.540, 300.000],
   ["M9", 98.540, 300.000],
@@ -291,6 +296,7 @@ sources.VSS = [
   ["M9", 242.540, 300.000],
   ["M9", 250.540, 300.000],
   ["M9", 298.540, 300.000],
+  ["M9", 306.540, 300.000],
   ["M9", 42.540, 350.000],
   ["M9", 50.540, 350.000],
   ["M9", 98.540, 350.000],
@@ -302,6 +308,7 @@ sources.VSS = [
   ["M9", 242.540, 350.000],
   ["M9", 250.540, 350.000],
   ["M9", 298.540, 350.000],
+  ["M9", 306.540, 350.000],
   ["M9", 42.540, 400.000],
   ["M9", 50.540, 400.000],
   ["M9", 98.540, 400.000],
@@ -313,6 +320,7 @@ sources.VSS = [
   ["M9", 242.540, 400.000],
   ["M9", 250.540, 400.000],
   ["M9", 298.540, 400.000],
+  ["M9", 306.540, 400.000],
   ["M9", 42.540, 450.000],
   ["M9", 50.540, 450.000],
   ["M9", 98.540, 450.000],
@@ -324,6 +332,7 @@ sources.VSS = [
   ["M9", 242.540, 450.000],
   ["M9", 250.540, 450.000],
   ["M9", 298.540, 450.000],
+  ["M9", 306.540, 450.000],
   ["M9", 42.540, 500.000],
   ["M9", 50.540, 500.000],
   ["M9", 98.540, 500.000],
@@ -335,6 +344,7 @@ sources.VSS = [
   ["M9", 242.540, 500.000],
   ["M9", 250.540, 500.000],
   ["M9", 298.540, 500.000],
+  ["M9", 306.540, 500.000],
   ["M9", 42.540, 550.000],
   ["M9", 50.540, 550.000],
   ["M9", 98.540, 550.000],
@@ -346,6 +356,7 @@ sources.VSS = [
   ["M9", 242.540, 550.000],
   ["M9", 250.540, 550.000],
   ["M9", 298.540, 550.000],
+  ["M9", 306.540, 550.000],
   ["M9", 42.540, 600.000],
   ["M9", 50.540, 600.000],
   ["M9", 98.540, 600.000],
@@ -357,6 +368,7 @@ sources.VSS = [
   ["M9", 242.540, 600.000],
   ["M9", 250.540, 600.000],
   ["M9", 298.540, 600.000],
+  ["M9", 306.540, 600.000],
   ["M9", 42.540, 650.000],
   ["M9", 50.540, 650.000],
   ["M9", 98.540, 650.000],
@@ -368,6 +380,7 @@ sources.VSS = [
   ["M9", 242.540, 650.000],
   ["M9", 250.540, 650.000],
   ["M9", 298.540, 650.000],
+  ["M9", 306.540, 650.000],
   ["M9", 42.540, 700.000],
   ["M9", 50.540, 700.000],
   ["M9", 98.540, 700.000],
@@ -379,4 +392,5 @@ sources.VSS = [
   ["M9", 242.540, 700.000],
   ["M9", 250.540, 700.000],
   ["M9", 298.540, 700.000],
+  ["M9", 306.540, 700.000],
 ]

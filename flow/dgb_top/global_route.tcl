@@ -41,6 +41,8 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+dgb_clock::rebalance [dgb_clock::measured_step 20.0]
 repair_design_helper
 # Without buffer removal and gate cloning. With them, the incremental route stopped during setup repair with
 # a negative edge usage (GRT-0228) on every placement since runs/top_route_04.rst; on the tree database of
@@ -55,6 +57,11 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+foreach corner {slow fast} {
+  foreach entry [dgb_clock::group_arrivals $corner] {
+    utl::info FLW 948 [format "%s registers at %.1f ps (%s, global route)" {*}$entry $corner]
+  }
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

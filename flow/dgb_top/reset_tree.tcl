@@ -36,7 +36,8 @@ foreach iterm [$reset_net getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
   }
-  if { [regexp {^g_spine\[(\d+)\]\.u_station0/} [[$iterm getInst] getName] -> channel] } {
+  # The database keeps the brackets of generate blocks escaped in instance names
+  if { [regexp {^g_spine\\?\[(\d+)\\?\]\.u_station0/} [[$iterm getInst] getName] -> channel] } {
     dict lappend lanes $channel $iterm
   } else {
     incr others
