@@ -7,12 +7,15 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test ci model bench signoff early clean top-scan-flush targets top-ir top-port-buffers
+.PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir top-port-buffers
 
 all: signoff
 
 -include flow/channel.mk
+-include flow/channel_eco.mk
 -include flow/top.mk
+-include flow/handoff.mk
+-include flow/eco.mk
 
 # protocol models, outside CI
 model:
@@ -50,6 +53,14 @@ targets:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# the routed top's own cells by the flow step that made them, against its synthesized netlist
+TOP_CELLS_DB ?= build/dgb_top/final.odb
+TOP_CELLS_SYNTH ?= build/dgb_top/synth.v
+top-cells:
+	DGB_CELLS_DB=$(TOP_CELLS_DB) DGB_CELLS_SYNTH=$(TOP_CELLS_SYNTH) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/top_cells.tcl 2>&1 | grep '^TOP_CELLS\|rror'; \
+	  exit $${PIPESTATUS[0]}
 
 # static IR drop of the top with each partition's current spread along its supply pins, at the power of the
 # partition's sign-off run and the top's limit; TOP_IR_CASE=tests/cases/FILE.tcl changes the inputs

@@ -142,23 +142,38 @@ registers. In functional mode ``scan_en`` and ``test_mode`` are 0.
 Ports of the partition, ``dgb_channel``
 ---------------------------------------
 
-The partition has the DFI and PHY ports of one channel with the same names and
-meanings as the top (one slice each), and in addition:
+The partition has the DFI and PHY lane ports of one channel, with the names and
+meanings of the top's (one slice each), and a configuration link of its own:
 
-============================  ====  ======  ==============================================
+============================  ====  ======  ============================================================
 Port                          Dir   Width   Meaning
-============================  ====  ======  ==============================================
-``clk``, ``rst_n``            in    1       as at the top; ``rst_n`` comes from the spine
-``cfg_req_data``              in    32      configuration link from the router
+============================  ====  ======  ============================================================
+``clk``                       in    1       ``core_clk``
+``rst_n``                     in    1       reset, active low, synchronous; comes from the spine
+``dfi_wrdata``                in    256     write burst
+``dfi_wrdata_en``             in    4       per phase; 1111 sends a burst
+``dfi_retry_stall``           out   1       stop sending writes and read enables
+``dfi_wrdata_sent``           out   1       a burst leaves; its UI 0 is at ``phy_wrdata`` two cycles later
+``dfi_wrdata_slot``           out   6       its slot number
+``dfi_rddata_en``             in    4       per phase; 1111 requests a burst
+``dfi_rddata``                out   256     read burst
+``dfi_rddata_valid``          out   4       all four bits equal
+``dfi_rddata_crc_error``      out   1       the burst failed its read CRC
+``phy_wrdata``                out   288     18 lane words
+``phy_wrdata_en``             out   16      per bit position of the lane words
+``phy_rddata``                in    320     20 lane words
+``phy_rddata_valid``          in    1       first word of a read burst
+``cfg_req_data``              in    32      configuration request word from the router
 ``cfg_req_valid``             in    1
 ``cfg_req_ready``             out   1
 ``cfg_rsp_data``              out   32      response word to the router
 ``cfg_rsp_valid``             out   1
 ``cfg_rsp_ready``             in    1
-``scan_en``, ``test_mode``    in    1
-``scan_in``                   in    8       eight chains
-``scan_out``                  out   8
-============================  ====  ======  ==============================================
+``scan_en``                   in    1       scan shift enable
+``test_mode``                 in    1       scan test mode
+``scan_in``                   in    8       chain inputs, eight chains
+``scan_out``                  out   8       chain outputs
+============================  ====  ======  ============================================================
 
 It has no sideband or training ports, no channel number and no parameter that
 the top sets. Every input is captured by a register at the pin and every output
@@ -242,10 +257,15 @@ The partition raises the stall for any of these reasons:
 
 Because reads share DQ with writes, the stall also stops read enables. The
 controller must keep read data off DQ from the cycle in which it sends a write
-until that write's EDC outcome has reached it, and during a replay. The
-outcome reaches the controller as the stall: a burst whose EDC mismatched shows
-the stall at the port ``EDC_LAT + 8`` cycles at most after its UI 0 left at
-``phy_wrdata``.
+until the EDC outcome of every burst marked so far has reached it, and during
+a replay. The outcome reaches the controller as the stall: a burst whose EDC
+mismatched shows the stall at the port ``EDC_LAT + 8`` cycles at most after
+its mark, the cycle in which its UI 0 left at ``phy_wrdata``. The hold-off
+therefore counts from every mark of ``dfi_wrdata_sent``, whether of a new
+burst or of one sent again. The stall of a replay falls as soon as the replay
+has sent its newest slot, while the EDC of the bursts that it sent is still
+due ``EDC_LAT`` cycles later, so reads timed from the fall of the stall would
+meet that EDC on the lanes.
 
 Write EDC check and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,51 +276,109 @@ are queued when its UI 0 leaves at ``phy_wrdata``. In cycle ``t + EDC_LAT``
 aligned by the slips of lanes 18 and 19 and compared. ``EDC_LAT`` may be 1 to
 31. A burst passes when all four codes match.
 
-A mismatch on slot ``n`` starts a go-back-N replay:
+Because the DRAM can attribute EDC one burst late, a mismatch is not taken to
+say which of the last bursts was corrupted. A mismatch against the oldest
+unchecked slot ``n`` therefore starts a go-back-N replay two slots before it,
+at slot ``s = n - b`` (modulo 64). ``b`` is 2, or less where fewer than two
+bursts lie between ``n`` and the last reset or the last retired burst. The
+release frozen at ``2e07a34`` starts at ``n`` (``b = 0``). The replay runs as
+follows:
 
 #. The stall is raised.
-#. Slots ``n``, ``n+1`` and so on, up to the newest slot, are read from the
+#. Slots ``s``, ``s+1`` and so on, up to the newest slot, are read from the
    history and sent again, one per cycle. The newest slot is the last one
    written before the decision edge. A burst written in the decision cycle
-   itself leaves as a new burst. The first replayed burst goes out 7 cycles
-   after the first EDC word (EDC UI 0) was at the partition pins, at every
-   slip and shift.
+   itself leaves as a new burst, whose result is discarded (step 4), and the
+   replay sends it again after the newest slot, so its mark comes twice. The
+   first replayed burst, slot ``s``, goes out 7 cycles after the first EDC
+   word (EDC UI 0) was at the partition pins, at every slip and shift.
 #. Bursts that arrive during the replay are written to their slots and
    replayed in turn. A slot is never read in the cycle in which it is written;
    the replay then waits one cycle.
-#. EDC results still due for bursts sent before the replay began, for slots
-   after ``n``, are discarded, since those bursts go again. A burst takes a
-   one-bit generation tag in the edge in which it enters the replay select
-   register, and the tag travels with it to the EDC check. A decision
-   that starts a replay toggles the tag, so a burst selected in that edge
-   keeps the old one and its result is discarded. A retirement that starts no
-   replay leaves the tag alone. Discarded results leave the retry count alone.
+#. EDC results still due for bursts sent before the replay began are
+   discarded, since those bursts go again. A burst takes a one-bit generation
+   tag in the edge in which it enters the replay select register, and the tag
+   travels with it to the EDC check. A decision that starts a replay toggles
+   the tag, so a burst selected in that edge keeps the old one and its result
+   is discarded. A retirement that starts no replay leaves the tag alone.
+   Discarded results leave the retry count alone.
 #. The replay ends in the edge in which its read pointer equals the slot
    counter and no burst is being written. The stall falls if no other reason
    holds it.
 
-Replayed bursts are checked like any other. A mismatch during a replay abandons
-it and starts a new one from the slot that failed, and results still due from
-the abandoned replay are discarded.
+Every burst sent again, the ones before ``n`` included, is marked by
+``dfi_wrdata_sent`` and ``dfi_wrdata_slot`` like any other, and the controller
+issues one write command for each mark with the address of that slot. The
+DRAM thus sees the bursts of slots ``s`` to ``n - 1`` written a second time
+with the same data. For example, with slots 20 to 27 sent back to back and a
+mismatch on slot 24, the controller sees the stall rise and then the marks 22,
+23, 24, 25, 26 and 27, followed by any bursts that it sent within its honour
+window, and issues six write commands for them in that order. If its next
+burst, 28, is written in the decision cycle, the mark of 28 comes in the cycle
+in which the stall rises and again after 27. The controller then sees the
+marks 28, 22 to 27 and 28, and issues seven write commands.
 
+The results of the re-sent slots ``s`` to ``n - 1`` are checked as well. A
+pass of such a slot is discarded, since the slot passed before. A mismatch
+counts against ``n``, the oldest unchecked slot: it is counted in
+``EDC_FAIL_COUNT``, raises the retry count of ``n``, and restarts the replay at
+``s``, or retires ``n`` at the limit. Replayed bursts from ``n`` on are checked
+like new ones, and a mismatch during a replay abandons it and starts a new one
+at ``s``. Results still due from the abandoned replay are discarded.
+
+The start slot in each case, with the bursts numbered from 0 after the reset:
+
+=======================================  ==============  ============  ==============================
+Case                                     Failing slot    Start slot    Sent again, in order
+=======================================  ==============  ============  ==============================
+first burst after reset                  0               0             0 to the newest
+second burst after reset                 1               0             0, 1, 2 to the newest
+in mid-traffic (burst 30)                30              28            28, 29, 30 to the newest
+across the wrap (burst 64)               0               62            62, 63, 0, 1 to the newest
+across the wrap (burst 129)              1               63            63, 0, 1 to the newest
+burst ``r`` retired at the limit         ``r``           ``r + 1``     ``r + 1`` to the newest, none
+                                                                       if ``r`` was the newest
+after ``r`` was retired                  ``r + 1``       ``r + 1``     ``r + 1`` to the newest
+after ``r`` was retired                  ``r + 2``       ``r + 1``     ``r + 1`` to the newest
+after ``r`` was retired                  ``r + 3``       ``r + 1``     ``r + 1`` to the newest
+mismatch of re-sent slot ``n - 2``       ``n``           ``n - 2``     ``n - 2`` to the newest again
+=======================================  ==============  ============  ==============================
 
 Retry limit
 ~~~~~~~~~~~
 
-Each mismatch of the oldest unchecked slot counts against it, and the count
+Each mismatch of the oldest unchecked slot, or of a slot before it that the
+replay sent again, counts against the oldest unchecked slot, and the count
 restarts when that slot passes. When slot ``n`` fails for the
 ``RETRY_LIMIT + 1``-th time it is retired: its number goes to
 ``RETIRED_SLOT``, ``STATUS.RETIRED`` is set, it counts as passed, and the
 replay starts at ``n+1`` instead (no replay if ``n`` is the newest slot). With
 ``RETRY_LIMIT`` at 0 the first mismatch retires the burst.
 
+A retired burst is never sent again, and no later replay goes back past it.
+Results still due from the bursts re-sent before it are discarded, and slots
+``n - 2`` and ``n - 1`` keep their last write, checked or not. Because the
+DRAM can report a corruption one burst late, the mismatch that retires ``n``
+does not show which of these three bursts was bad, even when it is the result
+of ``n`` itself. For example, if every
+write of slot ``n - 1`` is corrupted and reported on the EDC of ``n``, each
+replay sends ``n - 1`` again and ``n`` fails again, until ``n`` is retired and
+the replay goes on at ``n + 1``, with ``n - 1`` never repaired. After every
+retirement, software must therefore treat ``RETIRED_SLOT`` and the two slots
+before it as suspect.
+
 History
 ~~~~~~~
 
 A slot is overwritten only after the EDC of its burst has passed, and the two
 slots before the oldest unchecked burst are never overwritten, so a replay
-could also start up to two bursts before the failing one. ``HISTORY.VALID``
-counts the bursts accepted since the last reset, saturating at 64.
+can start two bursts before the failing one. ``HISTORY.VALID`` counts the
+bursts accepted since the last reset, saturating at 64. Since slots are
+numbered from 0 after a reset, slot ``n`` has exactly ``n`` bursts before it
+while ``HISTORY.VALID`` is below 64, which is why slots 0 and 1 start their
+replays at slot 0. With the stall at 46 unchecked slots, at most 13 more
+arrivals and the two kept slots, at most 61 slots are in use, so the start slot
+is never the slot being written and a replay always has bursts to send.
 
 Collisions on the EDC lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,9 +470,19 @@ and nothing else:
 
 Every burst accepted before the stall reached the controller is sent to the
 PHY before the reset, and every read enable accepted before it gets its burst
-before the reset, unless the read wait times out. A sequence started during a
-replay does not wait for the replay. Bursts that the replay has not yet sent
-when the datapath is reset are lost, so software starts the sequence only
+before the reset, unless the read wait times out.
+
+The EDC of these bursts is checked before the reset only if ``DRAIN`` is at
+least ``EDC_LAT + 15 + WR_SHIFT[5:4]``, which is 34 at the reset value of
+``EDC_LAT`` and a ``WR_SHIFT`` of 48 or more. Software must program ``DRAIN``
+to that before it starts the sequence, because the reset value of 16 covers
+only the sending. With a smaller value, up to
+``EDC_LAT + 15 + WR_SHIFT[5:4] - DRAIN`` of the last bursts sent are never
+checked. A mismatch found during the wait still starts a replay, which the
+reset cuts short as described below.
+
+A sequence started during a replay does not wait for the replay. Bursts that
+the replay has not yet sent when the datapath is reset are lost, so software starts the sequence only
 while ``dfi_retry_stall`` shows no replay, for example with the channel idle. The register block, the configuration link and the other
 channels keep running. ``DP_RESET`` reads 1 while the sequence runs.
 
@@ -451,9 +539,9 @@ before the router reads it.
 Channel registers (targets 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  ==============  =====================================================  ============  ==========
+=========  ==============  =====================================================  ============  ================
 Address    Name            Fields                                                 Reset         Access
-=========  ==============  =====================================================  ============  ==========
+=========  ==============  =====================================================  ============  ================
 0x00       CHANNEL_ID      32 bits                                                0x44474301    RO
 0x01       CTRL            0 WR_DBI_EN, 1 RD_DBI_EN, 2 EDC_CHECK_EN, 3 RD_CRC_EN  0xF           RW
 0x02       WR_SHIFT        5:0, write latency shift in UI                         0             RW
@@ -468,10 +556,15 @@ Address    Name            Fields                                               
 0x10       STATUS          sticky, write 1 to clear, see below                    0             RW1C
 0x11       RETIRED_SLOT    5:0, the last retired slot                             0             RO
 0x12       REPLAY_COUNT    15:0, replays started, saturating                      0             RO, write clears
-0x13       EDC_FAIL_COUNT  15:0, write EDC mismatches, saturating                 0             RO, write clears
+0x13       EDC_FAIL_COUNT  15:0, counted write EDC mismatches, saturating         0             RO, write clears
 0x14       RD_CRC_COUNT    15:0, read bursts with a CRC error, saturating         0             RO, write clears
 0x15       HISTORY         6:0 VALID (0 to 64), 13:8 newest slot                  0             RO
-=========  ==============  =====================================================  ============  ==========
+=========  ==============  =====================================================  ============  ================
+
+A write that clears a ``STATUS`` bit or a counter in the cycle of one of its
+events loses no event: the bit stays set, and the counter reads 1 afterwards.
+``EDC_FAIL_COUNT`` leaves out discarded results. A write of 1 to ``DP_RESET``
+while the sequence runs is ignored.
 
 STATUS bits: 0 RETIRED, 1 FIFO_OVERFLOW, 2 FIFO_UNDERFLOW, 3 READ_UNMATCHED,
 4 EDC_COLLISION, 5 WR_EN_ERROR, 6 RD_EN_ERROR, 7 READ_DRAIN_TIMEOUT.
@@ -490,3 +583,28 @@ chain ``8c+i`` is chain ``i`` of partition ``u_channel<c>`` plus two bits.
 These registers have no reset and are not on any other chain. The retry RAMs'
 write enables are held off while ``test_mode`` is 1. Clock gates are opened by
 ``scan_en``.
+
+A test runs ``clk`` at the 100 MHz of scan shift and pulses it only in the
+cycles that it uses. Each pattern is shifted in, captured and shifted out:
+
+====================  ===========  =============  ========================
+Phase                 ``scan_en``  ``test_mode``  Pulses on ``clk``
+====================  ===========  =============  ========================
+functional operation  0            0              every cycle, 1.0625 GHz
+shift                 1            1              one for each bit
+capture               0            1              one
+====================  ===========  =============  ========================
+
+``scan_en`` and ``test_mode`` change only between the phases of a test, never
+in functional operation. After a change of either, at least one cycle of the
+100 MHz clock must pass without a pulse, so the next pulse comes 10 ns or more
+after the change. For example, a capture lowers ``scan_en`` after the last
+shift pulse, leaves one cycle idle and then pulses once, and the unload raises
+``scan_en`` and leaves one cycle idle in the same way.
+
+No timing check covers such a change. Each mode of sign-off holds both inputs
+at a constant, the partition's implementation gives ``scan_en`` two core clock
+cycles from its pin, and the top's implementation leaves both out of setup
+timing, so the idle cycle is what gives ``scan_en`` time to reach every
+register across the die. The scan flush testbench checks the rule at every
+pulse and fails on a pulse at the first clock edge after a change.
