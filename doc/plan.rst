@@ -334,8 +334,8 @@ in three places: station 0 of every channel in the DFI band at the south end,
 the station 1 strips beside each pair, and the router at the north end. The
 farthest of these from any single entry point sets ``T``.
 
-``clk`` enters at mid-height on the west edge, in the 6 um plain channel
-between pairs 1 and 2. From there a trunk runs through the channel to a hub in
+``clk`` enters on the west edge in the plain channel nearest mid-height,
+between pairs 1 and 2 (384 um of 734.56 um). From there a trunk runs through the channel to a hub in
 the middle of the spine and on north and south. The DFI band and the router
 are then about 500 um of trunk from the port, and the partition pins of pairs
 0 and 3 about 470 um. With ``clk`` at the south edge beside the DFI ports, the
@@ -524,11 +524,17 @@ edge needs. After the RTL freeze each PHY edge was widened by 3.456 um for the
 strip of port buffers (see Partition port budgets), twice 1.728 um, the common
 multiple of the 0.054 um site and the M3, M5 and M7 pitches, so that the
 partitions stay on the same tracks. The die is then 310.112 um wide and
-227,796 um2. The height is the DFI band, four pairs and three channels, with
-about 2 um left at the north edge: 58.56 + 4 x 158.2 + 3 x 6 + 2 = 734.56 um.
-Both the band and the spine grew in steps of 4.32 um, the common multiple of
-the row height and the M4 to M7 pitches, so that the partitions stay on the
-tracks.
+227,796 um2. The height is the DFI band, four pairs and three channels, and
+25.12 um above the top pair for the router and the chain end registers:
+58.56 + 4 x 158.22 + 3 x 6 + 25.12 = 734.56 um. The band's height is a
+multiple of 8.64 um (rows, M4 and M6) and the spine's width of 1.728 um (sites,
+M3, M5 and M7), so that the partitions stay on the tracks.
+
+The strip's rows are 2.916 um wide after the partitions' 2 um halo. Each strip
+has a pair of M5 supply straps (x = 0.84 and 1.032 um at the west edge, 308.64 and
+308.832 um at the east edge) on the M1 and M2 rails, fed from the core grid's M6
+straps in the DFI band and in the plain channels between pairs, since the M6
+straps stop at the partitions' outer edges.
 
 The spine's width is not set by cell area. Station 1 of a pair is 2 x 533 flops,
 about 400 um² against 15,000 um² of spine beside the pair. Its width and the

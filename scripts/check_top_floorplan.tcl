@@ -2,6 +2,64 @@
 
 source flow/dgb_top/floorplan_lib.tcl
 
+# Partition instances by channel, found through the PHY lane port buffer in the strip
+proc dgb_partitions { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "dgb_channel" } {
+      continue
+    }
+    set net [[$inst findITerm phy_rddata_valid] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL" } {
+        set net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [regexp {^phy_rddata_valid\[(\d+)\]$} [$bterm getName] -> channel] } {
+        dict set found $channel $inst
+      }
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 $found]
+}
+
+# Whether a port's net reaches a partition pin, directly or through a chain of buffers
+proc dgb_reaches_partition { net } {
+  set nets [list $net]
+  set visited {}
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    if { $current eq "NULL" || $current in $visited } {
+      continue
+    }
+    lappend visited $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        return 1
+      }
+      if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm [expr { [$iterm isInputSignal] ? "Y" : "A" }]] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Sideband and training ports of a channel: the PHY ports that reach no partition pin
+proc dgb_phy_sideband_ports { channel } {
+  set names {}
+  foreach direction {INPUT OUTPUT} {
+    foreach name [dgb_channel_ports phy_ $channel $direction] {
+      if { ![dgb_reaches_partition [dgb_port_net $name]] } {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
 read_db $::env(DGB_CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -92,24 +150,46 @@ foreach bterm [$block getBTerms] {
 check port_sides [expr { [llength $misplaced] == 0 }] "[llength $misplaced] ports off their edge [lrange $misplaced 0 4]"
 check port_layers [expr { [llength $bad_layers] == 0 }] "[llength $bad_layers] ports on other layers [lrange $bad_layers 0 4]"
 
-# PHY lane ports level with the partition pin on the same net
+# PHY lane ports level with the partition pin that their buffer drives or reads, and each buffer in the strip
+# between the die edge and the partition
 set off_level 0
+set lanes 0
+set outside_strip {}
 dict for {channel inst} $partitions {
+  set box [$inst getBBox]
+  set west [expr { $channel % 2 == 0 }]
+  set strip_lx [expr { $west ? [$die xMin] : [$box xMax] }]
+  set strip_ux [expr { $west ? [$box xMin] : [$die xMax] }]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || ![string match phy_* [[$iterm getMTerm] getName]] } {
       continue
     }
-    foreach bterm [$net getBTerms] {
-      set box [port_box [$bterm getName]]
-      set port_y [dgb_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-      if { abs($port_y - [dgb_iterm_y $iterm]) > 0.05 } {
-        incr off_level
+    foreach other [$net getITerms] {
+      set buffer [$other getInst]
+      if { $buffer eq $inst || ![regexp {^BUF} [[$buffer getMaster] getName]] } {
+        continue
+      }
+      set far [expr { [$other isInputSignal] ? "Y" : "A" }]
+      foreach bterm [[[$buffer findITerm $far] getNet] getBTerms] {
+        incr lanes
+        set port [port_box [$bterm getName]]
+        set port_y [dgb_um [expr { ([$port yMin] + [$port yMax]) / 2 }]]
+        if { abs($port_y - [dgb_iterm_y $iterm]) > 0.05 } {
+          incr off_level
+        }
+        set cell [$buffer getBBox]
+        if { [$cell xMin] < $strip_lx || [$cell xMax] > $strip_ux } {
+          lappend outside_strip [$buffer getName]
+        }
       }
     }
   }
 }
-check phy_lane_level [expr { $off_level == 0 }] "$off_level PHY lane ports away from their partition pin's height"
+check phy_lane_level [expr { $lanes == 5000 && $off_level == 0 }] \
+  "$lanes PHY lane ports behind a buffer, $off_level away from their partition pin's height"
+check phy_lane_buffers [expr { $lanes == 5000 && [llength $outside_strip] == 0 }] \
+  "[llength $outside_strip] PHY lane port buffers outside the strip at their die edge [lrange $outside_strip 0 4]"
 
 # DFI ports in channel order along the south edge, and in partition pin order within a channel
 set order_faults 0

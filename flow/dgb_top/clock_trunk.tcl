@@ -406,6 +406,10 @@ proc dgb_clock::registers_below { net } {
   set nets [list $net]
   while { [llength $nets] } {
     set nets [lassign $nets current]
+    # The tree builder's dummy loads leave their outputs unconnected
+    if { $current eq "NULL" } {
+      continue
+    }
     foreach iterm [input_loads $current] {
       set inst [$iterm getInst]
       if { [is_gate $inst] } {
@@ -452,6 +456,7 @@ proc dgb_clock::rebalance { step } {
       dict set firsts $name $inst
     }
   }
+  sta::worst_slack_cmd max
   set groups [group_arrivals slow]
   set target 0.0
   foreach entry $groups {
