@@ -424,74 +424,25 @@ proc dgb_clock::registers_below { net } {
   return $found
 }
 
-# Pad buffers in the chain ahead of a tap or branch buffer, nearest first
-proc dgb_clock::pad_chain { first } {
-  set chain {}
-  set inst $first
-  while { 1 } {
-    set driver [driver [[$inst findITerm A] getNet]]
-    if { $driver eq "" || ![string match dgb_clock_pad_* [$driver getName]] } {
-      return $chain
+# Register groups of a built tree, found from the tap buffers' nets
+proc dgb_clock::find_groups { } {
+  variable tap_sinks
+  set tap_sinks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^dgb_clock_tap_(.+)$} [$inst getName] -> name] } {
+      dict set tap_sinks $name [registers_below [[$inst findITerm Y] getNet]]
     }
-    lappend chain $driver
-    set inst $driver
   }
 }
 
-# Rebalance on global-route parasitics
-# The balance after the tree rests on clock wires estimated on M5. The router puts the trunk's long runs on
-# other layers, which moves the far taps against the near ones, so once the route exists each group's pads
-# are added or removed by the difference to a common target: the lowest arrival that every group can still
-# reach by losing pads. Runs inside an incremental global route.
-proc dgb_clock::rebalance { step } {
-  variable tap_sinks
-  set block [ord::get_db_block]
-  set tap_sinks [dict create]
-  set firsts [dict create]
-  foreach inst [$block getInsts] {
-    if { [regexp {^dgb_clock_tap_(.+)$} [$inst getName] -> name] } {
-      dict set tap_sinks $name [registers_below [[$inst findITerm Y] getNet]]
-      dict set firsts tap_$name $inst
-    } elseif { [regexp {^dgb_clock_branch_(.+)$} [$inst getName] -> name] } {
-      dict set firsts $name $inst
-    }
-  }
+# Group arrivals at both corners into the log
+proc dgb_clock::report_groups { stage } {
+  find_groups
   sta::worst_slack_cmd max
-  set groups [group_arrivals slow]
-  set target 0.0
-  foreach entry $groups {
-    lassign $entry name time
-    set floor [expr { $time - $step * [llength [pad_chain [dict get $firsts $name]]] }]
-    set target [expr { max($target, $floor) }]
-  }
-  set added 0
-  set removed 0
-  foreach entry $groups {
-    lassign $entry name time
-    set first [dict get $firsts $name]
-    set count [expr { int(round(($target - $time) / $step)) }]
-    utl::info FLW 946 [format "%s at %.1f ps, target %.1f ps, %+d pads (slow, global route)" $name $time $target $count]
-    if { $count > 0 } {
-      set input [$first findITerm A]
-      pad_loads [$input getNet] [list $input] $count ${name}_route
-      incr added $count
-    } elseif { $count < 0 } {
-      set chain [pad_chain $first]
-      set drop [lrange $chain 0 [expr { -$count - 1 }]]
-      set source [[[lindex $drop end] findITerm A] getNet]
-      set input [$first findITerm A]
-      set old [$input getNet]
-      $input disconnect
-      $input connect $source
-      foreach pad $drop {
-        set output [[$pad findITerm Y] getNet]
-        odb::dbInst_destroy $pad
-        if { ![llength [$output getITerms]] } {
-          odb::dbNet_destroy $output
-        }
-      }
-      incr removed [llength $drop]
+  foreach corner {slow fast} {
+    foreach entry [group_arrivals $corner] {
+      lassign $entry name time
+      utl::info FLW 948 [format "%s registers at %.1f ps (%s, %s)" $name $time $corner $stage]
     }
   }
-  utl::info FLW 947 "clock rebalanced on the global route: $added pads added, $removed removed"
 }

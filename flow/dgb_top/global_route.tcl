@@ -40,9 +40,13 @@ set_max_transition 320 [current_design]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-global_route -start_incremental
+# The clock's groups on the route's parasitics, for the record. Rebalancing their pads here, inside the
+# incremental route, stopped repair and the next parasitics estimate with EST-0104 (inconsistent
+# parasitics) once pads had been removed (runs/top_route_09.rst).
 source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
-dgb_clock::rebalance [dgb_clock::measured_step 20.0]
+dgb_clock::report_groups "global route"
+
+global_route -start_incremental
 repair_design_helper
 # Without buffer removal and gate cloning. With them, the incremental route stopped during setup repair with
 # a negative edge usage (GRT-0228) on every placement since runs/top_route_04.rst; on the tree database of
@@ -57,11 +61,7 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-foreach corner {slow fast} {
-  foreach entry [dgb_clock::group_arrivals $corner] {
-    utl::info FLW 948 [format "%s registers at %.1f ps (%s, global route)" {*}$entry $corner]
-  }
-}
+dgb_clock::report_groups "global route, repaired"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
