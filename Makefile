@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir top-port-buffers
+.PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir
 
 all: signoff
 
@@ -40,7 +40,6 @@ signoff:
 	bash scripts/flat_timing.sh || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) top-ir || status=1; \
-	$(MAKE) top-port-buffers || status=1; \
 	exit $$status
 
 # size targets of each level's placed and final database
@@ -72,15 +71,6 @@ top-ir:
 	  DGB_IR_LIMIT=$$(sed -n 's/^ir_drop_pct = //p' signoff/dgb_top.limits.toml) \
 	  $(if $(TOP_IR_CASE),DGB_IR_CASE=$(abspath $(TOP_IR_CASE))) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/top_ir.tcl 2>&1 | grep '^TOP_IR\|rror'; \
-	  exit $${PIPESTATUS[0]}
-
-# buffers behind the partition pins that the top's ports reach directly; TOP_PORTS_CASE=tests/cases/FILE.tcl
-# changes the inputs
-TOP_PORTS_DB ?= build/dgb_top/final.odb
-top-port-buffers:
-	DGB_PORTS_TOP_DB=$(TOP_PORTS_DB) DGB_PORTS_PARTITION_DB=$(TOP_SCAN_PARTITION:.v=.odb) \
-	  $(if $(TOP_PORTS_CASE),DGB_PORTS_CASE=$(abspath $(TOP_PORTS_CASE))) \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/port_buffers.tcl 2>&1 | grep '^PORT_BUFFERS\|rror'; \
 	  exit $${PIPESTATUS[0]}
 
 # signoff's early checks on each level's placed database

@@ -80,13 +80,13 @@ Ports                                    Edge   Layer    Place
 =======================================  =====  =======  ===========================================
 ``dfi_*``, eight channels                south  M5, M7   one slice of 37.6 um a channel, from the
                                                          west: 0, 2, 4, 6, then 7, 5, 3, 1
-``clk``                                  south  M5       151.548, between the slices of channels 6
-                                                         and 7
-``rst_n``                                south  M5       151.644, beside ``clk``
+``clk``                                  west   M4       384.03 up, in the plain channel between
+                                                         pairs 1 and 2
+``rst_n``                                south  M5       between the slices of channels 6 and 7
 ``phy_wrdata``, ``phy_wrdata_en``,       west   M4       level with the partition's pin on the same
-``phy_rddata``, ``phy_rddata_valid``     east            net, 2 um away; pair k (channels 2k and
-                                                         2k + 1) from about 59.8 + 164.2k to
-                                                         215.6 + 164.2k
+``phy_rddata``, ``phy_rddata_valid``     east            net, 5.456 um away with the port's buffer
+                                                         between; pair k (channels 2k and 2k + 1)
+                                                         from about 59.8 + 164.2k to 215.6 + 164.2k
 ``phy_sb_*``, ``phy_train_*``            west   M6       the M6 bands that the partition keeps free,
                                          east            pair k from about 68.0 + 164.2k to
                                                          210.5 + 164.2k
@@ -137,13 +137,16 @@ Clock
 -----
 
 The block has one clock, ``core_clk`` on ``clk``, at 941 ps in the functional
-mode and 10 ns in scan shift. ``clk`` enters at the middle of the south edge.
-The tree builder's H-tree serves the top's 13,369 register clock pins, and a
-trunk up the middle of the spine, starting where the H-tree's repeaters from
-the port end, feeds a branch buffer at each partition's clock pin
-(``flow/dgb_top/partition_clock.tcl``). Each partition pin gets the clock
-earlier than the top's registers by about the partition's own insertion
-delay, so that the partitions' registers and the top's see an edge together.
+mode and 10 ns in scan shift. ``clk`` enters on the west edge at mid-height, in
+the plain channel between pairs 1 and 2, and the chip's clock must reach the
+block there, between the PHY macros of channels 2 and 4. A ``BUFx24`` trunk runs
+from a root buffer beside the port to the middle of the spine and on north and
+south, with a tap at the DFI band, at each pair and at the router. Each tap
+drives a local tree for its registers and one for its clock gates, and a branch
+buffer at each pair's tap drives each partition's clock pin
+(``flow/dgb_top/clock_trunk.tcl``). Every tap and branch is padded so that the
+top's registers and the partitions' registers see the edge together, each
+partition pin earlier by the partition's own insertion delay.
 
 To the chip the block is therefore one large clock sink. Its mean insertion at
 the registers is what the chip's tree must allow for when it balances ``clk``
@@ -195,8 +198,8 @@ dgb_top      ``cfg_*``                                       471           471  
 dgb_top      ``rst_n``, ``scan_*``, ``test_mode``            471           471           the configuration link's budget
 dgb_channel  west: ``dfi_*``, ``cfg_*``, ``rst_n``,          565           565           60% of 941 ps to the top's stations and
              ``scan_*``, ``test_mode``                                                   wire, 348 ps inside
-dgb_channel  east: ``phy_*``                                 425           425           the top's 424 ps and 1 ps for its 2 um of
-                                                                                         M4, 488 ps inside; 4.4 fF on outputs
+dgb_channel  east: ``phy_*``                                 534           534           the top's 424 ps and its 110 ps port
+                                                                                         strip, 379 ps inside; 4.4 fF on outputs
 both         every port, shift mode                          3,000         3,000         30% of the 10 ns shift period
 ===========  ==============================================  ============  ============  ========================================
 
@@ -297,14 +300,8 @@ Known weaknesses
   station 0, 641 pins exceed the 320 ps slew limit at SS, and the port
   registers' skew reaches 60.5 ps against 47.05 ps (``runs/top_route_08.rst``).
   The timing ECO has not run on the routed top.
-- The PHY lane ports reach the partition pins 2 um away with no buffer at the
-  top; the partition's own buffer stands behind each pin
-  (``make top-port-buffers``). Lane nets take no hold buffers at the top, so
-  their hold misses stay.
-- The block's clock insertion is about 740 ps at SS, which the chip's tree has
+- The block's clock insertion is about 600 ps at SS, which the chip's tree has
   to absorb, and every port path pays 5% variation on all of it.
-- The station clock gates take their enables from ``dfi_wrdata_en`` or long
-  spine wires and see the clock about 100 ps before the port registers.
 - Each partition's configuration link moves at most one word every second
   cycle, and the router waits without limit for a PHY sideband answer, so a
   PHY that never answers blocks the ``cfg_`` link.

@@ -19,16 +19,22 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 ## Targets and results
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
-last changed in `a82bfda`). The partition `dgb_channel` is signed off (`SIGNOFF PASS`,
-`runs/channel_route_03.rst`); the top is routed to the end without router violations, has a GDS and a
-full sign-off run before its timing ECO, and is not signed off (`runs/top_route_08.rst`).
+last changed in `a82bfda`); the latest, `runs/top_route_09.rst`, from the flow of commit `COMMIT09`.
+Neither level is signed off on the current flow: the partition, rebuilt with its new PHY-edge budget,
+fails sign-off by 1.9 ps of clock slew at three pins and 2.7 ps of data slew at one pin, and the top
+stays open on the items listed under Status. The partition was signed off (`SIGNOFF PASS`) with its
+earlier budget (`runs/channel_route_03.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +54.8 ps | `runs/channel_route_03.rst` |
-| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +0.1 ps after the timing ECO | `runs/channel_route_03.rst` |
+| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +11.3 ps with the PHY-edge budget of 534 ps (+54.8 ps at 425 ps, `runs/channel_route_03.rst`) | `runs/top_route_09.rst` |
+| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +1.4 ps after the timing ECO | `runs/top_route_09.rst` |
+| Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 | `runs/top_route_09.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | after repair on the route's parasitics, without buffer removal and gate cloning: setup -98.9 ps at SS (clock gate copy enables), hold -70.7 ps at FF | `runs/top_route_08.rst` |
+| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -9.8 ps at SS, hold +4.4 ps at FF (-124.4 and -42.1 ps in `top_route_08`) | `runs/top_route_09.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after repair: setup -44.8 ps at SS (a sideband input into station 1), hold -16.7 ps at FF (-98.9 and -70.7 ps in `top_route_08`) | `runs/top_route_09.rst` |
+| Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
+| Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
 | Top timing, extracted, sign-off | slack >= 0 | setup -207.3 ps at SS (a clock gate copy enable, 194 endpoints), hold -74.0 ps at FF (`rst_n`, 1,519 endpoints), before any timing ECO | `runs/top_route_08.rst` |
 | Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 15 rounds; detailed routing clean after 7 iterations, 1 h 20 min on 14 threads; sign-off routing item passes | `runs/top_route_08.rst` |
 | Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels, both modes: setup at SS inside partitions +62.5 ps, across the boundary +41.3 ps, top -207.3 ps, shift mode met; hold at FF inside +0.1 ps, across -74.8 ps, top -115.8 ps; partitions' registers 54.7 to 71.2 ps before the top's at SS | `runs/top_route_08.rst` |
@@ -45,7 +51,7 @@ full sign-off run before its timing ECO, and is not signed off (`runs/top_route_
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
 | Static IR drop | 1% partition, 2% top | partition 0.84%; top 1.71% VDD, 1.20% VSS with each partition's current along its supply pins (`make top-ir`), 4.06% and 4.45% in sign-off, which feeds it at one point a strap | `runs/channel_route_03.rst`, `runs/top_route_08.rst` |
-| Partition clock slew at TT | <= 60 ps | no pin over after the timing ECO | `runs/channel_route_03.rst` |
+| Partition clock slew at TT | <= 60 ps | 61.89 ps at 3 pins after the rebuild with the new PHY-edge budget (none over in `runs/channel_route_03.rst`) | `runs/top_route_09.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
 
@@ -217,7 +223,6 @@ Other targets:
 | `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA, with the clock skew between them |
 | `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
 | `make top-cells` | the routed top's own cells by the flow step that made them, against its synthesized netlist |
-| `make top-port-buffers` | the partition's own buffer behind each top port that reaches only partition pins |
 | `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins |
 
 `make handoff` gathers or writes the views for chip integration into `build/handoff/dgb_channel/` and
