@@ -295,11 +295,9 @@ RAMs are not on the chains, and the block has no memory test.
 Known weaknesses
 ----------------
 
-- The top is not signed off. Setup misses by 207.3 ps at SS on the station 1
-  clock gate copies of channel 7, hold by 74.0 ps at FF on ``rst_n`` into
-  station 0, 641 pins exceed the 320 ps slew limit at SS, and the port
-  registers' skew reaches 60.5 ps against 47.05 ps (``runs/top_route_08.rst``).
-  The timing ECO has not run on the routed top.
+- The top is not signed off. On ``runs/top_route_09.rst`` setup misses by 65.9 ps at SS on station 0's
+  read data clock gate enables, hold by 39.2 ps at FF on sideband inputs into station 1, and 103 pins
+  exceed the 320 ps slew limit at SS, before any timing ECO on the routed top.
 - The block's clock insertion is about 600 ps at SS, which the chip's tree has
   to absorb, and every port path pays 5% variation on all of it.
 - Each partition's configuration link moves at most one word every second

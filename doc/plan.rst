@@ -371,11 +371,12 @@ partition insertion ``I``                           205
 
 The nearer taps and branches get delay buffers ahead of their tap buffers
 until every group's mean arrival meets the latest one at SS
-(``flow/dgb_top/clock_trunk.tcl``). The test run of the trunk on the placement
-of ``runs/top_route_08.rst`` reached 598.7 ps, since the local trees below the
-gates and the band's 4,000 gated registers take longer than the estimate. The
-same design with ``clk`` at the south edge reached 816 ps on that placement
-(``runs/top_route_09.rst``).
+(``flow/dgb_top/clock_trunk.tcl``). Built, the groups met at about 600 ps at SS
+and 380 to 408 ps at FF (``runs/top_route_09.rst``), more than the estimate,
+since the band's local tree for its 4,300 gated registers sets ``T`` rather
+than the partitions of pairs 0 and 3, and the router's and the pair 3 taps need
+pads too. The same trunk with ``clk`` at the south edge reached 816 ps on the
+placement of ``runs/top_route_08.rst``.
 
 Delay buffers are cells, whose delay shrinks to about 0.6 of its SS value at
 FF, while the trunk's wire delay does not shrink. Groups with many delay

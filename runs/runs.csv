@@ -43,3 +43,7 @@ top_route_07 A,dgb_top,global route (before repair),global route,-136.8,,-54.7,0
 top_route_08,dgb_top,clock tree,placement,-124.4,-18710.0,-42.1,,,,,,
 top_route_08,dgb_top,global route (repaired without buffer removal and gate cloning),global route,-98.9,-1241.3,-70.7,0,,,73649,,
 top_route_08,dgb_top,detailed route (to the end),extracted (signoff),-207.3,-6119.0,-74.0,,0,14093.9,73649,12.4,0.0
+top_route_09,dgb_top,placement (strip and clock trunk floorplan),placement,-0.7,-0.7,-28.7,,,,,,
+top_route_09,dgb_top,clock tree (trunk from a mid-height entry),placement,-9.8,-96.2,4.4,,,,,,
+top_route_09,dgb_top,global route (repaired),global route,-44.8,-1970.3,-16.7,0,,,,,
+top_route_09,dgb_top,detailed route (to the end),extracted (signoff),-65.9,,-39.2,,0,14100.3,80908,,

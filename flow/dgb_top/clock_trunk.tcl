@@ -100,7 +100,8 @@ proc dgb_clock::run { node x0 y0 x1 y1 } {
       set y [expr { $y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across) }]
     }
     incr stage
-    set out [net dgb_clock_trunk_$stage]
+    # Nets and buffers get different names, since a Verilog module has one namespace for both
+    set out [net dgb_clock_trunk_net_$stage]
     buffer $trunk_master dgb_clock_trunk_$stage $x $y $node $out
     set node $out
   }
@@ -165,7 +166,7 @@ proc dgb_clock::build { } {
   set root_x [expr { min(max($port_x, $core_lx + 2.0), $core_ux - 2.0) }]
   set root_y [expr { min(max($port_y, $core_ly + 2.0), $core_uy - 2.0) }]
   set stage 0
-  set root_net [net dgb_clock_trunk_0]
+  set root_net [net dgb_clock_trunk_net_0]
   buffer $tap_master dgb_clock_root $root_x $root_y $port_net $root_net
   set hub_y [expr { min(max($root_y, [lindex $taps 0 1]), [lindex $taps end 1]) }]
   set hub [run $root_net $root_x $root_y $spine_x $hub_y]

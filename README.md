@@ -104,25 +104,27 @@ Closed:
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
   routed database of `runs/top_route_08.rst`.
 
+- Top clock distribution from the floorplan (`runs/top_route_09.rst`): `clk` on the west edge at
+  mid-height, a `BUFx24` trunk with a tap at each station group, separate local trees for the clock
+  gates, the partitions' pins fed early by their insertion delay. Every top register reads 581 to 618 ps
+  at SS after the tree (773 to 861 ps before). A strip of rows at each PHY edge holds a buffer for each
+  of the 5,000 PHY lane ports; `rst_n` has a designed buffer tree in the DFI band.
+- Late ECO function (`eco/`, `make eco-bench`), its models and review; hand-off views (`make handoff`)
+  on the pre-ECO databases.
+
 Open (each in `signoff/pending` with its figure):
-- Top timing before the timing ECO (`runs/top_route_08.rst`): setup -207.3 ps at SS at the station 1
-  write data clock gate copies of channel 7, whose enable comes up the spine from station 0 while the
-  gate's clock arrives about 300 ps before the launching register's; hold -74.0 ps at FF on `rst_n`
-  (1,519 endpoints); 641 pins over the slew limit at SS; port register skew up to 60.5 ps and clock
-  slew 104.1 ps at two register pins. The ECO script stops in its setup repair (RSZ-0074), since the
-  routed database carries no global route for the incremental route that repair starts.
-- 5,000 top ports without a buffer in sign-off's electrical item: the PHY lane ports, which face their
-  partition pins 2 um away; sign-off stops at the partition pin, and `make top-port-buffers` checks the
-  partition's own buffer behind each (passed on `runs/top_route_08.rst`). The sideband ports now have
-  port buffers beside their stations and no longer fail it.
+- Partition on the new PHY-edge budget: clock slew 61.89 ps at three pins at TT and one data slew of
+  322.7 ps at SS fail sign-off by 1.9 and 2.7 ps (`runs/top_route_09.rst`).
+- Top, routed in `runs/top_route_09.rst` and signed off in part: setup -65.9 ps at SS (61 endpoints,
+  station 0 read data gate enables fed from station 1), hold -39.2 ps at FF (638 endpoints, sideband
+  inputs into station 1), 103 slew pins at SS, and 11 clock trunk nets without extracted parasitics
+  because their names collided with their buffers' (fixed in the flow, not yet rebuilt). The timing ECO
+  on the routed top (`flow/dgb_top/timing_eco.tcl`) still stops in its repair and is off by default.
 - Top IR drop in sign-off 4.06% and 4.45% against 2%, open as a tool item; the project's own check
-  reads 1.71% and 1.20% (`make top-ir`, `runs/top_route_08.rst`).
-- Flat timing across both levels fails on the extracted layouts: setup -207.3 ps at the top, hold
-  -115.8 ps at FF at the top (`rst_n`) and -74.8 ps from the partitions into station 1, and the
-  partitions' registers see the clock 54.7 to 71.2 ps before the top's at SS. Balanced on mid-way arrivals they read 31 to 52 ps
-  early on the tree's database, but that tree's incremental global route stopped on GRT-0228 and the
-  change was not kept (`runs/top_route_04.rst`, `runs/top_route_05.rst`).
-- The late ECO and the hand-off views.
+  reads 1.71% and 1.20% on `runs/top_route_08.rst` (`make top-ir`).
+- Flat timing across both levels (last full figures in `runs/top_route_08.rst`).
+- The late ECO's physical stage on the partition, its sign-off, the top with the ECO'd partition, and
+  release 1.0.
 
 ## Known weaknesses
 
@@ -141,10 +143,10 @@ Open (each in `signoff/pending` with its figure):
   cycle `r + 2`, so no port can show the change. No test was added for it.
 - The router's copy of `TRAIN_CTRL` written one cycle late cannot be seen at the ports, since the
   earliest read behind a write comes four cycles after its data word.
-- The flow's own SDC (`constraints/dgb_channel/flow.sdc`) carries a two-cycle multicycle path from
-  `scan_en`, and the top's flow SDC takes the setup paths of `scan_en` and `test_mode` out of
-  repair. Neither is read by `signoff`, whose modes hold both inputs by case analysis, but the
-  multicycle has no proof or testbench assertion of its own.
+- The flow SDCs' exceptions on `scan_en` and `test_mode` (two cycles in the partition, ten at the top)
+  rest on the tester's rule that one 100 MHz cycle passes without a clock pulse after either changes,
+  which the scan flush testbench asserts. No timing check ties the routed `scan_en` wire to those
+  10 ns; on `top_route_08` it reached its last register 7.2 ns after the port.
 - The stall at 46 unchecked bursts is never the deciding reason under traffic that keeps the
   honour window, so no bench run shows it alone. The bench checks the bound it protects (no kept
   or unchecked slot is ever overwritten) instead.
@@ -161,24 +163,18 @@ Open (each in `signoff/pending` with its figure):
 - The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
   timing ECO its worst hold slack is +0.1 ps, and flat timing, which reads a few ps worse inside a
   partition than alone, has not been run.
-- The top's registers see the clock about 750 ps after the port at SS, so that the partitions' trunk
-  can lead them by the partitions' insertion delay. Port budgets count from that mean arrival, and
-  every port path pays 5% on-chip variation on all of it, since OpenSTA gives no common-path credit
-  between a port's reference register and the capturing one.
-- The clock gates of the stations take their enables from ports or long wires, and their clocks arrive
-  ahead of the registers' mean, since their gated subtrees follow them. The copies of 32 registers each did not change that: the tree
-  step builds two levels of BUFx24 below each copy, and the worst copy enable misses setup by 207.3 ps
-  at sign-off (`runs/top_route_08.rst`).
-- The top has 10,873 hold buffers, mostly on the DFI inputs and on the partitions' outputs into
-  station 1, whose paths pay 5% variation on clock branches that share only the port repeaters.
+- The top has 11,493 hold buffers (`runs/top_route_09.rst`), mostly on port inputs, whose paths pay 5%
+  variation on the whole clock arrival at both ends.
+- The clock's pads are balanced on placement parasitics only. On the global route the top's taps read 10
+  to 30 ps later than the partitions at SS; rebalancing them inside the incremental route stopped with
+  EST-0104 (`runs/top_route_09.rst`).
 - The testbench's configuration and link checks start at cycle 2, since the specification leaves the
   link outputs free until the cycle after `rst_n` is first sampled low.
-- PHY lane nets are kept free of repair buffers, since their ports face the partition pins with no
-  rows between, so their hold misses at the top stay as they are.
 - CI runs the top's function checks alongside the partition's steps. In a fresh clone of `72aa66f`
   held to four cores on the shared machine, `make test` took 723 s this way against 1,034 s with every
   step in turn. The top's function checks (mutants most of it) took 479 s alone and 622 s alongside,
-  the partition's flow through global placement 274 s alone and 356 s alongside.
+  the partition's flow through global placement 274 s alone and 356 s alongside. On `cad0ec0` a fresh
+  clone (`.ci/run`, empty `HOME`) passed all seven steps in 9 min 14 s.
 
 ## Tools
 
