@@ -240,5 +240,33 @@ The top's own cells on the routed database, by the step that made them (``make t
     TOP_CELLS reset distribution                   10        1.2
     TOP_CELLS total                             80908    14100.3
 
-Not run in this session on this layout: drc, lvs, equiv, gatesim, bench, coverage, mutants (CI ran
-bench, coverage and mutants on the RTL), ir, power, and the own scan flush.
+The items clocks, routing, sdc, constrained, exceptions and structure had not printed their result when
+the session had to land, so they have no verdict in this record. Not run in this session on this
+layout: drc, lvs, equiv, gatesim, bench, coverage, mutants (CI ran bench, coverage and mutants on the
+RTL), ir, power, and the own scan flush.
+
+Own checks on the routed top
+----------------------------
+
+``scripts/flat_timing.sh`` on both levels' sign-off layouts and extracted parasitics (the top's with
+the 11 trunk nets unannotated)::
+
+    func slow setup  top -65.9 ps   crossing +66.7 ps   inside +18.8 ps   64 endpoints, TNS -1,916.0 ps
+    shift slow setup met (+6,442.8 ps)
+    func fast hold   top -40.9 ps (phy_sb_rx_data[123] into station 1)
+                     crossing -31.7 ps (u_channel2 read FIFO into station 1)
+                     inside +1.4 ps   1,441 endpoints
+    level skew, partitions' registers against the top's mean:
+                     SS -18.9 to +31.1 ps, FF -13.9 to +10.2 ps (limit 47 ps)
+
+The level skew is within the limit at both corners for the first time (``top_route_08``: 54.7 to
+71.2 ps at SS, 46.2 to 65.8 ps at FF), and the crossing hold improved from -74.8 to -31.7 ps.
+
+``make top-ir`` fails on the new layout::
+
+    TOP_IR VDD: worst drop 32.24 mV (4.61%) against 2.0%; at the top's cells 32.24 mV, at the partitions 8.49 mV
+    TOP_IR VSS: worst drop 7.99 mV (1.14%) against 2.0%; at the top's cells 6.71 mV, at the partitions 7.99 mV
+
+On ``top_route_08`` it read 1.71% and 1.20%. The worst VDD drop is now at the top's own cells, which
+points at the new strips, whose rails are fed only through one M5 strap pair from the M6 straps in the
+band and in the plain channels, up to about 80 um away; the cells were not located in this session.

@@ -19,7 +19,7 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 ## Targets and results
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
-last changed in `a82bfda`); the latest, `runs/top_route_09.rst`, from the flow of commit `COMMIT09`.
+last changed in `a82bfda`); the latest, `runs/top_route_09.rst`, from the flow of commit `9b76d2b` (the trunk net names fixed after it).
 Neither level is signed off on the current flow: the partition, rebuilt with its new PHY-edge budget,
 fails sign-off by 1.9 ps of clock slew at three pins and 2.7 ps of data slew at one pin, and the top
 stays open on the items listed under Status. The partition was signed off (`SIGNOFF PASS`) with its
@@ -37,7 +37,8 @@ earlier budget (`runs/channel_route_03.rst`).
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
 | Top timing, extracted, sign-off | slack >= 0 | setup -207.3 ps at SS (a clock gate copy enable, 194 endpoints), hold -74.0 ps at FF (`rst_n`, 1,519 endpoints), before any timing ECO | `runs/top_route_08.rst` |
 | Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 15 rounds; detailed routing clean after 7 iterations, 1 h 20 min on 14 threads; sign-off routing item passes | `runs/top_route_08.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels, both modes: setup at SS inside partitions +62.5 ps, across the boundary +41.3 ps, top -207.3 ps, shift mode met; hold at FF inside +0.1 ps, across -74.8 ps, top -115.8 ps; partitions' registers 54.7 to 71.2 ps before the top's at SS | `runs/top_route_08.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +18.8 ps, across the boundary +66.7 ps, top -65.9 ps, shift mode met; hold at FF inside +1.4 ps, across -31.7 ps, top -40.9 ps; level skew -18.9 to +31.1 ps at SS, -13.9 to +10.2 ps at FF | `runs/top_route_09.rst` |
+| Top timing, extracted, sign-off items | slack >= 0 | setup -65.9 ps at SS (61 endpoints), hold -39.2 ps at FF (638), 103 slew pins at SS, before any timing ECO; 11 trunk nets unannotated | `runs/top_route_09.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_08.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
@@ -120,9 +121,12 @@ Open (each in `signoff/pending` with its figure):
   inputs into station 1), 103 slew pins at SS, and 11 clock trunk nets without extracted parasitics
   because their names collided with their buffers' (fixed in the flow, not yet rebuilt). The timing ECO
   on the routed top (`flow/dgb_top/timing_eco.tcl`) still stops in its repair and is off by default.
-- Top IR drop in sign-off 4.06% and 4.45% against 2%, open as a tool item; the project's own check
-  reads 1.71% and 1.20% on `runs/top_route_08.rst` (`make top-ir`).
-- Flat timing across both levels (last full figures in `runs/top_route_08.rst`).
+- Top IR drop in sign-off 4.06% and 4.45% against 2% on `runs/top_route_08.rst`, open as a tool item
+  (`make top-ir` stands in).
+- Flat timing across both levels (`runs/top_route_09.rst`): setup -65.9 ps and hold -40.9 ps at the top,
+  hold -31.7 ps across the boundary; the level skew is now within 47 ps at SS and FF.
+- The top's own IR check reads 4.61% on VDD on `runs/top_route_09.rst` (1.71% before), worst at the top's
+  cells; the PHY port strips' supply is the likely cause.
 - The late ECO's physical stage on the partition, its sign-off, the top with the ECO'd partition, and
   release 1.0.
 
