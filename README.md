@@ -19,7 +19,7 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 ## Targets and results
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
-last changed in `a82bfda`); the latest, `runs/top_route_09.rst`, from the flow of commit `9b76d2b` (the trunk net names fixed after it).
+last changed in `a82bfda`); the latest, `runs/top_route_09.rst`, from the flow of commit `6d85d26` (the trunk net names fixed after it).
 Neither level is signed off on the current flow: the partition, rebuilt with its new PHY-edge budget,
 fails sign-off by 1.9 ps of clock slew at three pins and 2.7 ps of data slew at one pin, and the top
 stays open on the items listed under Status. The partition was signed off (`SIGNOFF PASS`) with its
