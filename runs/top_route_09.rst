@@ -240,8 +240,8 @@ The top's own cells on the routed database, by the step that made them (``make t
     TOP_CELLS reset distribution                   10        1.2
     TOP_CELLS total                             80908    14100.3
 
-The items clocks, routing, sdc, constrained, exceptions and structure had not printed their result when
-the session had to land, so they have no verdict in this record. Not run in this session on this
+The items clocks, routing, sdc, constrained, exceptions and structure had not printed their result after
+30 minutes, and the run was stopped so that the session could land; they have no verdict in this record. Not run in this session on this
 layout: drc, lvs, equiv, gatesim, bench, coverage, mutants (CI ran bench, coverage and mutants on the
 RTL), ir, power, and the own scan flush.
 
