@@ -1,7 +1,10 @@
 # Late fixes on the routed partition, ahead of its final report and GDS
-# Sign-off of the routed partition left two misses that the flow's own repair did not see: hold at the
+# Sign-off of the routed partition left misses that the flow's own repair did not see: hold at the
 # head of scan chain 0 (-1.65 ps at FF, the port's minimum delay being 0), and a clock slew of 60.5 ps at
-# the typical corner on a leaf of the encoder's gated clock whose sinks spanned 88 um.
+# the typical corner on a leaf of the encoder's gated clock whose sinks spanned 88 um. After the rebuild
+# with the PHY-edge budget of 534 ps, one split of the read FIFO's output leaf (20 sinks over 133 um) still
+# left 61.9 ps at 3 pins of its first half, and the wire from chain 5's last flop to its port buffer
+# reached 322.7 ps of slew at SS (limit 320 ps).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -38,14 +41,46 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 }
 
-# Long clock leaves
-# A leaf whose sinks span more than 60 um gets a second buffer of its kind, fed from the same net and placed
-# among its far half, so both halves stay one level below the same branch.
-set split 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
+# Chain tails
+# A wire of more than 40 um from a chain's last flop to its scan_out port buffer gets a repeater at its
+# middle.
+proc eco_new_cell {name} {
+  expr {[string match eco_scan_* $name] || [string match *_eco $name]}
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set tail_buffer [$block findInst "scan_out_${chain}_buffer"]
+  if {$tail_buffer eq "NULL"} {
+    error "scan_out_${chain}_buffer not found"
+  }
+  set tail_net [[$tail_buffer findITerm A] getNet]
+  set driver [$tail_net getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [[$tail_buffer findITerm A] getAvgXY] found load_x load_y
+  set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
+  if {$length <= 40} {
     continue
   }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins scan_out_${chain}_buffer/A] \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+    -buffer_name eco_scan_tail_$chain -net_name eco_scan_tail_net_$chain
+  lappend touched $tail_net [[$tail_buffer findITerm A] getNet]
+  puts [format "chain %d: repeater in the middle of %.1f um to scan_out_%d_buffer" $chain $length $chain]
+}
+
+# Long clock leaves
+# A leaf whose sinks span more than 60 um gets a second buffer of its kind, fed from the same net and placed
+# among its far half, so both halves stay one level below the same branch. Both halves are checked again,
+# since one split of a leaf over 133 um left a half that still spanned more than 60 um.
+set split 0
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+while {[llength $leaves] > 0} {
+  set inst [lindex $leaves 0]
+  set leaves [lrange $leaves 1 end]
   set net [[$inst findITerm Y] getNet]
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -70,8 +105,8 @@ foreach inst [$block getInsts] {
   set high [lrange $sinks $half end]
   set far [expr {abs([lindex $high end $axis] - $driver_position) > abs([lindex $low 0 $axis] - $driver_position) ? $high : $low}]
 
-  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_eco"]
-  set clone_net [odb::dbNet_create $block "[$net getName]_eco"]
+  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_${split}_eco"]
+  set clone_net [odb::dbNet_create $block "[$net getName]_${split}_eco"]
   $clone_net setSigType CLOCK
   [$clone findITerm A] connect [[$inst findITerm A] getNet]
   [$clone findITerm Y] connect $clone_net
@@ -87,6 +122,7 @@ foreach inst [$block getInsts] {
   $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $clone setPlacementStatus PLACED
   lappend touched $net $clone_net [[$inst findITerm A] getNet]
+  lappend leaves $inst $clone
   puts [format "%s: %d sinks over %.1f um, %d moved to %s" [$net getName] [llength $sinks] \
     [expr {max($width, $height) / double($dbu)}] [llength $far] [$clone getName]]
   incr split
@@ -97,8 +133,7 @@ puts "clock leaves split: $split"
 # neighbours free to move, detailed routing stopped on a moved flop's pin (DRT-1231).
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_scan_hold_* [$inst getName]] \
-      && ![string match *_eco [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![eco_new_cell [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -106,7 +141,7 @@ foreach inst [$block getInsts] {
 # New cells keep two sites clear on each side: a clone of a BUFx24 leaf buffer abutting a scan flop left the
 # flop's SE pin without an access point (DRT-1231).
 foreach inst [$block getInsts] {
-  if {[string match eco_scan_hold_* [$inst getName]] || [string match *_eco [$inst getName]]} {
+  if {[eco_new_cell [$inst getName]]} {
     set_placement_padding -instances [get_cells [$inst getName]] -left 2 -right 2
   }
 }
@@ -120,7 +155,7 @@ check_placement -verbose
 # cell are routed again as well.
 set reach [expr {5 * $dbu}]
 foreach new_inst [$block getInsts] {
-  if {![string match eco_scan_hold_* [$new_inst getName]] && ![string match *_eco [$new_inst getName]]} {
+  if {![eco_new_cell [$new_inst getName]]} {
     continue
   }
   set box [$new_inst getBBox]

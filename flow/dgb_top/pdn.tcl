@@ -30,6 +30,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The PHY edge strips get a wide M5 pair each beside the regular one. Their rails are fed from M6 only
+# between the partitions, up to 80 um away, and with the regular pair alone the port buffers there saw
+# 4.61% of drop on VDD (runs/top_route_09.rst). The pair's offset and pitch put one in each strip.
+add_pdn_stripe -grid top -layer M5 -width 0.696 -spacing 0.168 -pitch 305.49 -offset 1.068 -number_of_straps 2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps stand every 16 um, about 7% of the M7 tracks that the top's buses use over the partitions.
