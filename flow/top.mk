@@ -131,8 +131,10 @@ TOP_DETAIL_ENV = env MALLOC_ARENA_MAX=$(TOP_DETAIL_ARENAS)
 
 # The timing ECO routes the whole top again (the router's first iterations visit every region even when only
 # the changed nets lack wires), so a full route may go to its GDS without it: TOP_TIMING_ECO=0. The ECO
-# script stops in its setup repair on a routed database (RSZ-0074, runs/top_route_06.rst), so the default
-# takes the full route to its GDS without it and `make signoff` reaches the end; TOP_TIMING_ECO=1 runs it.
+# script now gets through its repair, legalization and incremental global route, but its detailed route
+# has not yet run to its end: on 4 threads it passed 21 GB within ten minutes of its first iteration, with
+# 4,636 nets or with 6 nets to route (runs/top_eco_01.rst). The default therefore still takes the full
+# route to its GDS without it; TOP_TIMING_ECO=1 runs it.
 TOP_TIMING_ECO ?= 0
 
 $(TOP_STAMPS)/detail.sha: $(TOP_STAMPS)/route.sha FORCE
@@ -150,7 +152,7 @@ $(TOP_DIR)/routed.odb: $(TOP_STAMPS)/detail.sha $(TOP_DIR)/grt.odb
 # Timing ECO on the routed database (flow/dgb_top/timing_eco.tcl), then the final report and the GDS with the
 # partitions' GDS merged in, in a flow variant of their own
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/timing_eco
-TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/hold_cells.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/report_timing.tcl
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/detail.sha FORCE
 	@mkdir -p $(dir $@)
@@ -166,11 +168,16 @@ else
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	$(TOP_ORFS) DGB_REPORT_ODB=6_final.odb DGB_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+		DGB_REPORT_OUT=$(TOP_WORK)/routed_timing.rpt RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl) \
+		RUN_LOG_NAME_STEM=6_0_timing run
 	$(TOP_DETAIL_ENV) $(TOP_ORFS) $(TOP_ROUTE_SETTINGS) NUM_CORES=$(TOP_DETAIL_CORES) FLOW_VARIANT=timing_eco \
 		RUN_SCRIPT=$(abspath flow/dgb_top/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco run
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=timing_eco DGB_REPORT_ODB=6_final.odb DGB_REPORT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+		DGB_REPORT_OUT=$(TOP_WORK)/eco_timing.rpt RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl) \
+		RUN_LOG_NAME_STEM=6_2_timing run
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
 endif

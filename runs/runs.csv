@@ -19,6 +19,7 @@ top_place_06,dgb_top,placement,placement,-79.5,-385.5,14.0,,,,,,
 top_place_07,dgb_top,placement,placement,-79.5,-79.8,14.0,,,,,,
 top_cts_01,dgb_top,placement,placement,-134.7,-1756.7,13.7,,,,,,
 channel_route_03,dgb_channel,signoff (after ECO),extracted,54.8,0,0.09,,0,5320.3,,52.6,
+channel_route_04,dgb_channel,signoff (timing ECO for the 534 ps build),extracted,30.2,0,2.6,,0,5389.3,,,
 top_place_08,dgb_top,placement,placement,-3.1,-15.2,13.4,,,,62078,,
 top_cts_02 (260 x 700 um),dgb_top,global route probe,global route,,,,182395,,,,,
 top_route_01,dgb_top,placement,placement,-167.6,-2141.4,20.0,,,,,,
@@ -47,3 +48,4 @@ top_route_09,dgb_top,placement (strip and clock trunk floorplan),placement,-0.7,
 top_route_09,dgb_top,clock tree (trunk from a mid-height entry),placement,-9.8,-96.2,4.4,,,,,,
 top_route_09,dgb_top,global route (repaired),global route,-44.8,-1970.3,-16.7,0,,,,,
 top_route_09,dgb_top,detailed route (to the end),extracted (signoff),-65.9,,-39.2,,0,14100.3,80908,,
+top_eco_01,dgb_top,timing ECO to legalization (detailed route stopped at 21 GB),extracted + placement estimates,-207.3,-6041.0,-5.8,,,,,,

@@ -5,18 +5,18 @@ dgb_channel,bench_read_bytes_per_ns,272.05
 dgb_channel,bench_read_latency_cycles,10
 dgb_channel,bench_retry_loop_cycles,7
 dgb_channel,bench_write_bytes_per_ns,272.05
-dgb_channel,cell_area_um2,5379.51
+dgb_channel,cell_area_um2,5389.26
 dgb_channel,core_area_um2,12017.2
 dgb_channel,die_area_um2,12525.3
 dgb_channel,excepted_endpoints,0
 dgb_channel,exceptions,4
-dgb_channel,hold_slack_ns,0.001398
+dgb_channel,hold_slack_ns,0.002649
 dgb_channel,period_ns,0.941
-dgb_channel,power_mw,48.4481
-dgb_channel,setup_slack_ns,0.011321
+dgb_channel,power_mw,48.4556
+dgb_channel,setup_slack_ns,0.030242
 dgb_channel,synth_cells,30779
 dgb_channel,timed_endpoints,27166
-dgb_channel,wire_length_um,203699
+dgb_channel,wire_length_um,203748
 dgb_top,bench_align_fifo_depth,2
 dgb_top,bench_cycles,4074
 dgb_top,bench_read_bytes_per_ns,272.05

@@ -129,6 +129,40 @@ while {[llength $leaves] > 0} {
 }
 puts "clock leaves split: $split"
 
+# Shift paths across a split
+# A split half with few sinks is faster than its neighbours, and one shift path from a flop on such a half
+# to a flop on another leaf missed hold by 0.7 ps at FF. Each SI pin whose flop and whose scan predecessor
+# hang on different leaves, one of them split here, gets a buffer in front of it.
+set split_nets {}
+foreach net_name [lsort -unique [lmap net $touched {$net getName}]] {
+  if {[string match clknet_leaf_* $net_name]} {
+    lappend split_nets $net_name
+  }
+}
+set padded 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    continue
+  }
+  set capture_clock [[[$inst findITerm CLK] getNet] getName]
+  set driver [[$scan_in getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set launch_clock [[[[$driver getInst] findITerm CLK] getNet] getName]
+  if {$launch_clock eq $capture_clock || ($launch_clock ni $split_nets && $capture_clock ni $split_nets)} {
+    continue
+  }
+  lassign [$scan_in getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/SI"] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_scan_split_$padded -net_name eco_scan_split_net_$padded
+  lappend touched [$scan_in getNet] [$driver getNet]
+  incr padded
+}
+puts "shift paths across split leaves padded: $padded"
+
 # Legalize the new cells with every other cell locked, and reroute every net whose pins changed. With the
 # neighbours free to move, detailed routing stopped on a moved flop's pin (DRT-1231).
 set locked {}
