@@ -49,3 +49,7 @@ top_route_09,dgb_top,clock tree (trunk from a mid-height entry),placement,-9.8,-
 top_route_09,dgb_top,global route (repaired),global route,-44.8,-1970.3,-16.7,0,,,,,
 top_route_09,dgb_top,detailed route (to the end),extracted (signoff),-65.9,,-39.2,,0,14100.3,80908,,
 top_eco_01,dgb_top,timing ECO to legalization (detailed route stopped at 21 GB),extracted + placement estimates,-207.3,-6041.0,-5.8,,,,,,
+top_route_10,dgb_top,placement (wide strip straps),placement,-2.8,-2.8,-29.0,,,,,,
+top_route_10,dgb_top,clock tree,placement,-6.3,-12.6,3.7,,,,,,
+top_route_10,dgb_top,global route (repaired),global route,0.0,0.0,-13.9,0,,,,,
+top_route_10,dgb_top,detailed route (to the end),extracted (signoff),-67.3,,-16.6,,0,14069.7,80694,,

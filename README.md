@@ -19,26 +19,24 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 ## Targets and results
 
 Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
-last changed in `a82bfda`); the latest, `runs/top_route_09.rst`, from the flow of commit `6d85d26` (the trunk net names fixed after it).
-Neither level is signed off on the current flow: the partition, rebuilt with its new PHY-edge budget,
-fails sign-off by 1.9 ps of clock slew at three pins and 2.7 ps of data slew at one pin, and the top
-stays open on the items listed under Status. The partition was signed off (`SIGNOFF PASS`) with its
-earlier budget (`runs/channel_route_03.rst`).
+last changed in `a82bfda`). The latest are `runs/channel_route_04.rst` (flow of commit `ca9a315`) and
+`runs/top_route_10.rst` (flow of commit `ec2e0e1`, before any timing ECO of the top). The partition is
+signed off (`SIGNOFF PASS`) on its PHY-edge budget of 534 ps. The top stays open on the items listed
+under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +11.3 ps with the PHY-edge budget of 534 ps (+54.8 ps at 425 ps, `runs/channel_route_03.rst`) | `runs/top_route_09.rst` |
-| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +1.4 ps after the timing ECO | `runs/top_route_09.rst` |
+| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +30.2 ps with the PHY-edge budget of 534 ps (+54.8 ps at 425 ps, `runs/channel_route_03.rst`) | `runs/channel_route_04.rst` |
+| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +2.6 ps after the timing ECO; +4.1 ps inside the partitions in flat timing | `runs/channel_route_04.rst`, `runs/top_route_10.rst` |
 | Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 | `runs/top_route_09.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
-| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -9.8 ps at SS, hold +4.4 ps at FF (-124.4 and -42.1 ps in `top_route_08`) | `runs/top_route_09.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | after repair: setup -44.8 ps at SS (a sideband input into station 1), hold -16.7 ps at FF (-98.9 and -70.7 ps in `top_route_08`) | `runs/top_route_09.rst` |
+| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -6.3 ps at SS, hold +3.7 ps at FF (-9.8 and +4.4 ps in `top_route_09`) | `runs/top_route_10.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after repair: setup 0.0 ps at SS, hold -13.9 ps at FF (-44.8 and -16.7 ps in `top_route_09`) | `runs/top_route_10.rst` |
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
-| Top timing, extracted, sign-off | slack >= 0 | setup -207.3 ps at SS (a clock gate copy enable, 194 endpoints), hold -74.0 ps at FF (`rst_n`, 1,519 endpoints), before any timing ECO | `runs/top_route_08.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow after 15 rounds; detailed routing clean after 7 iterations, 1 h 20 min on 14 threads; sign-off routing item passes | `runs/top_route_08.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +18.8 ps, across the boundary +66.7 ps, top -65.9 ps, shift mode met; hold at FF inside +1.4 ps, across -31.7 ps, top -40.9 ps; level skew -18.9 to +31.1 ps at SS, -13.9 to +10.2 ps at FF | `runs/top_route_09.rst` |
-| Top timing, extracted, sign-off items | slack >= 0 | setup -65.9 ps at SS (61 endpoints), hold -39.2 ps at FF (638), 103 slew pins at SS, before any timing ECO; 11 trunk nets unannotated | `runs/top_route_09.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 7 iterations, 1 h 9 min on 14 threads at 41.2 GB; sign-off routing item passes | `runs/top_route_10.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +69.9 ps, top -67.3 ps, shift mode met; hold at FF inside +4.1 ps, across -33.0 ps (1,729 endpoints); level skew -22.9 to -1.5 ps at SS, -20.1 to -17.0 ps at FF | `runs/top_route_10.rst` |
+| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -67.3 ps at SS (103 endpoints, gate enables at the end of a 600 um spine wire), hold -16.6 ps at FF (38, sideband inputs), 100 slew pins at SS, before any timing ECO; the clocks item passes (port register skew, clock slew) | `runs/top_route_10.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_08.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
@@ -51,8 +49,8 @@ earlier budget (`runs/channel_route_03.rst`).
 | SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_08.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition 0.84%; top 1.71% VDD, 1.20% VSS with each partition's current along its supply pins (`make top-ir`), 4.06% and 4.45% in sign-off, which feeds it at one point a strap | `runs/channel_route_03.rst`, `runs/top_route_08.rst` |
-| Partition clock slew at TT | <= 60 ps | 61.89 ps at 3 pins after the rebuild with the new PHY-edge budget (none over in `runs/channel_route_03.rst`) | `runs/top_route_09.rst` |
+| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.68% VDD, 1.14% VSS with each partition's current along its supply pins (`make top-ir`), 4.75% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_route_10.rst` |
+| Partition clock slew at TT | <= 60 ps | 36.1 ps after the timing ECO splits every leaf over 60 um (61.89 ps in `runs/top_route_09.rst`) | `runs/channel_route_04.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
 
@@ -82,9 +80,9 @@ Closed:
 - Retry protocol model-checked in Murphi before its RTL (`make model`).
 - RTL of both levels at full size; the self-checking testbench passes all nine runs at both
   levels (`signoff run ... --only lock,design,bench`).
-- Partition routed to GDS, timing ECO on the routed database, and `SIGNOFF PASS` (28 items, among
-  them drc, lvs, ir, equiv, gatesim, corners, electrical, coverage and mutants). Its timing views are
-  written one corner a session.
+- Partition routed to GDS on its PHY-edge budget of 534 ps, timing ECO on the routed database, and
+  `SIGNOFF PASS` (28 items, among them drc, lvs, ir, equiv, gatesim, corners, electrical, coverage and
+  mutants, `runs/channel_route_04.rst`). Its timing views are written one corner a session.
 - Top placed on the signed-off partition's views within 5% of the period (-17.7 ps, 3 endpoints,
   `runs/top_route_03.rst`), with station 0 of each channel in a lane of the spine's width in the DFI
   band. The floorplan check passes in full. Its global route ends without overflow after 12 rounds
@@ -112,21 +110,23 @@ Closed:
   of the 5,000 PHY lane ports; `rst_n` has a designed buffer tree in the DFI band.
 - Late ECO function (`eco/`, `make eco-bench`), its models and review; hand-off views (`make handoff`)
   on the pre-ECO databases.
+- Top clocks in sign-off: port register skew and clock slew pass on `runs/top_route_10.rst`, with every
+  trunk net annotated. The PHY strips' supply has a wide M5 pair each, and the own IR check passes
+  (1.68% on VDD).
 
 Open (each in `signoff/pending` with its figure):
-- Partition on the new PHY-edge budget: clock slew 61.89 ps at three pins at TT and one data slew of
-  322.7 ps at SS fail sign-off by 1.9 and 2.7 ps (`runs/top_route_09.rst`).
-- Top, routed in `runs/top_route_09.rst` and signed off in part: setup -65.9 ps at SS (61 endpoints,
-  station 0 read data gate enables fed from station 1), hold -39.2 ps at FF (638 endpoints, sideband
-  inputs into station 1), 103 slew pins at SS, and 11 clock trunk nets without extracted parasitics
-  because their names collided with their buffers' (fixed in the flow, not yet rebuilt). The timing ECO
-  on the routed top (`flow/dgb_top/timing_eco.tcl`) still stops in its repair and is off by default.
-- Top IR drop in sign-off 4.06% and 4.45% against 2% on `runs/top_route_08.rst`, open as a tool item
-  (`make top-ir` stands in).
-- Flat timing across both levels (`runs/top_route_09.rst`): setup -65.9 ps and hold -40.9 ps at the top,
-  hold -31.7 ps across the boundary; the level skew is now within 47 ps at SS and FF.
-- The top's own IR check reads 4.61% on VDD on `runs/top_route_09.rst` (1.71% before), worst at the top's
-  cells; the PHY port strips' supply is the likely cause.
+- Top, routed in `runs/top_route_10.rst` and signed off in part (drc not run), before any timing ECO:
+  setup -67.3 ps at SS (103 endpoints). The read data gate enables of station 0 come from station 1
+  at the far end of about 600 um of spine wire, 0.85 ns of data path, which needs an RTL change. Hold
+  -16.6 ps at FF (38 endpoints, sideband inputs into station 1) and 100 slew pins at SS. The timing ECO on
+  the routed top (`flow/dgb_top/timing_eco.tcl`) gets through repair and legalization, but its detailed
+  route has not yet run to its end, so it is off by default.
+- The top of `runs/top_route_10.rst` was built on the partition views of `ec2e0e1`, and the partition was
+  rebuilt after it, so sign-off's macros item finds the abstract changed. The next build reads the new views.
+- Top IR drop in sign-off 4.75% and 4.52% against 2%, open as a tool item (`make top-ir` stands in).
+- Flat timing across both levels (`runs/top_route_10.rst`): setup -67.3 ps at the top, and hold -33.0 ps
+  at FF across the boundary, which the top's sign-off on the partition views reads better. The level
+  skew is within 47 ps at SS and FF.
 - The late ECO's physical stage on the partition, its sign-off, the top with the ECO'd partition, and
   release 1.0.
 
@@ -165,9 +165,9 @@ Open (each in `signoff/pending` with its figure):
 - A word that moves on the `cfg_` or sideband links at either of the first two edges of `rst_n` is
   lost without a response, since the router's reset is registered twice.
 - The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
-  timing ECO its worst hold slack is +0.1 ps, and flat timing, which reads a few ps worse inside a
-  partition than alone, has not been run.
-- The top has 11,493 hold buffers (`runs/top_route_09.rst`), mostly on port inputs, whose paths pay 5%
+  timing ECO its worst hold slack is +2.6 ps alone and +4.1 ps inside the partitions in flat timing
+  (`runs/top_route_10.rst`).
+- The top has 11,361 hold buffers (`runs/top_route_10.rst`), mostly on port inputs, whose paths pay 5%
   variation on the whole clock arrival at both ends.
 - The clock's pads are balanced on placement parasitics only. On the global route the top's taps read 10
   to 30 ps later than the partitions at SS; rebalancing them inside the incremental route stopped with
