@@ -16,6 +16,7 @@ all: signoff
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/top_eco.mk
 
 # protocol models, outside CI
 model:
@@ -29,7 +30,8 @@ bench:
 # both levels from synthesis to GDS, the whole of signoff on each, then the project's own checks:
 # four-state reset simulation, scan flush through the top's chains, flat timing across the levels with the
 # clock skew between them, each level's cell count, threshold voltage shares and utilization, and the top's
-# IR drop with each partition's current spread along its supply pins.
+# IR drop with each partition's current spread along its supply pins. Then the late ECO of the partition,
+# the top with the ECO'd partition, sign-off of both and flat timing across them.
 # Every step runs, and the target fails if any of them did.
 signoff:
 	$(MAKE) channel-views
@@ -40,6 +42,8 @@ signoff:
 	bash scripts/flat_timing.sh || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) top-ir || status=1; \
+	$(MAKE) -k channel-late-eco channel-eco-signoff channel-eco-views top-eco top-eco-signoff || status=1; \
+	$(MAKE) top-eco-flat-timing || status=1; \
 	exit $$status
 
 # size targets of each level's placed and final database

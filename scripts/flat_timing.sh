@@ -3,8 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/flat_timing.sh [--corner slow|fast] [--channel VIEW] [--top VIEW] [--case tests/cases/CASE.tcl]
-VIEW is a netlist (.v) or a database (.odb); by default each level's most advanced one under build/"
+usage="usage: scripts/flat_timing.sh [--corner slow|fast] [--channel VIEW] [--top VIEW] [--case tests/cases/CASE.tcl] [--work DIR]
+VIEW is a netlist (.v) or a database (.odb); by default each level's most advanced one under build/
+DIR holds the logs and derived netlists, by default build/verif/flat_timing"
 work=build/verif/flat_timing
 corners=(slow fast)
 channel=""
@@ -16,6 +17,7 @@ while [ $# -gt 0 ]; do
     --channel) channel=$2; shift 2 ;;
     --top) top=$2; shift 2 ;;
     --case) case_file=$(realpath "$2"); shift 2 ;;
+    --work) work=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
