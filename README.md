@@ -127,8 +127,10 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing across both levels (`runs/top_route_10.rst`): setup -67.3 ps at the top, and hold -33.0 ps
   at FF across the boundary, which the top's sign-off on the partition views reads better. The level
   skew is within 47 ps at SS and FF.
-- The late ECO's physical stage on the partition, its sign-off, the top with the ECO'd partition, and
-  release 1.0.
+- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_01.rst`) passes every
+  sign-off item but slack: setup -7.2 ps at SS and hold -5.5 ps at FF after one repair round. The top
+  with the ECO'd partition (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current
+  databases, and release 1.0 is not made.
 
 ## Known weaknesses
 
@@ -269,6 +271,22 @@ without the clamp fails it. On the patched partition, sign-off's coverage reache
 general draw and 17 of 20 in control logic, the three survivors named under the known weaknesses
 (`build/signoff/eco_coverage_channel`, `eco_mutants_channel`). The slot compare now lies ahead of the
 RAM's read enable in the decision stage, whose timing is judged in the physical ECO.
+
+The physical ECO works on the signed-off partition database, whose pins, pin order, outline and
+placement stay. The patched RTL is synthesized with the frozen settings, and the fan-in cones of the
+registers that differ are copied into the routed database. Dead gates are swept, the new cells are
+legalized with every other cell locked, and the changed nets are routed again, followed by a repair on
+extracted parasitics.
+
+| Target | What it does |
+|---|---|
+| `make channel-late-eco` | the stage above, into `build/dgb_channel_eco` |
+| `make channel-eco-changes` | cells added, removed, resized and moved, and nets routed again, against the frozen database |
+| `make channel-eco-signoff` | sign-off under `signoff/dgb_channel_eco.toml`, with a `[frozen]` table against the frozen database |
+| `make channel-eco-views`, `make top-eco`, `make top-eco-signoff` | the ECO'd views, the closed top relinked onto them, and its sign-off under `signoff/dgb_top_eco.toml` |
+
+On `runs/channel_eco_01.rst` the stage added 1,263 cells and removed 1,106, and 28 sign-off items pass,
+among them frozen, drc, lvs, equiv and the retry-loop goal (7 cycles). Slack is still open.
 
 ## Layout of the repository
 
