@@ -140,4 +140,13 @@ The level skew is within 47 ps at both corners. Hold across the boundary is the 
 reads -33.0 ps at FF from the partitions' read FIFO outputs into station 1, and top sign-off on the
 partition's views reports only sideband inputs among its worst hold paths. So the views read hold across the
 boundary better than the flat netlist does. The views are written one corner a session and without a
-driving cell on the clock, so neither of those known causes applies. The cause was not found in this run.
+driving cell on the clock, so neither of those known causes applies.
+
+The worst path shows the cause. In flat timing the partition's output register of ``dfi_rddata[35]``
+drives the station 1 register 158 ps after the partition's clock pin, with the early derate. The fast
+view gives ``clk`` to ``dfi_rddata[35]`` as 182 to 183 ps at a small load. The partition alone at FF,
+with the views' constraints and parasitics, reads this path as 169.9 ps on its shortest and 181.5 ps
+on its longest. So ``write_timing_model`` writes the longest delay into the one arc that the top then
+reads for hold as well. After the top's early derate of 5%, the view is about 16 ps later than the flat
+path at every partition output. The top's hold repair must therefore allow for it on the paths that
+start at a partition output. This was found after the run and is not yet in the flow.

@@ -125,8 +125,9 @@ Open (each in `signoff/pending` with its figure):
   rebuilt after it, so sign-off's macros item finds the abstract changed. The next build reads the new views.
 - Top IR drop in sign-off 4.75% and 4.52% against 2%, open as a tool item (`make top-ir` stands in).
 - Flat timing across both levels (`runs/top_route_10.rst`): setup -67.3 ps at the top, and hold -33.0 ps
-  at FF across the boundary, which the top's sign-off on the partition views reads better. The level
-  skew is within 47 ps at SS and FF.
+  at FF across the boundary. The top's sign-off on the partition views reads it better, since the
+  fast view holds the partition's longest delays, which the top also reads for hold. The level skew is
+  within 47 ps at SS and FF.
 - The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_01.rst`) passes every
   sign-off item but slack: setup -7.2 ps at SS and hold -5.5 ps at FF after one repair round. The top
   with the ECO'd partition (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current
