@@ -131,10 +131,10 @@ TOP_DETAIL_ENV = env MALLOC_ARENA_MAX=$(TOP_DETAIL_ARENAS)
 
 # The timing ECO routes the whole top again (the router's first iterations visit every region even when only
 # the changed nets lack wires), so a full route may go to its GDS without it: TOP_TIMING_ECO=0. The ECO
-# script now gets through its repair, legalization and incremental global route, but its detailed route
-# has not yet run to its end: on 4 threads it passed 21 GB within ten minutes of its first iteration, with
-# 4,636 nets or with 6 nets to route (runs/top_eco_01.rst). The default therefore still takes the full
-# route to its GDS without it; TOP_TIMING_ECO=1 runs it.
+# script gets through its repair, legalization and incremental global route, but on the routed top of
+# runs/top_route_10.rst its detailed route restarted once after DRT-1231 and ended with 132 violations, most
+# of them clock tree nets against the rails, at 47.6 GB (runs/top_eco_01.rst). The default therefore still
+# takes the full route to its GDS without it; TOP_TIMING_ECO=1 runs it.
 TOP_TIMING_ECO ?= 0
 
 $(TOP_STAMPS)/detail.sha: $(TOP_STAMPS)/route.sha FORCE

@@ -87,3 +87,54 @@ The detailed route, fill, final report, GDS and sign-off of the ECO database wer
 router's violation count and the routed slack are unknown. The retry after DRT-1231 in the script has never
 run. The routed top has since been rebuilt (``runs/top_route_09.rst``); the ECO did not run on that
 database.
+
+Second try, on the routed top of top_route_10
+---------------------------------------------
+
+The same script ran by hand on the routed top of ``runs/top_route_10.rst``, with the steps of
+``flow/top.mk``'s ECO branch in the flow variant ``timing_eco``, 14 threads and 14 heaps. For its first
+hour a CI run and a partition sign-off ran beside it. ``flow/dgb_top/report_timing.tcl`` on the routed
+top with the flow's extraction
+(``build/dgb_top/routed_timing.rpt``)::
+
+    slow  setup WNS    -67.3 ps  TNS      -3545.9 ps
+    fast  hold  WNS    -16.4 ps  TNS       -161.9 ps
+    fast  hold  partition to register       8 endpoints, worst     -2.3 ps
+    fast  hold  port to register           29 endpoints, worst    -16.4 ps
+    slew violations 100, capacitance violations 0
+
+The script's repair and legalization, from its log::
+
+    [INFO FLW-0951] after slew repair: 4 slew, 0 capacitance violations
+    [INFO FLW-0952] 88 pins below 5.0 ps of hold, 88 padded with 88 delay cells
+    [INFO FLW-0950] after hold padding: fast hold WNS 5.0 ps TNS 0.0 ps
+    [INFO FLW-0953] 230 cells added or resized, the farthest moved 3.2 um (g_spine\[0\].u_station0/_0757_)
+    [INFO FLW-0954] 422 nets routed again
+
+This time the detailed route ran to its end, but it was not clean:
+
+==========================================  =============  ===========  ==========
+Route                                       Iteration      Time         Violations
+==========================================  =============  ===========  ==========
+first attempt                               0              30 min 13 s  2,782
+first attempt                               1              24 min 52 s  148
+first attempt                               2              stopped      DRT-1231
+second attempt, after the retry             0              24 min 44 s  2,921
+second attempt                              1 to 64        about 25 min 280, 242, then 132 to the end
+==========================================  =============  ===========  ==========
+
+In the first attempt's iteration 2, the router stopped on a pin that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin g_spine\[5\].u_station0/dfi_wrdata_out\[213\]$_DFF_P_/SI does not have access point
+
+The script's retry removed that cell's wires and started the route again. The restart cost another whole
+route of the die, and the peak reached 47.6 GB. Of the 132 violations left (97 metal spacing, 17 cut
+spacing, 14 shorts), 96 are between a supply net and a signal, and 67 of those involve the clock tree's
+upper nets (``clknet_0_dgb_clock_tap_net_*``), mostly on M1 and M2. Those are the clock tree's nets, which
+the ECO's repair leaves alone, so most likely the router moved them itself. It does so with neighbours
+and clock trunks on a routed database. This was not traced net by net. The ECO
+database is therefore not used. ``TOP_TIMING_ECO`` stays 0.
+
+For the next try, the nets of every cell within a few um of a new cell lose their wires before the route,
+as in the partition's stage, so that no restart is needed. The clock tree's nets are left out of the
+route, for example as special nets in the way that ``signoff help closing`` describes for held wiring.
