@@ -218,6 +218,17 @@ farthest pair ever needs a third station, every channel gets it.
 Station registers on stall and ready paths reset to the value that accepts
 nothing, valid bits reset to 0, and data registers have no reset.
 
+A station's write and read data registers load through a clock gate whose
+enable is the OR of the four enable or valid bits that come with the data. The
+stage before the station registers that OR beside the bits themselves, so the
+hop between the stations ends on the gate's enable pin with no gate after the
+wire. A gate's clock pin stands ahead of its registers in the tree, and with
+the OR after the wire, station 0's read data gates and station 1's write data
+gates of channels 6 and 7 missed setup by up to 67.3 ps at SS
+(``runs/top_route_10.rst``). Station 0's write data gate takes the OR of the
+port enables directly, and station 1's read data gate that of the partition's
+valid bits.
+
 Configuration router
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -13,10 +13,12 @@ module dgb_station_channel (
   input  logic         reset_in_n,
   output logic         reset_out_n,
 
-  // DFI from station 0 and to the partition
+  // DFI from station 0 and to the partition; wrdata_load_in is station 0's
+  // registered OR of the write data enables, which opens this stage's gate
   input  logic [255:0] dfi_wrdata_in,
   input  logic [3:0]   dfi_wrdata_en_in,
   input  logic [3:0]   dfi_rddata_en_in,
+  input  logic         wrdata_load_in,
   output logic [255:0] dfi_wrdata_out,
   output logic [3:0]   dfi_wrdata_en_out,
   output logic [3:0]   dfi_rddata_en_out,
@@ -34,6 +36,8 @@ module dgb_station_channel (
   output logic         dfi_retry_stall_out,
   output logic         dfi_wrdata_sent_out,
   output logic [5:0]   dfi_wrdata_slot_out,
+  // Registered OR of the valid bits, which opens station 0's read data gate
+  output logic         rddata_load_out,
 
   // Configuration link, router side
   input  logic [31:0]  router_cfg_req_data,
@@ -94,21 +98,25 @@ module dgb_station_channel (
     .dfi_wrdata_in            (dfi_wrdata_in),
     .dfi_wrdata_en_in         (dfi_wrdata_en_in),
     .dfi_rddata_en_in         (dfi_rddata_en_in),
+    .wrdata_load_in           (wrdata_load_in),
     .dfi_wrdata_out           (dfi_wrdata_out),
     .dfi_wrdata_en_out        (dfi_wrdata_en_out),
     .dfi_rddata_en_out        (dfi_rddata_en_out),
+    .wrdata_load_out          (),
     .dfi_rddata_in            (dfi_rddata_in),
     .dfi_rddata_valid_in      (dfi_rddata_valid_in),
     .dfi_rddata_crc_error_in  (dfi_rddata_crc_error_in),
     .dfi_retry_stall_in       (dfi_retry_stall_in),
     .dfi_wrdata_sent_in      (dfi_wrdata_sent_in),
     .dfi_wrdata_slot_in       (dfi_wrdata_slot_in),
+    .rddata_load_in           (|dfi_rddata_valid_in),
     .dfi_rddata_out           (dfi_rddata_out),
     .dfi_rddata_valid_out     (dfi_rddata_valid_out),
     .dfi_rddata_crc_error_out (dfi_rddata_crc_error_out),
     .dfi_retry_stall_out      (dfi_retry_stall_out),
     .dfi_wrdata_sent_out     (dfi_wrdata_sent_out),
-    .dfi_wrdata_slot_out      (dfi_wrdata_slot_out)
+    .dfi_wrdata_slot_out      (dfi_wrdata_slot_out),
+    .rddata_load_out          (rddata_load_out)
   );
 
   // Configuration link buffers

@@ -60,6 +60,8 @@ module dgb_top (
 
   logic [255:0] station1_rddata [8];
   logic [3:0]   station1_rddata_valid [8];
+  logic         station1_rddata_load [8];
+  logic         station0_wrdata_load [8];
   logic         station1_rddata_crc_error [8];
   logic         station1_retry_stall [8];
   logic         station1_replay_valid [8];
@@ -107,21 +109,25 @@ module dgb_top (
       .dfi_wrdata_in            (dfi_wrdata[256*c +: 256]),
       .dfi_wrdata_en_in         (dfi_wrdata_en[4*c +: 4]),
       .dfi_rddata_en_in         (dfi_rddata_en[4*c +: 4]),
+      .wrdata_load_in           (|dfi_wrdata_en[4*c +: 4]),
       .dfi_wrdata_out           (station0_wrdata[c]),
       .dfi_wrdata_en_out        (station0_wrdata_en[c]),
       .dfi_rddata_en_out        (station0_rddata_en[c]),
+      .wrdata_load_out          (station0_wrdata_load[c]),
       .dfi_rddata_in            (station1_rddata[c]),
       .dfi_rddata_valid_in      (station1_rddata_valid[c]),
       .dfi_rddata_crc_error_in  (station1_rddata_crc_error[c]),
       .dfi_retry_stall_in       (station1_retry_stall[c]),
       .dfi_wrdata_sent_in      (station1_replay_valid[c]),
       .dfi_wrdata_slot_in       (station1_replay_slot[c]),
+      .rddata_load_in           (station1_rddata_load[c]),
       .dfi_rddata_out           (dfi_rddata[256*c +: 256]),
       .dfi_rddata_valid_out     (dfi_rddata_valid[4*c +: 4]),
       .dfi_rddata_crc_error_out (dfi_rddata_crc_error[c]),
       .dfi_retry_stall_out      (dfi_retry_stall[c]),
       .dfi_wrdata_sent_out     (dfi_wrdata_sent[c]),
-      .dfi_wrdata_slot_out      (dfi_wrdata_slot[6*c +: 6])
+      .dfi_wrdata_slot_out      (dfi_wrdata_slot[6*c +: 6]),
+      .rddata_load_out          ()
     );
 
     dgb_station_channel u_station1 (
@@ -132,6 +138,7 @@ module dgb_top (
       .dfi_wrdata_in            (station0_wrdata[c]),
       .dfi_wrdata_en_in         (station0_wrdata_en[c]),
       .dfi_rddata_en_in         (station0_rddata_en[c]),
+      .wrdata_load_in           (station0_wrdata_load[c]),
       .dfi_wrdata_out           (channel_wrdata[c]),
       .dfi_wrdata_en_out        (channel_wrdata_en[c]),
       .dfi_rddata_en_out        (channel_rddata_en[c]),
@@ -147,6 +154,7 @@ module dgb_top (
       .dfi_retry_stall_out      (station1_retry_stall[c]),
       .dfi_wrdata_sent_out     (station1_replay_valid[c]),
       .dfi_wrdata_slot_out      (station1_replay_slot[c]),
+      .rddata_load_out          (station1_rddata_load[c]),
       .router_cfg_req_data      (link_req_data[32*c +: 32]),
       .router_cfg_req_valid     (link_req_valid[c]),
       .router_cfg_req_ready     (link_req_ready[c]),

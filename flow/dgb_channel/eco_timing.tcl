@@ -25,12 +25,25 @@ proc report_slack {log stage} {
 }
 report_slack $log routed
 
-set design_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-set setup_fails [expr {[sta::worst_slack -max] < 0}]
-set hold_fails [expr {[sta::worst_slack -min] < 0}]
-puts $log "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
-set repaired [expr {$design_fails || $setup_fails || $hold_fails}]
-if {$repaired} {
+define_process_corner -ext_model_index 0 X
+
+# Repair in rounds, each on the parasitics extracted after the last one, until slew, setup and hold are
+# met or three rounds have run. Each round's margins are wider, since a round's new wires, estimated
+# during repair, came out slower once routed: after the first round, hold read 8.7 ps worse than its
+# estimate and setup 7.2 ps short (runs/channel_eco_01.rst).
+set setup_margins {0 5 10}
+set hold_margins {3 6 10}
+set repaired 0
+for {set round 1} {$round <= 3} {incr round} {
+  set design_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+  set setup_fails [expr {[sta::worst_slack -max] < 0}]
+  set hold_fails [expr {[sta::worst_slack -min] < 0}]
+  puts $log "slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+  if {!($design_fails || $setup_fails || $hold_fails)} {
+    break
+  }
+  set repaired $round
+  puts $log "round $round"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
@@ -45,12 +58,13 @@ if {$repaired} {
     repair_design
   }
   if {$setup_fails} {
-    repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin [lindex $setup_margins [expr {$round - 1}]] -skip_gate_cloning -skip_buffer_removal -verbose
   }
-  # Hold is repaired to 3 ps: the new buffers' wires, estimated here, came out 3 ps slower once routed.
-  # Eight endpoints of the partition lie below that, against about two hundred below the flow's 10 ps.
+  # Hold is repaired to 3 ps in the first round, where eight endpoints of the partition lie below that
+  # against about two hundred below the flow's 10 ps. Later rounds widen it a little, since every endpoint
+  # under the margin gets repaired, not only the failing ones.
   if {$hold_fails} {
-    repair_timing -hold -hold_margin 3 -verbose
+    repair_timing -hold -hold_margin [lindex $hold_margins [expr {$round - 1}]] -verbose
   }
 
   # Cells the repair added, resized or moved; only these may move in legalization. The nets of every cell
@@ -142,6 +156,14 @@ if {$repaired} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # This round's slack on its own extracted wires
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco_round$round.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_round$round.spef
+  }
+  report_slack $log "round $round repaired"
 }
 
 # Antennas on the new wires
@@ -158,7 +180,6 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Slack after repair, extracted once the database is written
 if {$repaired} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_1_fill.spef
   foreach corner {slow fast} {

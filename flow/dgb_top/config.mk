@@ -69,10 +69,13 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buffer_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/clear_partitions.tcl
 
-# Repair keeps slew and capacitance 20% under the library's limits. On sign-off's extracted wires, 641 pins at
-# SS read up to 502 ps of slew against 320 ps after repair on global-route parasitics, most of them register
-# inputs at the end of a station-to-station spine wire (runs/top_route_08.rst).
-export SLEW_MARGIN = 20
+# Repair keeps slew 40% and capacitance 20% under the library's limits. On sign-off's extracted wires, 641
+# pins at SS read up to 502 ps of slew against 320 ps after repair on global-route parasitics, most of them
+# register inputs at the end of a station-to-station spine wire (runs/top_route_08.rst). With a margin of
+# 20%, 100 pins still read up to 412 ps (1.6 times the 256 ps that repair aimed at), most of them INVx1
+# after a station register's QN that drives a DFI output port 50 to 73 um away in the band, or the next
+# station's register 87 um down the spine (runs/top_route_10.rst). 40% aims at 192 ps.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # Setup repair after placement works on all violating endpoints. With the stations' and router's regions
@@ -85,7 +88,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired after the tree with a margin of 20 ps, and again on global-route parasitics with 10 ps
+# (global_route.tcl). With 15 ps after the tree alone, hold read +3.7 ps after the tree, -13.9 ps at global
+# route and -16.6 ps in sign-off (runs/top_route_10.rst).
+export HOLD_SLACK_MARGIN = 20
+export TOP_GRT_HOLD_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

@@ -29,9 +29,10 @@ report_worst_slack -min -digits 1
 
 # Repair on global-route parasitics; the cells that it adds or moves are routed incrementally. Slew comes
 # first: hold buffers that the tree step left at the port end of a wire across a partition drove it with
-# up to 589 ps of slew and cost up to 330 ps (runs/top_route_03.rst). Hold is not repaired here: against
-# the incremental route, hold repair took 16 s an iteration on 4,128 endpoints. The tree step repairs hold,
-# and what remains after routing is repaired on the extracted layout (timing_eco.tcl).
+# up to 589 ps of slew and cost up to 330 ps (runs/top_route_03.rst). Hold comes last, with a margin of its
+# own: after the tree step's repair alone, hold fell from +3.7 ps after the tree to -13.9 ps here, on 147
+# boundary and 30 port endpoints (runs/top_route_10.rst). Against the incremental route, hold repair had
+# taken 16 s an iteration on 4,128 endpoints (runs/top_route_03.rst).
 set_dont_use $::env(DONT_USE_CELLS)
 # The partition's views give its input pins no transition limit, so the 600 um wires from the chain end
 # registers at the north end to the partitions' scan inputs stayed unbuffered with 1.75 ns of slew. The
@@ -53,6 +54,7 @@ repair_design_helper
 # runs/top_route_08.rst it stopped so with the repair run whole, in rounds of 50 iterations and in rounds
 # after a full route, and ran to its end without those two moves.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -verbose -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
