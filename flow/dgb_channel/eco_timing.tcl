@@ -2,6 +2,7 @@
 # Only failing pins and endpoints are repaired: the flow's margins would reach the whole partition, which
 # the ECO keeps.
 
+set eco_script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_patched.odb 6_eco_patched.sdc
 set block [ord::get_db_block]
@@ -24,8 +25,6 @@ proc report_slack {log stage} {
   }
 }
 report_slack $log routed
-
-define_process_corner -ext_model_index 0 X
 
 # Repair in rounds, each on the parasitics extracted after the last one, until slew, setup and hold are
 # met or three rounds have run. Each round's margins are wider, since a round's new wires, estimated
@@ -157,9 +156,13 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt -droute_end_iter 64 -verbose 1
 
-  # This round's slack on its own extracted wires
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_eco_round$round.spef
+  # This round's slack on its own extracted wires, extracted in a session of its own (eco_extract.tcl)
+  write_db $::env(RESULTS_DIR)/6_eco_round$round.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_round$round.sdc
+  set ::env(ECO_EXTRACT_NAME) 6_eco_round$round
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $eco_script_dir/eco_extract.tcl \
+    >& $::env(LOG_DIR)/eco_extract_round$round.log
+  unset ::env(ECO_EXTRACT_NAME)
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_round$round.spef
   }
@@ -180,8 +183,9 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Slack after repair, extracted once the database is written
 if {$repaired} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+  set ::env(ECO_EXTRACT_NAME) 6_1_fill
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $eco_script_dir/eco_extract.tcl \
+    >& $::env(LOG_DIR)/eco_extract_fill.log
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
   }

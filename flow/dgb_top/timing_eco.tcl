@@ -161,7 +161,11 @@ utl::info FLW 953 [format "%d cells added or resized, the farthest moved %.1f um
   [dict size $changed] $farthest $farthest_name]
 dgb_eco_report "after legalization"
 
-# Every net on a changed cell is routed again
+# Every net on a changed cell is routed again, and every signal net of a cell within 5 um of one. On the
+# routed top of top_route_10, with only the changed cells' nets routed again, the router stopped in its
+# third iteration with DRT-1231 on a pin whose access the old wires around a new cell had taken, and the
+# restart of the whole route ended with 132 violations (runs/top_eco_01.rst). The clock nets keep their
+# wires.
 set touched [dict create]
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -171,7 +175,53 @@ dict for {name inst} $changed {
     }
   }
 }
-utl::info FLW 954 "[dict size $touched] nets routed again"
+set changed_nets [dict size $touched]
+set reach [expr { 5 * $dbu }]
+set bin_size [expr { 10 * $dbu }]
+set near_bins [dict create]
+dict for {name inst} $changed {
+  set box [$inst getBBox]
+  set area [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+    [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  lassign $area x0 y0 x1 y1
+  for { set bin_x [expr { $x0 / $bin_size }] } { $bin_x <= $x1 / $bin_size } { incr bin_x } {
+    for { set bin_y [expr { $y0 / $bin_size }] } { $bin_y <= $y1 / $bin_size } { incr bin_y } {
+      dict lappend near_bins "$bin_x $bin_y" $area
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  for { set bin_x [expr { [$box xMin] / $bin_size }] } { !$near && $bin_x <= [$box xMax] / $bin_size } { incr bin_x } {
+    for { set bin_y [expr { [$box yMin] / $bin_size }] } { !$near && $bin_y <= [$box yMax] / $bin_size } { incr bin_y } {
+      if { ![dict exists $near_bins "$bin_x $bin_y"] } {
+        continue
+      }
+      foreach area [dict get $near_bins "$bin_x $bin_y"] {
+        lassign $area x0 y0 x1 y1
+        if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if { $near } {
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+utl::info FLW 954 "[dict size $touched] nets routed again: $changed_nets on changed cells, the rest on $neighbours cells within 5 um"
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
