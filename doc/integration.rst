@@ -295,9 +295,13 @@ RAMs are not on the chains, and the block has no memory test.
 Known weaknesses
 ----------------
 
-- The top is not signed off. On ``runs/top_route_09.rst`` setup misses by 65.9 ps at SS on station 0's
-  read data clock gate enables, hold by 39.2 ps at FF on sideband inputs into station 1, and 103 pins
-  exceed the 320 ps slew limit at SS, before any timing ECO on the routed top.
+- The top is not signed off. On ``runs/top_route_11.rst`` setup misses by 130.2 ps at SS on the read
+  data from station 1 to station 0 of channels 6 and 7, across up to 740 um of spine wire. Hold misses by
+  11.0 ps at FF on sideband inputs into station 1, and 7 pins exceed the 320 ps slew limit at SS. All
+  figures are before any timing ECO on the routed top.
+- The partitions' timing views hold each arc's longest delay, and the top reads them for hold as well.
+  The top's SDC therefore derates the partition's arcs by 0.85 on the early side. An integrator who
+  times the block on its hand-off Liberty should keep that derate, or time hold flat.
 - The block's clock insertion is about 600 ps at SS, which the chip's tree has
   to absorb, and every port path pays 5% variation on all of it.
 - Each partition's configuration link moves at most one word every second

@@ -18,11 +18,12 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 ## Targets and results
 
-Figures come from the runs named, all on the frozen RTL of commit `2e07a34` (the partition's RTL
-last changed in `a82bfda`). The latest are `runs/channel_route_04.rst` (flow of commit `ca9a315`) and
-`runs/top_route_10.rst` (flow of commit `ec2e0e1`, before any timing ECO of the top). The partition is
-signed off (`SIGNOFF PASS`) on its PHY-edge budget of 534 ps. The top stays open on the items listed
-under Status.
+Figures come from the runs named. The partition's come from the frozen RTL of commit `2e07a34` (its RTL
+last changed in `a82bfda`). The top's latest come from commit `b55b029`, whose station RTL registers each
+data clock gate's enable a stage ahead. The latest runs are `runs/channel_route_04.rst` (flow of commit
+`ca9a315`) and `runs/top_route_11.rst` (flow and RTL of commit `b55b029`, before any timing ECO of the
+top). The partition is signed off (`SIGNOFF PASS`) on its PHY-edge budget of 534 ps. The top stays open
+on the items listed under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,13 +31,13 @@ under Status.
 | Partition hold at FF, 10 ps uncertainty | slack >= 0 | +2.6 ps after the timing ECO; +4.1 ps inside the partitions in flat timing | `runs/channel_route_04.rst`, `runs/top_route_10.rst` |
 | Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 | `runs/top_route_09.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
-| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -6.3 ps at SS, hold +3.7 ps at FF (-9.8 and +4.4 ps in `top_route_09`) | `runs/top_route_10.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | after repair: setup 0.0 ps at SS, hold -13.9 ps at FF (-44.8 and -16.7 ps in `top_route_09`) | `runs/top_route_10.rst` |
+| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -90.9 ps at SS (a shift path that the flow's SDC times at the core period), hold +4.8 ps at FF (-6.3 and +3.7 ps in `top_route_10`) | `runs/top_route_11.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after repair: setup -37.7 ps at SS, hold +9.6 ps at FF (0.0 and -13.9 ps in `top_route_10`) | `runs/top_route_11.rst` |
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 7 iterations, 1 h 9 min on 14 threads at 41.2 GB; sign-off routing item passes | `runs/top_route_10.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +69.9 ps, top -67.3 ps, shift mode met; hold at FF inside +4.1 ps, across -33.0 ps (1,729 endpoints); level skew -22.9 to -1.5 ps at SS, -20.1 to -17.0 ps at FF | `runs/top_route_10.rst` |
-| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -67.3 ps at SS (103 endpoints, gate enables at the end of a 600 um spine wire), hold -16.6 ps at FF (38, sideband inputs), 100 slew pins at SS, before any timing ECO; the clocks item passes (port register skew, clock slew) | `runs/top_route_10.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 5 iterations, 1 h 14 min on 14 threads at 44.0 GB; sign-off drc and lvs pass | `runs/top_route_11.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +63.9 ps, top -130.2 ps, shift mode met; hold at FF inside +4.1 ps, across -6.8 ps, top -20.8 ps (49 endpoints in all; -33.0 ps across on 1,729 in `top_route_10`); level skew -15.6 to +2.4 ps at SS, -16.3 to -11.4 ps at FF | `runs/top_route_11.rst` |
+| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -130.2 ps at SS (308 endpoints, station 1 to station 0 read data over up to 740 um of spine), hold -11.0 ps at FF (19, sideband inputs), 7 slew pins at SS, before any timing ECO; the gate enables of `top_route_10` (-67.3 ps) are met | `runs/top_route_11.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_08.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
@@ -49,7 +50,7 @@ under Status.
 | SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_08.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.68% VDD, 1.14% VSS with each partition's current along its supply pins (`make top-ir`), 4.75% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_route_10.rst` |
+| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.75% VDD, 1.14% VSS with each partition's current along its supply pins (`make top-ir`), 4.76% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_route_11.rst` |
 | Partition clock slew at TT | <= 60 ps | 36.1 ps after the timing ECO splits every leaf over 60 um (61.89 ps in `runs/top_route_09.rst`) | `runs/channel_route_04.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
@@ -65,7 +66,12 @@ the sign-off size check of 1.5 times their locked ceilings.
 
 The RTL of both levels is frozen at commit `2e07a34` (the files under `rtl/` and `macros/`
 as of that commit; the partition's RTL last changed in `a82bfda`). From here on an RTL change
-needs a reason from a report, a review or a failing test, named in its commit. Areas at freeze:
+needs a reason from a report, a review or a failing test, named in its commit. The top's RTL has
+changed once since then, in commit `b55b029`: the station before each data clock gate registers the
+OR of the gate's enable bits beside the bits themselves, so that the spine wire ends on the gate's
+enable. Its reason is `runs/top_route_10.rst`, where the gate enables of channels 6 and 7 missed
+setup by up to 67.3 ps at SS behind 600 um of wire and an OR4. The partition's RTL is unchanged, and
+its late ECO is a patch in `eco/`. Areas at freeze:
 
 | Level | Die | Core |
 |---|---|---|
@@ -115,23 +121,29 @@ Closed:
   (1.68% on VDD).
 
 Open (each in `signoff/pending` with its figure):
-- Top, routed in `runs/top_route_10.rst` and signed off in part (drc not run), before any timing ECO:
-  setup -67.3 ps at SS (103 endpoints). The read data gate enables of station 0 come from station 1
-  at the far end of about 600 um of spine wire, 0.85 ns of data path, which needs an RTL change. Hold
-  -16.6 ps at FF (38 endpoints, sideband inputs into station 1) and 100 slew pins at SS. The timing ECO on
-  the routed top (`flow/dgb_top/timing_eco.tcl`) gets through repair and legalization, but its detailed
-  route has not yet run to its end, so it is off by default.
-- The top of `runs/top_route_10.rst` was built on the partition views of `ec2e0e1`, and the partition was
-  rebuilt after it, so sign-off's macros item finds the abstract changed. The next build reads the new views.
-- Top IR drop in sign-off 4.75% and 4.52% against 2%, open as a tool item (`make top-ir` stands in).
-- Flat timing across both levels (`runs/top_route_10.rst`): setup -67.3 ps at the top, and hold -33.0 ps
-  at FF across the boundary. The top's sign-off on the partition views reads it better, since the
-  fast view holds the partition's longest delays, which the top also reads for hold. The level skew is
-  within 47 ps at SS and FF.
-- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_01.rst`) passes every
-  sign-off item but slack: setup -7.2 ps at SS and hold -5.5 ps at FF after one repair round. The top
-  with the ECO'd partition (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current
-  databases, and release 1.0 is not made.
+- Top, routed in `runs/top_route_11.rst` and signed off in full (drc and lvs pass), before any timing
+  ECO. Setup -130.2 ps at SS (308 endpoints): the read data from station 1 to station 0 of channels 6
+  and 7 crosses up to 740 um of spine through nine repeaters. The flow's parasitic estimate puts that
+  path at +6.2 ps, since the extracted loads of these parallel 256-bit buses are up to 1.6 times the
+  estimate. Next: the spine buses on M7 and M6, or the flow's layer values scaled to this layout's
+  extraction. Hold -11.0 ps at FF (19 endpoints, sideband inputs into station 1), and 7 slew pins at SS
+  (100 in `top_route_10`). The gate enables that failed in `top_route_10` are met since the RTL change of
+  `b55b029`.
+- The timing ECO on the routed top (`flow/dgb_top/timing_eco.tcl`, class 6) has had two tries
+  (`runs/top_eco_01.rst`). The first ran out of memory in the router. The second ended with 132
+  violations after a restart of the whole route. Its third form, which routes again the nets of every
+  cell within 5 um of a changed one, has not run. `TOP_TIMING_ECO` stays 0.
+- Top IR drop in sign-off 4.76% and 4.52% against 2%, open as a tool item (`make top-ir` stands in:
+  1.75% and 1.14%).
+- Flat timing across both levels (`runs/top_route_11.rst`): setup -130.2 ps at the top. Hold at FF is
+  -20.8 ps at the top's sideband inputs and -6.8 ps across the boundary (`dfi_retry_stall`), down from
+  -33.0 ps on 1,729 endpoints since the top derates the partition's view arcs by 0.85 on the early side.
+  The level skew is within 47 ps at SS and FF.
+- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_02.rst`) now repairs in
+  up to three rounds and meets setup (+12.0 ps at SS) and hold (+5.1 ps at FF) on the flow's extraction.
+  Its sign-off on the corrected stage is in `runs/channel_eco_02.rst`. The top with the ECO'd partition
+  (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current databases, and release 1.0 is not
+  made.
 
 ## Known weaknesses
 
@@ -170,8 +182,8 @@ Open (each in `signoff/pending` with its figure):
 - The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
   timing ECO its worst hold slack is +2.6 ps alone and +4.1 ps inside the partitions in flat timing
   (`runs/top_route_10.rst`).
-- The top has 11,361 hold buffers (`runs/top_route_10.rst`), mostly on port inputs, whose paths pay 5%
-  variation on the whole clock arrival at both ends.
+- The top has 19,281 hold buffers (`runs/top_route_11.rst`; 11,361 in `top_route_10`), mostly on port
+  inputs and on the boundary paths that the early derate of the partition's arcs now shows.
 - The clock's pads are balanced on placement parasitics only. On the global route the top's taps read 10
   to 30 ps later than the partitions at SS; rebalancing them inside the incremental route stopped with
   EST-0104 (`runs/top_route_09.rst`).
