@@ -60,4 +60,14 @@ hold +5.1 ps at FF).
 On the first run's database, with its patches lost, the same count read 39,033 nets routed again. The GDS
 step gave no "Joining path" warning this time.
 
-Sign-off of this database (``signoff run signoff/dgb_channel_eco.toml -j 3 --record``) started at 20:38.
+``signoff run signoff/dgb_channel_eco.toml -j 3 --record`` on this database, from 20:38 to 21:04::
+
+    SIGNOFF FAIL dgb_channel_eco (not signed off): 28 passed; failed: lvs; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+Every check of the design passes, among them frozen (7 of 7), slack (36 of 36), routing (6 of 6), drc,
+equiv, gatesim, bench (13 of 13, with the retry-loop and replay-start goals), coverage and mutants. lvs
+passes all of its own items and fails only on the row ``dgb_channel_eco:lvs`` in ``signoff/pending``.
+That row was written for the first run's database and had nothing left to cover, so it is now removed.
+The verdict is therefore not SIGNOFF PASS. The next sign-off run, without the row, was not made in this
+session. ``runs/signoff.csv`` holds this run's 18 figures: setup +12.0 ps and hold +5.1 ps.

@@ -141,7 +141,9 @@ Open (each in `signoff/pending` with its figure):
   The level skew is within 47 ps at SS and FF.
 - The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_02.rst`) now repairs in
   up to three rounds and meets setup (+12.0 ps at SS) and hold (+5.1 ps at FF) on the flow's extraction.
-  Its sign-off on the corrected stage is in `runs/channel_eco_02.rst`. The top with the ECO'd partition
+  Its sign-off on the corrected stage passes every check of the design (28 items, drc, lvs,
+  routing and frozen among them). The verdict was SIGNOFF FAIL only on a pending row written for the
+  earlier database, now removed, and that run was not yet repeated. The top with the ECO'd partition
   (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current databases, and release 1.0 is not
   made.
 
