@@ -88,11 +88,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-# Hold is repaired after the tree with a margin of 20 ps, and again on global-route parasitics with 10 ps
+# Hold is repaired after the tree with a margin of 20 ps, and again on global-route parasitics with 25 ps
 # (global_route.tcl). With 15 ps after the tree alone, hold read +3.7 ps after the tree, -13.9 ps at global
-# route and -16.6 ps in sign-off (runs/top_route_10.rst).
+# route and -16.6 ps in sign-off (runs/top_route_10.rst). With 10 ps at global route, hold read +9.6 ps there
+# and -11.0 ps at FF in sign-off on 19 sideband inputs into the station 1 skid buffers, and -6.8 ps across
+# the boundary in flat timing (runs/top_route_11.rst): the extracted layout lost 20.6 ps against the global
+# route's estimate.
 export HOLD_SLACK_MARGIN = 20
-export TOP_GRT_HOLD_MARGIN = 10
+export TOP_GRT_HOLD_MARGIN = 25
+# Share of nets, by worst slack, that the global route assigns to layers by resistance (global_route.tcl)
+export TOP_GRT_CRITICAL_PERCENT = 20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

@@ -18,9 +18,20 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.1
 
+# Layers by resistance for the nets of the worst-slack paths. Sign-off missed setup by 130.2 ps on read data
+# from station 1 of channel 7 to station 0, 678 um down the spine through nine BUFx12, whose extracted loads
+# were up to 1.6 times the estimate (runs/top_route_11.rst). That route used M3 at 50.5% and M5 at 47.4% of
+# their capacity and M7, free over the partitions too, at 17.0%; M7 has 0.0125 kohm/um against 0.0363 on M3
+# and 0.0193 on M5. Resistance-aware assignment puts the critical nets on the upper layers first. On the
+# partition's tree database with 10% critical nets it moved 3.4% of M7's capacity onto M7 and raised the
+# estimated worst setup slack from +3.3 to +10.2 ps, at four times the route's run time. The top takes
+# 20%, since its long spine buses are many. The flow's layer values stay: on the partition of
+# runs/top_route_12.rst, routed, the extracted wire capacitance of 6,814 nets read 0.95 times the estimate
+# from their routed lengths, so the top's long wires lost their time in the route rather than in the values.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -resistance_aware -critical_nets_percentage $::env(TOP_GRT_CRITICAL_PERCENT)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
