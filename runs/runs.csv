@@ -54,3 +54,6 @@ top_route_10,dgb_top,clock tree,placement,-6.3,-12.6,3.7,,,,,,
 top_route_10,dgb_top,global route (repaired),global route,0.0,0.0,-13.9,0,,,,,
 top_route_10,dgb_top,detailed route (to the end),extracted (signoff),-67.3,,-16.6,,0,14069.7,80694,,
 top_eco_01,dgb_top,timing ECO on top_route_10 (second try; route ended with 132 violations),extracted + placement estimates,-67.3,-3545.9,5.0,,132,,,,
+top_route_12 probe (route 11's global route),dgb_top,global route (before repair),global route,-163.5,-15416.5,-8.3,0,,,,,
+top_route_12,dgb_top,global route (before repair),global route,-86.1,,-0.8,0,,,,,
+top_route_12,dgb_top,global route (after setup repair),global route,2.0,0.0,,,,,,,
