@@ -71,3 +71,18 @@ passes all of its own items and fails only on the row ``dgb_channel_eco:lvs`` in
 That row was written for the first run's database and had nothing left to cover, so it is now removed.
 The verdict is therefore not SIGNOFF PASS. The next sign-off run, without the row, was not made in this
 session. ``runs/signoff.csv`` holds this run's 18 figures: setup +12.0 ps and hold +5.1 ps.
+
+Stage through make, and sign-off without the stale row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a machine with an empty build folder, the frozen partition was rebuilt (``runs/top_route_12.rst``),
+and ``make channel-late-eco`` then ran the whole stage from 23:41 to 03:01, beside the top's run
+(compare 66 s, patch 3,698 s, extract 47 s, timing until 02:58, final report and GDS 172 s). The rounds
+repeated the figures above (round 3: setup +12.0 ps at SS, hold +5.1 ps at FF), and ``ECO_CHANGES`` was
+the same line as above, 14,235 nets routed again.
+
+``make channel-eco-signoff SIGNOFF_FLAGS=--record`` (``-j 3``), from 03:01 to 03:47::
+
+    SIGNOFF PASS dgb_channel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Among the 29 are frozen, slack, routing, lvs, drc (3 of 3), bench, coverage and mutants (2 of 2).

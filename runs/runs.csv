@@ -57,3 +57,4 @@ top_eco_01,dgb_top,timing ECO on top_route_10 (second try; route ended with 132 
 top_route_12 probe (route 11's global route),dgb_top,global route (before repair),global route,-163.5,-15416.5,-8.3,0,,,,,
 top_route_12,dgb_top,global route (before repair),global route,-86.1,,-0.8,0,,,,,
 top_route_12,dgb_top,global route (after setup repair),global route,2.0,0.0,,,,,,,
+top_route_12,dgb_top,global route (repaired),global route,-76.3,-114.2,24.0,0,,,,,

@@ -63,12 +63,32 @@ violations: 303 cells resized, 253 buffers) the setup repair ended at +2.0 ps at
 parasitics (route 11: -37.7 ps). Most of the extra run time went into the router's 3D maze stage after
 the 20th overflow iteration, where the route stayed for about an hour with no output.
 
-The hold repair with 25 ps of margin started on 2,003 endpoints. At the time of this record it had
-inserted over 1,100 buffers, with the worst hold slack at +20.8 ps. The stage's end, the detailed route
-and sign-off of this layout have not run; their figures go into this record once they have.
+The hold repair with 25 ps of margin started on 2,003 endpoints and inserted 2,147 hold buffers. After
+the incremental route the step's own timing, and ``build/dgb_top/grt_timing.rpt``, read::
+
+    slow  setup WNS    -76.3 ps  TNS       -114.2 ps
+    fast  hold  WNS     24.0 ps  TNS          0.0 ps
+    slow  setup port to register            4 endpoints, worst    -76.3 ps
+    slew violations 22, capacitance violations 0
+
+Route 11 read -37.7 ps (62 endpoints) and +9.6 ps here. Every setup miss left is a port input, and no
+register-to-register path misses on the estimate. The worst three are sideband inputs
+(``phy_sb_rx_data[22]`` into the skid buffer of ``g_spine[0].u_station1``, -76.3 ps and -18.3 ps;
+``phy_sb_rx_data[221]``, -14.7 ps): a hold buffer (``hold53467``, ``BUFx2``) stands at the port end and
+drives the wire across the partition, 43.3 fF, with 354 ps of slew and 137.9 ps of delay. The fourth is
+``rst_n`` into station 0 at -5.0 ps. The hold repair thus put its delay at the end of the path that has
+no setup room; the padding belongs at the register end.
+
+Share of global-route guide length by layer, nets whose guides span over 60 um vertically
+(``route.guide``)::
+
+    route 11's flow (probe, before repair):  M3 28.0%, M5 35.0%, M7 19.6% of 2,114,299 um (22,285 nets)
+    this run, after repair:                  M3 27.6%, M5 31.4%, M7 26.1% of 2,053,933 um (22,220 nets)
+
+The detailed route (``make top-final``, 14 threads) started at 03:22; its result is not in this record.
 
 Not run
 -------
 
-The detailed route, the top's sign-off, flat timing, the scan flush and the four-state simulation on this
-layout.
+The top's sign-off, flat timing, the scan flush and the four-state simulation on this layout, and the
+detailed route's result.

@@ -32,7 +32,7 @@ on the items listed under Status.
 | Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 | `runs/top_route_09.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
 | Top timing after the clock tree, placement parasitics | slack >= 0 | setup -90.9 ps at SS (a shift path that the flow's SDC times at the core period), hold +4.8 ps at FF (-6.3 and +3.7 ps in `top_route_10`) | `runs/top_route_11.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | before repair setup -86.1 ps at SS with layers by resistance (-163.5 ps without, same tree database); after setup repair +2.0 ps. Route 11: after repair setup -37.7 ps at SS, hold +9.6 ps at FF | `runs/top_route_12.rst`, `runs/top_route_11.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | before repair setup -86.1 ps at SS with layers by resistance (-163.5 ps without, same tree database); after all repair setup -76.3 ps (4 port inputs behind a hold buffer, no register-to-register miss), hold +24.0 ps at FF. Route 11: setup -37.7 ps, hold +9.6 ps | `runs/top_route_12.rst`, `runs/top_route_11.rst` |
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
 | Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 5 iterations, 1 h 14 min on 14 threads at 44.0 GB; sign-off drc and lvs pass | `runs/top_route_11.rst` |
@@ -129,8 +129,10 @@ Open (each in `signoff/pending` with its figure):
   routed lengths, so the layer values stay (`runs/top_route_12.rst`). The global route now assigns layers
   by resistance for the worst 20% of nets: on the same tree database setup before repair read -86.1 ps
   against -163.5 ps with route 11's flow, M7 rose from 17.0% to 22.2% of its capacity, and setup repair
-  ended at +2.0 ps on the route's parasitics (-37.7 ps in route 11), at 1 h 26 min of route run time
-  against 21 min. That layout has not yet been routed in detail or signed off. Hold -11.0 ps at FF (19 endpoints, sideband inputs into station 1), and 7 slew pins at SS
+  ended at +2.0 ps on the route's parasitics, at 1 h 26 min of route run time against 21 min. After the
+  hold repair (25 ps margin, 2,147 buffers) the step ends at -76.3 ps on 4 port inputs (route 11: -37.7 ps
+  on 62 endpoints), where a hold buffer at the port end drives a sideband wire across the partition, and
+  at +24.0 ps hold at FF. That layout has not yet been routed in detail or signed off. Hold -11.0 ps at FF (19 endpoints, sideband inputs into station 1), and 7 slew pins at SS
   (100 in `top_route_10`). The gate enables that failed in `top_route_10` are met since the RTL change of
   `b55b029`.
 - The timing ECO on the routed top (`flow/dgb_top/timing_eco.tcl`, class 6) has had two tries
@@ -145,9 +147,8 @@ Open (each in `signoff/pending` with its figure):
   The level skew is within 47 ps at SS and FF.
 - The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_02.rst`) now repairs in
   up to three rounds and meets setup (+12.0 ps at SS) and hold (+5.1 ps at FF) on the flow's extraction.
-  Its sign-off on the corrected stage passes every check of the design (28 items, drc, lvs,
-  routing and frozen among them). The verdict was SIGNOFF FAIL only on a pending row written for the
-  earlier database, now removed, and that run was not yet repeated. The top with the ECO'd partition
+  Run through make from an empty build folder, the stage repeats those figures, and its sign-off gives
+  `SIGNOFF PASS dgb_channel_eco` (29 passed, drc, lvs, routing, slack and frozen among them). The top with the ECO'd partition
   (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current databases, and release 1.0 is not
   made.
 
