@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir
+.PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir top-m6-bands m6-bands-cases
 
 all: signoff
 
@@ -30,7 +30,8 @@ bench:
 # both levels from synthesis to GDS, the whole of signoff on each, then the project's own checks:
 # four-state reset simulation, scan flush through the top's chains, flat timing across the levels with the
 # clock skew between them, each level's cell count, threshold voltage shares and utilization, and the top's
-# IR drop with each partition's current spread along its supply pins. Then the late ECO of the partition,
+# IR drop with each partition's current spread along its supply pins, and the top's M6 wires over the partitions
+# kept to their reserved bands. Then the late ECO of the partition,
 # the top with the ECO'd partition, sign-off of both and flat timing across them.
 # Every step runs, and the target fails if any of them did.
 signoff:
@@ -42,8 +43,11 @@ signoff:
 	bash scripts/flat_timing.sh || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) top-ir || status=1; \
+	$(MAKE) top-m6-bands || status=1; \
 	$(MAKE) -k channel-late-eco channel-eco-signoff channel-eco-views top-eco top-eco-signoff || status=1; \
 	$(MAKE) top-eco-flat-timing || status=1; \
+	$(MAKE) top-m6-bands M6_BANDS_DEF=build/signoff/dgb_top_eco/layout/final.def \
+	  M6_BANDS_LEF=build/dgb_channel_eco/views/dgb_channel.lef || status=1; \
 	exit $$status
 
 # size targets of each level's placed and final database
@@ -76,6 +80,17 @@ top-ir:
 	  $(if $(TOP_IR_CASE),DGB_IR_CASE=$(abspath $(TOP_IR_CASE))) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/top_ir.tcl 2>&1 | grep '^TOP_IR\|rror'; \
 	  exit $${PIPESTATUS[0]}
+
+# top wires on M6 over the partitions stay in the partition's reserved bands (sign-off's exported DEF)
+M6_BANDS_DEF ?= build/signoff/dgb_top/layout/final.def
+M6_BANDS_LEF ?= build/dgb_channel/views/dgb_channel.lef
+top-m6-bands:
+	python3 scripts/check_m6_bands.py $(M6_BANDS_DEF) $(M6_BANDS_LEF)
+
+# the M6 band check on its two written cases: the good one passes, the bad one fails
+m6-bands-cases:
+	python3 scripts/check_m6_bands.py tests/cases/m6_bands_good.def tests/cases/m6_bands_partition.lef
+	! python3 scripts/check_m6_bands.py tests/cases/m6_bands_bad.def tests/cases/m6_bands_partition.lef
 
 # signoff's early checks on each level's placed database
 early: channel-early top-early

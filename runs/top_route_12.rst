@@ -85,10 +85,120 @@ Share of global-route guide length by layer, nets whose guides span over 60 um v
     route 11's flow (probe, before repair):  M3 28.0%, M5 35.0%, M7 19.6% of 2,114,299 um (22,285 nets)
     this run, after repair:                  M3 27.6%, M5 31.4%, M7 26.1% of 2,053,933 um (22,220 nets)
 
-The detailed route (``make top-final``, 14 threads) started at 03:22; its result is not in this record.
+Detailed route
+--------------
 
-Not run
--------
+The first ``make top-final`` (started at 03:22) ended with its session and left no routed database. A
+second ``make top-final`` on the same global route (14 threads, 14 heaps) ran from 04:34 to 07:28. The
+router took 2 h 33 min at 45.9 GB peak; route 11 took 1 h 14 min at 44.0 GB::
 
-The top's sign-off, flat timing, the scan flush and the four-state simulation on this layout, and the
-detailed route's result.
+    violations after each iteration   22,042   1,996   1,014   28   3   3   0
+    iteration 0: 60 min; iteration 1: 72 min; the rest: 13 min
+    wire 2,765,717 um, 935,916 vias (route 11: 2,836,680 um, 876,611 vias)
+
+After iteration 0 the shorts are mostly on M5 (1,724) and M7 (1,217). The resistance-aware assignment moved
+spine wires onto M7, and the first two iterations took twice as long as route 11's.
+
+Picture of the routed top (``runs/img/top_route_12.png``, ``flow/dgb_top/layout_image.tcl`` with
+``DGB_IMAGE_ROUTING=1``): M7 covers the spine between the partition columns from the DFI band to the router.
+The placement equals route 11's, so ``runs/img/top_place_11.png`` stands for it.
+
+Sign-off
+--------
+
+``make top-signoff SIGNOFF_FLAGS="--record -j 8"`` (signoff 1.6d) from 07:29. Every group but drc, clocks,
+routing, sdc, constrained, exceptions and record had a verdict when this record was written::
+
+    PASS  size structure design bench equiv crossings coverage placement gatesim grid macros rtl mutants
+          power parasitics corners lvs
+    OPEN  electrical   7 of 13 items passed
+          slew/func/SS: 32 pins over; worst wire31375/A 0.493 ns, hold53467/Y 0.4194 ns (at most 0.32)
+          slew/func/TT: 4 pins over; slew/func/FF: 2 pins over (and the same in shift)
+    OPEN  slack        28 of 30 items passed
+          setup/func/SS: -0.11794 ns, phy_sb_rx_data[22] to g_spine[0].u_station1/u_sb_rx_buffer.out_data[22]
+          $_DFFE_PP_/D; 86 of 32178 endpoints miss, by 0.9702 ns in all
+          output_setup/func/SS: -0.020405 ns, g_spine[2].u_station1/u_dfi/reset_out_n$_DFF_P_/QN to
+          phy_sb_tx_valid[2]
+    OPEN  ir           drop/VDD 4.7551 %, drop/VSS 4.5204 % (at most 2)
+
+Worst slack in each mode and corner, from sign-off's ``timing/MODE/CORNER`` reports (ps)::
+
+    mode   corner   setup    hold
+    func   SS      -117.9    +28.5
+    func   TT       +66.1    +18.5
+    func   FF      +153.5     +7.9
+    shift  SS     +6365.1    +28.5
+
+Hold now passes at every corner. Route 11 had -11.0 ps at FF on 19 sideband inputs. Setup at SS went from
+-130.2 ps on 308 endpoints to -117.9 ps on 86 endpoints. The spine read data, the whole of route 11's miss,
+is now at -35.2 ps.
+
+Setup misses at SS, grouped by startpoint and endpoint. They come from an OpenSTA session on sign-off's
+layout, parasitics and SDC (``find_timing_paths`` for every endpoint under 0 ps)::
+
+    worst ps  endpoints  from              to
+    -117.9     3         phy_sb_rx_data    g_spine[0].u_station1 (sideband skid buffer)
+     -39.7     2         phy_sb_rx_data    g_spine[1].u_station1
+     -35.2    10         station 1         g_spine[6].u_station0 (spine read data)
+     -23.7     3         station 0         g_spine[7].u_station1 (shift input SI)
+     -22.5    10         station 1         g_spine[7].u_station0 (spine read data)
+     -20.4     1         station 1         phy_sb_tx_valid[2] (output)
+     -20.2     2         station 0         g_spine[6].u_station1 (spine write data)
+     -16.0    29         stations          u_router (link buffers)
+     -14.7    16         dfi_wrdata_en     g_spine[4].u_station0 clock gate enables
+     -10.6    11         phy_sb_tx_ready   g_spine[6].u_station1 (sideband skid buffer)
+
+Three input groups pay for hold delay at the port end. Each path report shows the cells:
+
+- ``phy_sb_rx_data[22]``: ``hold53467`` (BUFx2) at the west edge drives 50.9 fF to a BUFx12 repeater
+  84 um away. Its output slew is 419 ps and its delay 145 ps, and the repeater's input sees 493 ps, the
+  worst slew pin of the electrical item.
+- ``dfi_wrdata_en[18]``: an HB4xp67 between the port and its port buffer (106 ps at SS). The port buffer
+  feeds an OR4 whose 16 loads are the station's clock gate enables.
+- ``phy_sb_tx_ready[6]``: a BUFx2 and a BUFx4 hold buffer at the port (74 and 52 ps).
+
+The spine read data path (``g_spine[6].u_station1`` to ``u_station0``, bit 188) is 857 ps of data
+through eight BUFx12 repeaters of 61 to 75 ps each, with 17 to 35 ps of wire between them. The launch clock
+arrives at 542.3 ps and the capture clock at 461.4 ps, the early derate included.
+
+Own checks on this layout
+-------------------------
+
+- ``make top-ir``: VDD 12.32 mV (1.76%), VSS 7.99 mV (1.14%) against 2.0%, PASS.
+- ``make top-cells``::
+
+      synthesized logic             27,268    scan flops and chain buffers  13,265
+      clock tree                       858    clock gate copies                480
+      hold buffers                  21,149    repair buffers                23,769
+      port buffers                   7,983    reset distribution                10
+      total                         94,782
+
+  Route 11 had 19,281 hold buffers and 93,075 cells. The 25 ps margin at global route added 1,868
+  hold buffers.
+- ``bash scripts/flat_timing.sh`` on both levels' sign-off layouts:
+  - func, SS: setup at the top -116.3 ps (82 endpoints, TNS -941.8 ps), across the boundary +72.7 ps, inside
+    the partitions +37.7 ps. Shift mode is met.
+  - func, FF: hold at the top +2.5 ps, across the boundary +3.7 ps (route 11: -6.8 ps), inside +4.1 ps,
+    0 failing endpoints.
+  - Level skew: the partitions' registers sit -11.5 to +7.2 ps from the top's mean at SS (494.8 ps) and
+    -9.2 to -6.0 ps at FF (317.3 ps), within 47 ps. Shift mode meets hold at FF (+4.7 ps). The script ends
+    with flat_timing: FAIL on the setup at SS.
+
+- ``make top-scan-flush``: 72 chains, 63,985 flip-flops, ``SCAN PASS``.
+- ``bash scripts/xcheck.sh top channel``: four-state reset simulation, XCHECK PASS at both levels (308
+  cycles, reset low in cycles 1 to 8).
+
+Next run
+--------
+
+The three worst input groups, and the two worst slew pins, come from hold delay at the port end. The next change
+holds each long port input's own nets (over 40 um along its chain of single-load buffers) from hold repair,
+after the tree and at global route, so that the delay goes after the chain, beside the loads. It is
+written but has not reached a routed layout. The top's M6 wiring over the partitions must also keep to
+the partition's reserved bands (runs/top_late_eco_01.rst).
+
+Not run or not finished
+-----------------------
+
+- drc, clocks, routing, sdc, constrained and exceptions had not ended when this record was written. The
+  run's ``--record`` result for ``runs/signoff.csv`` is not in this commit.

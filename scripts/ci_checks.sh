@@ -67,6 +67,7 @@ step "top: early constraints" \
     --early build/dgb_top/synth.v --out build/signoff/ci_early_top
 
 step "top: lock, design, bench, coverage, mutants" finish "$function_top" build/ci/function_top.out
+step "own check: M6 band cases" make m6-bands-cases
 
 if [ "$failed" -gt 0 ]; then
     printf 'failed: %s\n' "${failures[@]}"

@@ -19,10 +19,10 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 ## Targets and results
 
 Figures come from the runs named. The partition's come from the frozen RTL of commit `2e07a34` (its RTL
-last changed in `a82bfda`). The top's latest come from commit `b55b029`, whose station RTL registers each
-data clock gate's enable a stage ahead. The latest runs are `runs/channel_route_04.rst` (flow of commit
-`ca9a315`) and `runs/top_route_11.rst` (flow and RTL of commit `b55b029`, before any timing ECO of the
-top). The partition is signed off (`SIGNOFF PASS`) on its PHY-edge budget of 534 ps. The top stays open
+last changed in `a82bfda`). The top's latest come from commit `6514ec2`, whose global route assigns layers by
+resistance; its RTL is that of `b55b029`, whose station RTL registers each data clock gate's enable a stage
+ahead. The latest runs are `runs/channel_route_04.rst` (flow of commit `ca9a315`) and
+`runs/top_route_12.rst` (flow of commit `6514ec2`, before any timing ECO of the top). The partition is signed off (`SIGNOFF PASS`) on its PHY-edge budget of 534 ps. The top stays open
 on the items listed under Status.
 
 | Target | Limit | Measured | Run |
@@ -35,10 +35,10 @@ on the items listed under Status.
 | Top timing at global route, estimated parasitics | slack >= 0 | before repair setup -86.1 ps at SS with layers by resistance (-163.5 ps without, same tree database); after all repair setup -76.3 ps (4 port inputs behind a hold buffer, no register-to-register miss), hold +24.0 ps at FF. Route 11: setup -37.7 ps, hold +9.6 ps | `runs/top_route_12.rst`, `runs/top_route_11.rst` |
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 5 iterations, 1 h 14 min on 14 threads at 44.0 GB; sign-off drc and lvs pass | `runs/top_route_11.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +63.9 ps, top -130.2 ps, shift mode met; hold at FF inside +4.1 ps, across -6.8 ps, top -20.8 ps (49 endpoints in all; -33.0 ps across on 1,729 in `top_route_10`); level skew -15.6 to +2.4 ps at SS, -16.3 to -11.4 ps at FF | `runs/top_route_11.rst` |
-| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -130.2 ps at SS (308 endpoints, station 1 to station 0 read data over up to 740 um of spine), hold -11.0 ps at FF (19, sideband inputs), 7 slew pins at SS, before any timing ECO; the gate enables of `top_route_10` (-67.3 ps) are met | `runs/top_route_11.rst` |
-| Scan shift through every chain | all 72 top chains | 72 chains, 63,969 flip-flops, on the routed database | `make top-scan-flush`, `runs/top_route_08.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 6 iterations, 2 h 33 min on 14 threads at 45.9 GB (route 11: 1 h 14 min); sign-off lvs passes | `runs/top_route_12.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +72.7 ps, top -116.3 ps (82 endpoints), shift mode met; hold at FF met: inside +4.1 ps, across +3.7 ps, top +2.5 ps (route 11: -6.8 ps across, -20.8 ps at the top); level skew -11.5 to +7.2 ps at SS, -9.2 to -6.0 ps at FF | `runs/top_route_12.rst` |
+| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -117.9 ps at SS on 86 endpoints (sideband inputs behind a hold buffer at the port end; spine read data -35.2 ps), output setup -20.4 ps; hold met at every corner (+7.9 ps at FF); 32 slew pins at SS; before any timing ECO. Route 11: setup -130.2 ps on 308 endpoints, hold -11.0 ps | `runs/top_route_12.rst` |
+| Scan shift through every chain | all 72 top chains | 72 chains, 63,985 flip-flops, on the routed database; four-state reset simulation passes at both levels | `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_route_12.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
@@ -50,7 +50,7 @@ on the items listed under Status.
 | SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_08.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.75% VDD, 1.14% VSS with each partition's current along its supply pins (`make top-ir`), 4.76% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_route_11.rst` |
+| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.76% VDD, 1.14% VSS with each partition's current along its supply pins (`make top-ir`), 4.76% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_route_12.rst` |
 | Partition clock slew at TT | <= 60 ps | 36.1 ps after the timing ECO splits every leaf over 60 um (61.89 ps in `runs/top_route_09.rst`) | `runs/channel_route_04.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
@@ -121,36 +121,39 @@ Closed:
   (1.68% on VDD).
 
 Open (each in `signoff/pending` with its figure):
-- Top, routed in `runs/top_route_11.rst` and signed off in full (drc and lvs pass), before any timing
-  ECO. Setup -130.2 ps at SS (308 endpoints): the read data from station 1 to station 0 of channels 6
-  and 7 crosses up to 740 um of spine through nine repeaters. The flow's parasitic estimate puts that
-  path at +6.2 ps, since the extracted loads of these parallel 256-bit buses are up to 1.6 times the
-  estimate. On the routed partition the extracted wire capacitance reads 0.95 times the estimate from the
-  routed lengths, so the layer values stay (`runs/top_route_12.rst`). The global route now assigns layers
-  by resistance for the worst 20% of nets: on the same tree database setup before repair read -86.1 ps
-  against -163.5 ps with route 11's flow, M7 rose from 17.0% to 22.2% of its capacity, and setup repair
-  ended at +2.0 ps on the route's parasitics, at 1 h 26 min of route run time against 21 min. After the
-  hold repair (25 ps margin, 2,147 buffers) the step ends at -76.3 ps on 4 port inputs (route 11: -37.7 ps
-  on 62 endpoints), where a hold buffer at the port end drives a sideband wire across the partition, and
-  at +24.0 ps hold at FF. That layout has not yet been routed in detail or signed off. Hold -11.0 ps at FF (19 endpoints, sideband inputs into station 1), and 7 slew pins at SS
-  (100 in `top_route_10`). The gate enables that failed in `top_route_10` are met since the RTL change of
-  `b55b029`.
+- Top, routed in `runs/top_route_12.rst` and signed off before any timing ECO. The global route assigns
+  layers by resistance for the worst 20% of nets and repairs hold with 25 ps of margin. On the same tree
+  database, setup before repair read -86.1 ps, against -163.5 ps with route 11's flow. Detailed routing
+  then took 2 h 33 min, against 1 h 14 min.
+  - Sign-off: hold passes at every corner (+7.9 ps at FF; route 11: -11.0 ps).
+  - Setup at SS is -117.9 ps on 86 endpoints (route 11: -130.2 ps on 308). The worst are sideband and
+    `dfi_wrdata_en` inputs whose hold delay stands at the port end; `phy_sb_rx_data[22]`'s BUFx2 hold
+    buffer drives 50.9 fF across the partition with 419 ps of slew.
+  - The spine read data, route 11's whole miss, is at -35.2 ps; the router links are at -16.0 ps.
+  - Output setup is -20.4 ps at `phy_sb_tx_valid[2]`.
+  - 32 pins are over the slew limit at SS.
+  - The next flow change holds each long port input's own nets from hold repair, so that its delay goes
+    beside the loads. It is written but has not reached a routed layout.
 - The timing ECO on the routed top (`flow/dgb_top/timing_eco.tcl`, class 6) has had two tries
   (`runs/top_eco_01.rst`). The first ran out of memory in the router. The second ended with 132
   violations after a restart of the whole route. Its third form, which routes again the nets of every
   cell within 5 um of a changed one, has not run. `TOP_TIMING_ECO` stays 0.
-- Top IR drop in sign-off 4.76% and 4.52% against 2%, open as a tool item (`make top-ir` stands in:
-  1.75% and 1.14%).
-- Flat timing across both levels (`runs/top_route_11.rst`): setup -130.2 ps at the top. Hold at FF is
-  -20.8 ps at the top's sideband inputs and -6.8 ps across the boundary (`dfi_retry_stall`), down from
-  -33.0 ps on 1,729 endpoints since the top derates the partition's view arcs by 0.85 on the early side.
-  The level skew is within 47 ps at SS and FF.
-- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_02.rst`) now repairs in
-  up to three rounds and meets setup (+12.0 ps at SS) and hold (+5.1 ps at FF) on the flow's extraction.
-  Run through make from an empty build folder, the stage repeats those figures, and its sign-off gives
-  `SIGNOFF PASS dgb_channel_eco` (29 passed, drc, lvs, routing, slack and frozen among them). The top with the ECO'd partition
-  (`make top-eco`, `flow/top_eco.mk`) has not yet run on the current databases, and release 1.0 is not
-  made.
+- Top IR drop in sign-off 4.76% and 4.52% against 2%, open as a tool item and tried again on
+  `runs/top_route_12.rst` with signoff 1.6d (`make top-ir` stands in: 1.76% and 1.14%).
+- Flat timing across both levels (`runs/top_route_12.rst`): setup -116.3 ps at the top on the port
+  inputs and spine paths above. Hold at FF is met everywhere: +2.5 ps at the top, +3.7 ps across the
+  boundary (route 11: -6.8 ps) and +4.1 ps inside. The level skew is within 47 ps at SS and FF.
+- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_02.rst`) repairs in up to
+  three rounds and meets setup (+12.0 ps at SS) and hold (+5.1 ps at FF) on the flow's extraction. Its
+  sign-off gives `SIGNOFF PASS dgb_channel_eco` (29 passed, drc, lvs, routing, slack and frozen among
+  them).
+- The top with the ECO'd partition (`make top-eco`, `runs/top_late_eco_01.rst`) relinks the eight
+  instances, and the new views call for no timing stage. Sign-off without drc fails lvs on 4 shorts. In
+  each, a sideband wire of the top crosses a partition on an M6 track outside the reserved bands, and the
+  ECO's reroute put a partition wire on that track. The top's router takes any M6 track that the frozen
+  partition left free: 979 of its 1,691 M6 segments over the partitions lie outside the bands (`make top-m6-bands`). The top
+  must keep to the bands and be routed again. Hand-off from the ECO'd databases and release 1.0 wait for
+  that.
 
 ## Known weaknesses
 
@@ -189,7 +192,7 @@ Open (each in `signoff/pending` with its figure):
 - The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
   timing ECO its worst hold slack is +2.6 ps alone and +4.1 ps inside the partitions in flat timing
   (`runs/top_route_10.rst`).
-- The top has 19,281 hold buffers (`runs/top_route_11.rst`; 11,361 in `top_route_10`), mostly on port
+- The top has 21,149 hold buffers (`runs/top_route_12.rst`; 19,281 in `top_route_11`), mostly on port
   inputs and on the boundary paths that the early derate of the partition's arcs now shows.
 - The clock's pads are balanced on placement parasitics only. On the global route the top's taps read 10
   to 30 ps later than the partitions at SS; rebalancing them inside the incremental route stopped with
@@ -246,6 +249,7 @@ Other targets:
 | `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
 | `make top-cells` | the routed top's own cells by the flow step that made them, against its synthesized netlist |
 | `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins |
+| `make top-m6-bands` | the top's M6 wires over the partitions, in and outside the partition's reserved M6 bands, from sign-off's exported DEF; `make m6-bands-cases` runs its two written cases |
 
 `make handoff` gathers or writes the views for chip integration into `build/handoff/dgb_channel/` and
 `build/handoff/dgb_top/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the netlist,
