@@ -92,8 +92,19 @@ again for the first, and the ECO'd top then relinked.
 Flat timing
 -----------
 
-``make top-eco-flat-timing`` on the two ECO'd sign-off layouts: see the figures added below when the run
-has ended.
+``make top-eco-flat-timing`` on the two ECO'd sign-off layouts (extracted parasitics of each level):
+
+- func, SS: setup at the top -115.8 ps (80 endpoints, TNS -929.4 ps, the port inputs and spine paths of
+  runs/top_route_12.rst), across the boundary +73.0 ps, inside the partitions +19.7 ps (the ECO'd partition:
+  ``u_regs.cfg_wr_shift`` into the write encoder). Shift mode is met.
+- func, FF: hold met, +3.1 ps across the boundary (``dfi_rddata[255]`` of channel 6 into station 1), +5.1 ps
+  inside, 0 failing endpoints.
+- Level skew: -10.9 to +7.8 ps at SS, -8.8 to -5.6 ps at FF, within 47 ps.
+
+The script ends with flat_timing: FAIL, on the setup at the top.
+
+Sign-off groups that ended after the above: ``ir`` FAIL on the analysis of the 'tool:' row (drop/VDD
+4.7709%, drop/VSS 4.5354%; the closed top read 4.7551% and 4.5204%).
 
 Not run
 -------

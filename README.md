@@ -35,7 +35,7 @@ on the items listed under Status.
 | Top timing at global route, estimated parasitics | slack >= 0 | before repair setup -86.1 ps at SS with layers by resistance (-163.5 ps without, same tree database); after all repair setup -76.3 ps (4 port inputs behind a hold buffer, no register-to-register miss), hold +24.0 ps at FF. Route 11: setup -37.7 ps, hold +9.6 ps | `runs/top_route_12.rst`, `runs/top_route_11.rst` |
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 6 iterations, 2 h 33 min on 14 threads at 45.9 GB (route 11: 1 h 14 min); sign-off lvs passes | `runs/top_route_12.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 6 iterations, 2 h 33 min on 14 threads at 45.9 GB (route 11: 1 h 14 min); sign-off drc and lvs pass | `runs/top_route_12.rst` |
 | Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +72.7 ps, top -116.3 ps (82 endpoints), shift mode met; hold at FF met: inside +4.1 ps, across +3.7 ps, top +2.5 ps (route 11: -6.8 ps across, -20.8 ps at the top); level skew -11.5 to +7.2 ps at SS, -9.2 to -6.0 ps at FF | `runs/top_route_12.rst` |
 | Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -117.9 ps at SS on 86 endpoints (sideband inputs behind a hold buffer at the port end; spine read data -35.2 ps), output setup -20.4 ps; hold met at every corner (+7.9 ps at FF); 32 slew pins at SS; before any timing ECO. Route 11: setup -130.2 ps on 308 endpoints, hold -11.0 ps | `runs/top_route_12.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,985 flip-flops, on the routed database; four-state reset simulation passes at both levels | `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_route_12.rst` |
