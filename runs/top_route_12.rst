@@ -106,8 +106,7 @@ The placement equals route 11's, so ``runs/img/top_place_11.png`` stands for it.
 Sign-off
 --------
 
-``make top-signoff SIGNOFF_FLAGS="--record -j 8"`` (signoff 1.6d) from 07:29. Every group but routing and
-record had a verdict when this record was written::
+``make top-signoff SIGNOFF_FLAGS="--record -j 8"`` (signoff 1.6d) from 07:29. Its groups::
 
     PASS  size structure design bench equiv crossings coverage placement gatesim grid macros rtl mutants
           power parasitics corners lvs drc exceptions clocks constrained sdc
@@ -201,5 +200,7 @@ the partition's reserved bands (runs/top_late_eco_01.rst).
 Not run or not finished
 -----------------------
 
-- The routing group and the run's verdict had not ended when this record was written, and the run's
-  ``--record`` result for ``runs/signoff.csv`` is not in this commit.
+- Nothing. The sign-off run ended (11,600 s) with routing PASS (6 of 6) and
+  ``SIGNOFF OPEN dgb_top (not signed off): 26 passed; open: ir, slack, electrical``. ``--record`` wrote
+  19 figures to ``runs/signoff.csv``: setup -0.117945 ns, hold +0.007857 ns, cell area 15,577 um2, wire
+  2.76572e+06 um, power 439.182 mW.
