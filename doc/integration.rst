@@ -232,9 +232,9 @@ sampled 0 and edge r the first at which it is sampled 1 again:
 #. The reset reaches every partition through both stations in the same cycle,
    and each partition registers it once more at its pin.
 #. After release, ``cfg_req_ready`` and ``phy_sb_rx_ready`` rise in cycle
-   r + 2. Each channel keeps its stall at 1 for 64 cycles counted at the
-   partition, so that read bursts from before the reset are discarded. The
-   controller's read round trip must be shorter than that.
+   r + 2. Each channel keeps its stall at 1 for the time that ``interface.rst``
+   gives under *rst_n*, so that read bursts from before the reset are
+   discarded. The controller's read round trip must be shorter than that.
 
 Each channel also has a datapath reset of its own (register ``DP_RESET``),
 which is specified in ``interface.rst``. The retry RAMs keep their contents over

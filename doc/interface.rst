@@ -44,7 +44,8 @@ DRAM pin. Exactly four zeros is not inverted. With ``CTRL.WR_DBI_EN`` at 0 the
 data is sent as it is and both DBI lanes are all ones.
 
 On reads, a byte whose DBI pin is 0 is inverted back. With ``CTRL.RD_DBI_EN``
-at 0 the DBI lanes are ignored.
+at 0 the data is not decoded, but the read CRC still covers the DBI pins as
+they arrive.
 
 CRC-8
 ~~~~~
@@ -184,7 +185,15 @@ pins, the partition learns of a transfer one cycle after it. It therefore
 shows ``cfg_req_ready`` at most every second cycle, and shows
 ``cfg_rsp_valid`` for one cycle and again every second cycle until the word
 is taken. A word still moves only in a cycle in which valid and ready are
-both 1, so a receiver that counts such cycles sees every word once.
+both 1, so a receiver that counts such cycles sees every word once. A receiver
+must hold ``cfg_rsp_ready`` at 1 for two cycles in a row, or until the word
+moves, to be sure of taking it. Of a header the partition reads only bit 31
+and the address in bits 7:0, and it ignores the target field.
+
+Let edge ``p`` be the first at which the partition samples ``rst_n`` 0 at its
+pin, and edge ``q`` the first after it at which it samples 1. A request word
+that moves at edge ``p`` or ``p + 1`` is lost without a response, and
+``cfg_req_ready`` and ``cfg_rsp_valid`` are 0 in cycles ``p + 1`` to ``q``.
 
 Timing between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,10 +271,10 @@ a replay. The outcome reaches the controller as the stall: a burst whose EDC
 mismatched shows the stall at the port ``EDC_LAT + 8`` cycles at most after
 its mark, the cycle in which its UI 0 left at ``phy_wrdata``. The hold-off
 therefore counts from every mark of ``dfi_wrdata_sent``, whether of a new
-burst or of one sent again. The stall of a replay falls as soon as the replay
-has sent its newest slot, while the EDC of the bursts that it sent is still
-due ``EDC_LAT`` cycles later, so reads timed from the fall of the stall would
-meet that EDC on the lanes.
+burst or of one sent again. The stall of a replay is 0 at the top port from
+the cycle of the replay's last mark, unless another reason holds it, while the
+EDC of the bursts that it sent is still due ``EDC_LAT`` cycles later, so reads
+timed from the fall of the stall would meet that EDC on the lanes.
 
 Write EDC check and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +283,9 @@ When ``CTRL.EDC_CHECK_EN`` is 1, each burst's four expected codes and its slot
 are queued when its UI 0 leaves at ``phy_wrdata``. In cycle ``t + EDC_LAT``
 (``t`` as in the timing above) and the next, the EDC words are captured,
 aligned by the slips of lanes 18 and 19 and compared. ``EDC_LAT`` may be 1 to
-31. A burst passes when all four codes match.
+31. A burst passes when all four codes match. With ``EDC_CHECK_EN`` at 0 when
+its UI 0 leaves, a burst is neither compared nor checked for a collision, and
+it counts as passed in the cycle in which its check would have been decided.
 
 Because the DRAM can attribute EDC one burst late, a mismatch is not taken to
 say which of the last bursts was corrupted. A mismatch against the oldest
@@ -395,8 +406,11 @@ requests nothing, any other value sets ``STATUS.RD_EN_ERROR`` and requests
 nothing.
 
 Each partition counts read enables that have arrived and are not yet matched by
-a burst. A burst from the PHY is matched to the oldest of them. A burst that
-arrives while the count is 0 is discarded and sets ``STATUS.READ_UNMATCHED``.
+a burst. A burst from the PHY is matched to the oldest of them when it
+reaches the alignment FIFO, at edge ``v + 6`` for a first word at
+``phy_rddata`` in cycle ``v``, which is the edge at which a pop would deliver
+it. A burst that arrives while the count is 0 is discarded and sets
+``STATUS.READ_UNMATCHED``.
 
 The burst is aligned by the lane slips, its four CRC codes are checked
 (``CTRL.RD_CRC_EN``), it is decoded (``CTRL.RD_DBI_EN``), and it enters the
@@ -447,9 +461,10 @@ lost with the router's state and gets no response.
 
 After release, each channel keeps its stall at 1 for 64 cycles, counted at the
 partition, so that read bursts still in flight from before the reset are
-discarded. The controller's read round trip, from ``dfi_rddata_en`` at the top
-port to the last word of its burst at ``phy_rddata``, must be shorter than
-that.
+discarded. At the top port the stall is 1 up to cycle ``r + 66`` and falls in
+cycle ``r + 67``, unless another reason holds it. The controller's read round
+trip, from ``dfi_rddata_en`` at the top port to the last word of its burst at
+``phy_rddata``, must be shorter than that.
 ``cfg_req_ready`` and ``phy_sb_rx_ready`` rise in cycle ``r + 2``, with ``r`` the
 release edge as above.
 
@@ -462,11 +477,17 @@ and nothing else:
 #. The stall is raised.
 #. The sequence waits ``DRAIN`` cycles, which must cover the stations, the
    honour window and the write pipeline (at least 16).
-#. It waits until no read enable is outstanding, or 255 cycles, after which it
-   sets ``STATUS.READ_DRAIN_TIMEOUT`` and goes on.
+#. It waits until every read enable accepted has had its pop (its burst
+   delivered, or an underflow), or 255 cycles, after which it sets
+   ``STATUS.READ_DRAIN_TIMEOUT`` and goes on. A burst that never comes
+   underflows at its pop, so only read enables sent against the stall can
+   hold the wait until it times out.
 #. The datapath is held in reset for two cycles. The slot number and history
    restart at 0.
 #. Two cycles after release the stall falls.
+
+When every read enable has already had its pop at step 3, the stall is 1 at
+the port for ``DRAIN + 5`` cycles.
 
 Every burst accepted before the stall reached the controller is sent to the
 PHY before the reset, and every read enable accepted before it gets its burst
@@ -513,12 +534,14 @@ Target       Destination
 17 to 31     none: the response is 0xFFFFFFFF
 ===========  =================================================
 
-The response to a write is 0x00000000, and to a read the register's value.
-Reads of unused addresses return 0, and writes to them are ignored. For a
-sideband target the router sends the header and data word on ``phy_sb_tx``
-unchanged and returns the one word that the PHY answers on ``phy_sb_rx``. The
-router waits for that word without a time limit, so a PHY that never answers
-blocks the configuration link.
+A write to a register (targets 0 to 7 and 16) is answered 0x00000000, and a
+read with the register's value. A request to targets 17 to 31, read or write,
+is answered 0xFFFFFFFF once its last word has moved. Reads of unused addresses
+return 0, and writes to them are ignored. For a sideband target, read or
+write, the router sends the header and data word on ``phy_sb_tx`` unchanged
+and returns the one word that the PHY answers on ``phy_sb_rx``. The router
+waits for that word without a time limit, so a PHY that never answers blocks
+the configuration link.
 
 Router registers (target 16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,7 +594,9 @@ STATUS bits: 0 RETIRED, 1 FIFO_OVERFLOW, 2 FIFO_UNDERFLOW, 3 READ_UNMATCHED,
 
 A setting changed while traffic flows takes effect from the next burst, with
 no guarantee for the bursts in flight. Change ``WR_SHIFT``, ``EDC_LAT``,
-``RD_LAT`` and the slips only while the channel is idle.
+``RD_LAT`` and the slips only while the channel is idle, which it is once every
+burst sent has passed its EDC check or been retired, every read enable sent
+has had its pop, and the stall is 0.
 
 Scan
 ----
@@ -604,7 +629,8 @@ shift pulse, leaves one cycle idle and then pulses once, and the unload raises
 
 No timing check covers such a change. Each mode of sign-off holds both inputs
 at a constant, the partition's implementation gives ``scan_en`` two core clock
-cycles from its pin, and the top's implementation leaves both out of setup
-timing, so the idle cycle is what gives ``scan_en`` time to reach every
-register across the die. The scan flush testbench checks the rule at every
-pulse and fails on a pulse at the first clock edge after a change.
+cycles from its pin, and the top's implementation gives ``scan_en`` and
+``test_mode`` ten cycles from its ports, so the idle cycle is what gives
+``scan_en`` time to reach every register across the die. The scan flush
+testbench checks the rule at every pulse and fails on a pulse at the first
+clock edge after a change.
