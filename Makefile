@@ -8,6 +8,7 @@ BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir top-m6-bands m6-bands-cases
+.PHONY: xcheck eco-xcheck top-eco-scan-flush eco-targets top-eco-ir flat-timing-cases
 
 all: signoff
 
@@ -31,14 +32,15 @@ bench:
 # four-state reset simulation, scan flush through the top's chains, flat timing across the levels with the
 # clock skew between them, each level's cell count, threshold voltage shares and utilization, and the top's
 # IR drop with each partition's current spread along its supply pins, and the top's M6 wires over the partitions
-# kept to their reserved bands. Then the late ECO of the partition,
-# the top with the ECO'd partition, sign-off of both and flat timing across them.
+# kept to their reserved bands. Then the late ECO of the partition, the top with the ECO'd partition,
+# sign-off of both, and the same own checks on the ECO'd design and its patched RTL.
 # Every step runs, and the target fails if any of them did.
 signoff:
 	$(MAKE) channel-views
 	status=0; \
 	$(MAKE) -k channel-signoff top-signoff || status=1; \
-	bash scripts/xcheck.sh top channel || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) top-scan-flush || status=1; \
 	bash scripts/flat_timing.sh || status=1; \
 	$(MAKE) targets || status=1; \
@@ -46,9 +48,22 @@ signoff:
 	$(MAKE) top-m6-bands || status=1; \
 	$(MAKE) -k channel-late-eco channel-eco-signoff channel-eco-views top-eco top-eco-signoff || status=1; \
 	$(MAKE) top-eco-flat-timing || status=1; \
+	$(MAKE) top-eco-scan-flush || status=1; \
+	$(MAKE) eco-targets || status=1; \
+	$(MAKE) top-eco-ir || status=1; \
 	$(MAKE) top-m6-bands M6_BANDS_DEF=build/signoff/dgb_top_eco/layout/final.def \
 	  M6_BANDS_LEF=build/dgb_channel_eco/views/dgb_channel.lef || status=1; \
 	exit $$status
+
+# four-state reset simulation at both levels, on the frozen RTL or on XCHECK_RTL
+XCHECK_RTL ?= rtl
+XCHECK_WORK ?= $(BUILD)/verif/xcheck
+xcheck:
+	bash scripts/xcheck.sh --rtl $(XCHECK_RTL) --work $(XCHECK_WORK) top channel
+
+# the same on the delivered RTL, the frozen one with the patches in eco/
+eco-xcheck: eco-source
+	$(MAKE) xcheck XCHECK_RTL=$(ECO_SRC_DIR)/rtl XCHECK_WORK=$(BUILD)/verif/xcheck_eco
 
 # size targets of each level's placed and final database
 TARGET_DBS ?= build/dgb_top/placed.odb build/dgb_top/final.odb \
@@ -61,6 +76,10 @@ targets:
 	done; \
 	exit $$status
 
+# the same on the final databases of the ECO'd partition and of the top with it
+eco-targets:
+	$(MAKE) targets TARGET_DBS="$(ECO_RESULTS)/6_final.odb $(TOP_ECO_DIR)/final.odb"
+
 # the routed top's own cells by the flow step that made them, against its synthesized netlist
 TOP_CELLS_DB ?= build/dgb_top/final.odb
 TOP_CELLS_SYNTH ?= build/dgb_top/synth.v
@@ -70,16 +89,27 @@ top-cells:
 	  exit $${PIPESTATUS[0]}
 
 # static IR drop of the top with each partition's current spread along its supply pins, at the power of the
-# partition's sign-off run and the top's limit; TOP_IR_CASE=tests/cases/FILE.tcl changes the inputs
+# partition's sign-off run (its name in runs/signoff.csv) and the top's limit; TOP_IR_CASE=tests/cases/FILE.tcl
+# changes the inputs
 TOP_IR_DB ?= build/dgb_top/final.odb
+TOP_IR_CHANNEL_LIB ?= build/dgb_channel/views/dgb_channel_slow.lib
+TOP_IR_CHANNEL_RUN ?= dgb_channel
+TOP_IR_WORK ?= $(BUILD)/verif/top_ir
 top-ir:
-	mkdir -p $(BUILD)/verif/top_ir
-	DGB_IR_DB=$(TOP_IR_DB) DGB_IR_CHANNEL_LIB=build/dgb_channel/views/dgb_channel_slow.lib DGB_IR_OUT=$(BUILD)/verif/top_ir \
-	  DGB_IR_CHANNEL_MW=$$(awk -F, '$$1 == "dgb_channel" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv) \
+	mkdir -p $(TOP_IR_WORK)
+	power=$$(awk -F, '$$1 == "$(TOP_IR_CHANNEL_RUN)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv); \
+	[ -n "$$power" ] || { echo "top-ir: runs/signoff.csv has no power_mw of $(TOP_IR_CHANNEL_RUN)"; exit 1; }; \
+	echo "top-ir: $(TOP_IR_DB), partition $(TOP_IR_CHANNEL_LIB) at $$power mW"; \
+	DGB_IR_DB=$(TOP_IR_DB) DGB_IR_CHANNEL_LIB=$(TOP_IR_CHANNEL_LIB) DGB_IR_OUT=$(TOP_IR_WORK) DGB_IR_CHANNEL_MW=$$power \
 	  DGB_IR_LIMIT=$$(sed -n 's/^ir_drop_pct = //p' signoff/dgb_top.limits.toml) \
 	  $(if $(TOP_IR_CASE),DGB_IR_CASE=$(abspath $(TOP_IR_CASE))) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/top_ir.tcl 2>&1 | grep '^TOP_IR\|rror'; \
 	  exit $${PIPESTATUS[0]}
+
+# the same on the top with the ECO'd partition, at that partition's views and power
+top-eco-ir:
+	$(MAKE) top-ir TOP_IR_DB=$(TOP_ECO_DIR)/final.odb TOP_IR_CHANNEL_LIB=$(CHANNEL_ECO_VIEWS)/dgb_channel_slow.lib \
+	  TOP_IR_CHANNEL_RUN=dgb_channel_eco TOP_IR_WORK=$(BUILD)/verif/top_ir_eco
 
 # top wires on M6 over the partitions stay in the partition's reserved bands (sign-off's exported DEF)
 M6_BANDS_DEF ?= build/signoff/dgb_top/layout/final.def
@@ -98,8 +128,25 @@ early: channel-early top-early
 # scan shift through the top's 72 chains, with the partition netlist linked
 TOP_SCAN_DB ?= build/dgb_top/final.odb
 TOP_SCAN_PARTITION ?= build/dgb_channel/results/asap7/dgb_channel/timing_eco/6_final.v
+TOP_SCAN_WORK ?= $(BUILD)/verif/scan_top
 top-scan-flush:
-	SCAN_FLUSH_WORK=$(BUILD)/verif/scan_top bash scripts/scan_flush.sh $(TOP_SCAN_DB) dgb_top $(TOP_SCAN_PARTITION)
+	SCAN_FLUSH_WORK=$(TOP_SCAN_WORK) bash scripts/scan_flush.sh $(TOP_SCAN_DB) dgb_top $(TOP_SCAN_PARTITION)
+
+# the same through the top with the ECO'd partition, whose chains the ECO lengthened by hand
+top-eco-scan-flush:
+	$(MAKE) top-scan-flush TOP_SCAN_DB=$(TOP_ECO_DIR)/final.odb TOP_SCAN_PARTITION=$(ECO_RESULTS)/6_final.v \
+	  TOP_SCAN_WORK=$(BUILD)/verif/scan_top_eco
+
+# flat timing on its written cases, each of which must fail the figures that it names; by default on each
+# level's most advanced view, or on FLAT_CASES_CHANNEL and FLAT_CASES_TOP
+flat-timing-cases:
+	status=0; \
+	for file in tests/cases/flat_timing_*.tcl; do \
+	  bash scripts/flat_timing.sh --case $$file --work $(BUILD)/verif/flat_timing_cases \
+	    $(if $(FLAT_CASES_CHANNEL),--channel $(FLAT_CASES_CHANNEL)) $(if $(FLAT_CASES_TOP),--top $(FLAT_CASES_TOP)) \
+	    || status=1; \
+	done; \
+	exit $$status
 
 # what CI runs on every landing
 test ci:

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Flat timing of dgb_top and its partitions in OpenSTA: setup at the slow corner, hold at the fast one
+# Flat timing of dgb_top and its partitions in OpenSTA: setup at SS, hold at SS and FF
 set -u
 cd "$(dirname "$0")/.."
 
 usage="usage: scripts/flat_timing.sh [--corner slow|fast] [--channel VIEW] [--top VIEW] [--case tests/cases/CASE.tcl] [--work DIR]
 VIEW is a netlist (.v) or a database (.odb); by default each level's most advanced one under build/
-DIR holds the logs and derived netlists, by default build/verif/flat_timing"
+DIR holds the logs and derived netlists, by default build/verif/flat_timing
+A case is sourced after the constraints and names each figure that it must fail (# fails: func SS setup inside)."
 work=build/verif/flat_timing
 corners=(slow fast)
 channel=""
@@ -75,9 +76,21 @@ if [ -z "$channel" ] || [ -z "$top" ]; then
   exit 2
 fi
 
+# A case names the figures that it must fail
+failing_figures=""
+if [ -n "$case_file" ]; then
+  failing_figures=$(sed -n 's/^# fails: *//p' "$case_file")
+  if [ -z "$failing_figures" ]; then
+    echo "flat_timing: $case_file names no figure that it must fail" >&2
+    exit 2
+  fi
+fi
+
 status=0
+logs=()
 for corner in "${corners[@]}"; do
   corner_name=$([ "$corner" = slow ] && echo SS || echo FF)
+  checks=$([ "$corner" = slow ] && echo "setup hold" || echo "hold")
   libs=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${corner_name}_nldm_2[12]*.lib* \
     "$platform"/lib/NLDM/fakeregfile_64x64.lib | tr '\n' ' ')
   prepare channel "$channel" "$corner" || exit 2
@@ -87,30 +100,49 @@ for corner in "${corners[@]}"; do
   prepare top "$top" "$corner" || exit 2
   export FLAT_TOP_NETLIST=$netlist FLAT_TOP_SPEF=$spef
   echo "flat_timing dgb_top: $top ($source_note)"
-  export FLAT_CLOCK_TREE=$((channel_tree && tree)) FLAT_CORNER=$corner FLAT_LIBS=$libs
+  export FLAT_CLOCK_TREE=$((channel_tree && tree)) FLAT_CORNER=$corner_name FLAT_CHECKS=$checks FLAT_LIBS=$libs
   [ "$FLAT_CLOCK_TREE" = 1 ] || echo "flat_timing: ideal clock, since a level has no clock tree yet"
   [ -z "$case_file" ] || export FLAT_CASE=$case_file
 
   for mode in func shift; do
-    log=$work/${mode}_$corner.log
+    log=$work/${mode}_$corner${case_file:+_$(basename "$case_file" .tcl)}.log
+    logs+=("$log")
     FLAT_MODE=$mode sta -threads 2 -no_init -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1
-    if ! grep -q "^FLAT $mode $corner .* inside" "$log"; then
-      grep -m5 -i "error" "$log"
-      echo "flat_timing $mode $corner: no result in $log"
+    grep '^FLAT' "$log"
+
+    # Every figure of the run must carry a verdict
+    for check in $checks; do
+      for group in top crossing inside; do
+        if ! grep -Eq "^FLAT $mode $corner_name $check $group: .*, (PASS|FAIL)$" "$log"; then
+          grep -m5 -i "error" "$log"
+          echo "flat_timing $mode $corner_name $check $group: no result in $log"
+          exit 2
+        fi
+      done
+    done
+    if [ "$mode" = func ] && [ "$FLAT_CLOCK_TREE" = 1 ] && \
+        [ "$(grep -Ec "^FLAT func $corner_name level skew .*, (PASS|FAIL)$" "$log")" -ne 8 ]; then
+      echo "flat_timing func $corner_name: no level skew for each of the eight partitions in $log"
       exit 2
     fi
-    grep '^FLAT' "$log"
-    if grep -q '^FLAT .*: slack -' "$log"; then
+    if grep -q '^FLAT .*, FAIL$' "$log"; then
       status=1
     fi
   done
 done
 
-# A case must fail on slack
+# A case must fail each figure that it names
 if [ -n "$case_file" ]; then
-  [ $status -eq 1 ] && { echo "flat_timing case $case_file: failed as expected"; exit 0; }
-  echo "flat_timing case $case_file: met timing, but it should fail"
-  exit 1
+  missed=0
+  while read -r figure; do
+    if grep -hq "^FLAT $figure: .*, FAIL$" "${logs[@]}"; then
+      echo "flat_timing case $case_file: $figure fails, as it must"
+    else
+      echo "flat_timing case $case_file: $figure does not fail"
+      missed=1
+    fi
+  done <<< "$failing_figures"
+  exit $missed
 fi
 echo "flat_timing: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
 exit $status

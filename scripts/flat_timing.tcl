@@ -39,42 +39,62 @@ if {[info exists ::env(FLAT_CASE)]} {
   source $::env(FLAT_CASE)
 }
 
-# Setup at the slow corner, hold at the fast one
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-set delay [expr {$corner eq "slow" ? "max" : "min"}]
-set fields {-fields {slew capacitance fanout} -digits 1 -format full_clock_expanded}
-
+# Worst path of one group, with its verdict
 proc worst {label paths} {
   if {[llength $paths] == 0} {
-    puts "FLAT $label: no constrained path"
+    puts "FLAT $label: no constrained path, FAIL"
     return
   }
   set path [lindex $paths 0]
   set slack [sta::format_time [$path slack] 1]
   set from [get_full_name [get_property $path startpoint]]
   set to [get_full_name [get_property $path endpoint]]
-  puts "FLAT $label: slack $slack ps from $from to $to"
+  puts "FLAT $label: slack $slack ps from $from to $to, [expr {[$path slack] < 0 ? {FAIL} : {PASS}}]"
 }
 
-# Worst path anywhere, across a partition boundary and inside a partition
+# Groups of paths
+# A path at the top starts and ends at the top's own registers or ports, one across the boundary passes a
+# partition pin, and one inside the partitions starts and ends at partition registers. Cells are taken at
+# the leaves, since a synthesized top keeps its stations as modules. The clock port stays out of the top's
+# startpoints, since -from a clock source takes every path that the clock launches.
 set boundary {}
 foreach pin [get_pins -of_objects $partitions] {
   if {[get_name $pin] ne "clk"} {
     lappend boundary $pin
   }
 }
-set inside [get_cells [lmap name $partition_names { string cat $name /* }]]
+set top_cells {}
+set inside {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[lindex [split [get_full_name $cell] /] 0] in $partition_names} {
+    lappend inside $cell
+  } else {
+    lappend top_cells $cell
+  }
+}
+set top_starts [concat [all_inputs -no_clocks] $top_cells]
+set top_ends [concat [all_outputs] $top_cells]
 
-worst "$mode $corner $check worst" [find_timing_paths -path_delay $delay]
-worst "$mode $corner $check crossing" [find_timing_paths -path_delay $delay -through $boundary]
-worst "$mode $corner $check inside" [find_timing_paths -path_delay $delay -from $inside -to $inside]
-puts "FLAT $mode $corner $check total negative slack [format %.1f [total_negative_slack -$delay]] ps"
-puts "FLAT $mode $corner $check failing endpoints [llength [find_timing_paths -path_delay $delay -slack_max -0.0 -group_path_count 100000 -endpoint_path_count 1]]"
+# Setup at SS, hold at SS and FF
+set fields {-fields {slew capacitance fanout} -digits 1 -format full_clock_expanded}
+foreach check $::env(FLAT_CHECKS) {
+  set delay [dict get {setup max hold min} $check]
+  set label "$mode $corner $check"
 
-puts "\nWorst paths across a partition boundary"
-report_checks -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 {*}$fields
-puts "\nWorst path inside a partition"
-report_checks -path_delay $delay -from $inside -to $inside {*}$fields
+  worst "$label top" [find_timing_paths -path_delay $delay -from $top_starts -to $top_ends -sort_by_slack]
+  worst "$label crossing" [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack]
+  worst "$label inside" [find_timing_paths -path_delay $delay -from $inside -to $inside -sort_by_slack]
+  set failing [find_timing_paths -path_delay $delay -slack_max -0.0 -group_path_count 100000 -endpoint_path_count 1]
+  puts [format "FLAT %s: total negative slack %.1f ps on %d endpoints" $label \
+    [total_negative_slack -$delay] [llength $failing]]
+
+  puts "\n$label: worst path at the top"
+  report_checks -path_delay $delay -from $top_starts -to $top_ends {*}$fields
+  puts "\n$label: worst paths across a partition boundary"
+  report_checks -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 {*}$fields
+  puts "\n$label: worst path inside a partition"
+  report_checks -path_delay $delay -from $inside -to $inside {*}$fields
+}
 
 # Clock skew between the levels
 # The top's tree leads each partition's clock pin by the partition's own insertion delay, so that its
@@ -103,7 +123,8 @@ if {$::clock_tree_built && $mode eq "func"} {
   foreach name $partition_names {
     set times $partition_times($name)
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $top_mean}]
-    puts [format "FLAT %s %s level skew %s: slack %.1f ps, its %d registers %+.1f ps from the top's mean" \
-      $mode $corner $name [expr {$limit - abs($offset)}] [llength $times] $offset]
+    set slack [expr {$limit - abs($offset)}]
+    puts [format "FLAT %s %s level skew %s: slack %.1f ps, its %d registers %+.1f ps from the top's mean, %s" \
+      $mode $corner $name $slack [llength $times] $offset [expr {$slack < 0 ? {FAIL} : {PASS}}]]
   }
 }

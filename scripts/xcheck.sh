@@ -3,16 +3,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/xcheck.sh [top] [channel]
-       scripts/xcheck.sh --case tests/cases/CASE.sed"
+usage="usage: scripts/xcheck.sh [--rtl DIR] [--work DIR] [top] [channel]
+       scripts/xcheck.sh [--rtl DIR] [--work DIR] --case tests/cases/CASE.sed
+DIR of --rtl holds the sources, rtl by default (build/eco/src/rtl for the delivered design). DIR of --work
+holds the logs, build/verif/xcheck by default."
 
 work=build/verif/xcheck
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+source_rtl=rtl
 levels=()
 case_file=""
 while [ $# -gt 0 ]; do
   case $1 in
     --case) case_file=$2; shift 2 ;;
+    --rtl) source_rtl=${2%/}; shift 2 ;;
+    --work) work=$2; shift 2 ;;
     top|channel) levels+=("$1"); shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -20,18 +25,24 @@ done
 [ ${#levels[@]} -gt 0 ] || levels=(top channel)
 
 # RTL, or a damaged copy of it
-rtl=rtl
+rtl=$source_rtl
+if [ ! -s "$source_rtl/dgb_pkg.sv" ]; then
+  echo "xcheck: no sources in $source_rtl" >&2
+  exit 2
+fi
 if [ -n "$case_file" ]; then
-  target=$(sed -n 's/^# file: *//p' "$case_file")
+  target=$source_rtl/$(basename "$(sed -n 's/^# file: *//p' "$case_file")")
   levels=($(sed -n 's/^# levels\?: *//p' "$case_file"))
   rtl=$work/case_rtl
-  rm -rf "$rtl" && mkdir -p "$rtl" && cp rtl/*.sv "$rtl"/ || exit 2
+  mkdir -p "$work"
+  rm -rf "$rtl" && mkdir -p "$rtl" && cp "$source_rtl"/*.sv "$rtl"/ || exit 2
   sed -i -f "$case_file" "$rtl/$(basename "$target")"
   if cmp -s "$target" "$rtl/$(basename "$target")"; then
     echo "xcheck: $case_file changes nothing in $target" >&2
     exit 2
   fi
 fi
+echo "xcheck: sources from $source_rtl"
 
 # One simulation per level
 mkdir -p "$work"

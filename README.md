@@ -103,7 +103,8 @@ Closed:
   shorts of `runs/top_route_06.rst`.
 - The repair after global routing runs without buffer removal and gate cloning: with them the
   incremental route stopped with GRT-0228 on every recent placement (`runs/top_route_08.rst`).
-- Flat timing run across both levels in both modes at both corners on the extracted layouts.
+- Flat timing across both levels in both modes on the extracted layouts, setup at SS and hold at FF.
+  Hold at SS, which `scripts/flat_timing.sh` also checks, has not yet run on a layout.
 - RTL freeze at `2e07a34`, with coverage at both levels in CI.
 - Scan shift through all 72 chains of the top with the partition's netlist linked
   (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
@@ -154,6 +155,9 @@ Open (each in `signoff/pending` with its figure):
   partition left free: 979 of its 1,691 M6 segments over the partitions lie outside the bands (`make top-m6-bands`). The top
   must keep to the bands and be routed again. Hand-off from the ECO'd databases and release 1.0 wait for
   that.
+- The project's own checks on the ECO'd design (`make top-eco-scan-flush`, `make eco-targets`, `make top-eco-ir`)
+  have not run, since they need the ECO'd databases. The four-state simulation passes on the delivered
+  RTL at both levels (`make eco-xcheck`).
 
 ## Known weaknesses
 
@@ -241,14 +245,14 @@ Other targets:
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | top flow to synthesis, placement, clock tree, global route, detailed route, or the timing ECO and GDS |
 | `make top-image`, `make top-image-routed` | picture of the top's placement density, or of its routed wires |
 | `make top-congestion` | global route of the placed top with one round of overflow removal, and its congestion report |
-| `make top-scan-flush` | shift simulation through the top's 72 chains with the partition's netlist linked (about 20 minutes) |
-| `make signoff` | both levels to GDS, `signoff` on each, and the four-state, scan flush, flat timing, size and IR checks |
-| `scripts/xcheck.sh` | four-state reset simulation in Icarus at both levels |
+| `make top-scan-flush` | shift simulation through the top's 72 chains with the partition's netlist linked, with each chain's length (about 20 minutes); `make top-eco-scan-flush` on the top with the ECO'd partition |
+| `make signoff` | both levels to GDS, `signoff` on each, and the four-state, scan flush, flat timing, size and IR checks, on the frozen design and on the ECO'd one |
+| `make xcheck` | four-state reset simulation in Icarus at both levels (`scripts/xcheck.sh`); `make eco-xcheck` on the delivered RTL in `build/eco/src/rtl` |
 | `scripts/scan_flush.sh` | shift simulation through every scan chain of a netlist |
-| `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA, with the clock skew between them |
-| `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database |
+| `scripts/flat_timing.sh` | flat timing of both levels in OpenSTA in both modes: setup at SS, hold at SS and FF, each at the top, across the boundary and inside the partitions, and the clock skew between the levels; `make flat-timing-cases` runs its written cases, each of which must fail the figures that it names |
+| `make targets` | cell count, threshold voltage shares and utilization of each level's placed and final database; `make eco-targets` on the final databases of the ECO'd partition and of the top with it |
 | `make top-cells` | the routed top's own cells by the flow step that made them, against its synthesized netlist |
-| `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins |
+| `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins; `make top-eco-ir` on the top with the ECO'd partition's views and power |
 | `make top-m6-bands` | the top's M6 wires over the partitions, in and outside the partition's reserved M6 bands, from sign-off's exported DEF; `make m6-bands-cases` runs its two written cases |
 
 `make handoff` gathers or writes the views for chip integration into `build/handoff/dgb_channel/` and
