@@ -45,7 +45,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/dgb_top/config.mk flow/dgb_top/cts
 	$(CHANNEL_VIEWS)/insertion_slow.txt $(CHANNEL_VIEWS)/insertion_fast.txt
 include flow/dgb_top/route.mk
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha flow/dgb_top/config.mk flow/dgb_top/route.mk flow/dgb_top/global_route.tcl \
-	flow/dgb_top/clock_trunk.tcl \
+	flow/dgb_top/clock_trunk.tcl flow/dgb_top/hold_cells.tcl \
 	$(CHANNEL_VIEWS)/dgb_channel.gds flow/dgb_top/pre_final_report.tcl
 
 # Checksums of the named files and of the settings that reach the flow

@@ -96,6 +96,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # route's estimate.
 export HOLD_SLACK_MARGIN = 20
 export TOP_GRT_HOLD_MARGIN = 25
+# Setup is repaired at global route with a margin of 30 ps. Sign-off's extracted layout read 35.2 ps worse
+# than the route's estimate on station-to-station read data, 16.0 ps on the router links and 20.4 ps at a
+# sideband output behind a BUFx2, where repair had ended at +2.0 ps (runs/top_route_12.rst).
+export TOP_GRT_SETUP_MARGIN = 30
 # Share of nets, by worst slack, that the global route assigns to layers by resistance (global_route.tcl)
 export TOP_GRT_CRITICAL_PERCENT = 20
 

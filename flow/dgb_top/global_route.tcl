@@ -64,8 +64,14 @@ repair_design_helper
 # a negative edge usage (GRT-0228) on every placement since runs/top_route_04.rst; on the tree database of
 # runs/top_route_08.rst it stopped so with the repair run whole, in rounds of 50 iterations and in rounds
 # after a full route, and ran to its end without those two moves.
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -verbose \
+  -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -verbose -skip_buffer_removal -skip_gate_cloning
+
+# The hold buffers added here go beside their loads, as after the tree. Left at the port end, a sideband
+# input's BUFx2 drove the 50.9 fF wire across the partition with 419 ps of slew and missed setup by
+# 117.9 ps in sign-off (runs/top_route_12.rst).
+source $::env(TOP_FLOW_DIR)/hold_cells.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
