@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=retry",
       "+test=eco",
+      "+test=settings",
       "+test=align",
       "+test=resets",
       "+test=config",

@@ -287,9 +287,9 @@ the directed run `+test=eco`. The patched copy lives in `build/eco/src`.
 | `make eco-coverage`, `make eco-mutants` | sign-off's coverage or mutants on the patched partition |
 | `make eco-cases` | the patched testbench on the frozen RTL and on the ECO with one rule broken again (`tests/cases/eco_bench_*.patch`); passes when every such run fails |
 
-`make eco-bench` passes all ten runs at both levels (`build/signoff/eco_bench_top`, `eco_bench_channel`),
+`make eco-bench` passes all eleven runs at both levels (`build/signoff/eco_bench_top`, `eco_bench_channel`),
 with the retry loop at 7 cycles. `make eco-cases` fails the testbench on the frozen RTL and on each of
-the four broken variants. The first-burst case starts at slot 0 in both releases, so only the variant
+the five broken variants. The first-burst case starts at slot 0 in both releases, so only the variant
 without the clamp fails it. On the patched partition, sign-off's coverage reaches 98.3% of lines and
 95.6% of branches, with nothing missed in the retry controller, and its mutants are all caught in the
 general draw and 17 of 20 in control logic, the three survivors named under the known weaknesses
