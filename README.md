@@ -201,6 +201,11 @@ Open (each in `signoff/pending` with its figure):
 - The clock's pads are balanced on placement parasitics only. On the global route the top's taps read 10
   to 30 ps later than the partitions at SS; rebalancing them inside the incremental route stopped with
   EST-0104 (`runs/top_route_09.rst`).
+- With `CTRL.EDC_CHECK_EN` at 0, the testbench's reference model counts a burst as passed when it is
+  sent, where the design counts it `EDC_LAT` cycles later, when its check would have been decided
+  (`doc/interface.rst`). The bench still passes, because its stall check allows a window, but the
+  model's count of unchecked bursts runs low while checks are off. This was found by reading
+  `tb/dgb_ref_pkg.sv` against the RTL and has not been mended.
 - The testbench's configuration and link checks start at cycle 2, since the specification leaves the
   link outputs free until the cycle after `rst_n` is first sampled low.
 - CI runs the top's function checks alongside the partition's steps. In a fresh clone of `72aa66f`
@@ -273,7 +278,7 @@ ECO, as in `runs/top_route_08.rst`, since the ECO script stops in its setup repa
 runs the ECO again. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.9 GiB resident (`runs/top_route_08.rst`), so a
 machine with less than 48 GB needs fewer threads.
 
-## Late ECO: replay start
+## Late ECO: replay start and EDC check queue
 
 The DRAM can attribute write EDC one burst late, so the ECO'd design starts a replay two bursts
 before the oldest unchecked one, where the frozen release starts at it (`doc/interface.rst`, "Write EDC
@@ -283,6 +288,16 @@ go back over form the start slot, and a result of a re-sent earlier burst is tol
 burst's own by its slot, because the models showed that its pass must not count for the failing burst
 (`doc/retry_model.rst`). `eco/replay_start_tb.patch` moves the reference model to the new rule and adds
 the directed run `+test=eco`. The patched copy lives in `build/eco/src`.
+
+The ECO also mends the EDC check queue (`eco/retry_queue_rtl.patch`). In the frozen release an entry's
+valid bit stays set after the entry has been read, and the read pointer trails the write pointer by
+`EDC_LAT`, so raising `EDC_LAT` on an idle channel moves the pointer back over checks already decided and
+presents them again. The result is a false replay, or at `RETRY_LIMIT` 0 the retirement of a slot that was
+never written, a replay of stale RAM contents and a stall that stays at 1. The ECO'd queue clears each
+entry's valid bit as it is read. `eco/retry_queue_tb.patch` adds the run `+test=settings`, which changes
+`EDC_LAT` (1 to 31 and back), `WR_SHIFT`, `RD_LAT` and the slips on idle channels at every offset from 0
+to 35 or 39 cycles after the last check or read at the top ports, and requires that nothing happens.
+`make eco-cases` runs it on the queue without the mend, where it must fail.
 
 | Target | What it does |
 |---|---|
