@@ -69,6 +69,10 @@ step "top: early constraints" \
 step "top: lock, design, bench, coverage, mutants" finish "$function_top" build/ci/function_top.out
 step "own check: M6 band cases" make m6-bands-cases
 
+# the delivered RTL, the frozen one with the patches in eco/
+step "delivered RTL: lock, design, bench at both levels" make eco-bench
+step "delivered RTL: the bench fails on the frozen RTL and on each broken variant" make eco-cases
+
 if [ "$failed" -gt 0 ]; then
     printf 'failed: %s\n' "${failures[@]}"
 fi
