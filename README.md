@@ -235,7 +235,9 @@ The test command, which CI runs on every landing:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench,coverage` on the partition, the partition flow through global placement with its floorplan check, and
-`signoff run --early` on both levels, and prints a count of passed and failed steps.
+`signoff run --early` on both levels, the M6 band check's two cases, and the testbench on the delivered
+RTL at both levels with its failing cases (`make eco-bench`, `make eco-cases`). It prints a count of
+passed and failed steps.
 
 Other targets:
 
