@@ -1,0 +1,79 @@
+Top route 13: M6 kept to the partitions' bands, hold buffers beside their loads, setup margin at global route
+============================================================================================================
+
+This run rebuilds both levels from an empty build folder on commit ``2218a0b``. Against
+``runs/top_route_12.rst`` the top's flow changes in three places, one for each open item of that route:
+
+- lvs of the top with the ECO'd partition (4 shorts, ``runs/top_late_eco_01.rst``). ``post_pdn.tcl`` now
+  obstructs M6 over each partition outside its six reserved bands, 56 obstructions in all, so that the
+  top's wires over a partition use only the tracks that the partition keeps free.
+- Setup at the sideband inputs (-117.9 ps). The hold buffers that the repair at global route adds are moved
+  beside the loads at the end of their chains (``hold_cells.tcl``), as after the tree, so that the port
+  drives the wire across the partition and the delay cells drive short wires.
+- Setup lost from the route's estimate to extraction (spine read data -35.2 ps, router links -16.0 ps,
+  ``phy_sb_tx_valid[2]`` -20.4 ps, where repair had ended at +2.0 ps). The setup repair at global route
+  keeps a margin of 30 ps (``TOP_GRT_SETUP_MARGIN``).
+
+The RTL and constraints are those of route 12.
+
+Partition
+---------
+
+``make channel-views`` rebuilt the partition from synthesis to its views in 59 min (22:11 to 23:11, 8
+threads). ``make channel-signoff`` then gave::
+
+    SIGNOFF PASS dgb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +30.2 ps and hold +2.6 ps, the figures of ``runs/signoff.csv``.
+
+Floorplan and placement
+-----------------------
+
+The power step reports both sets of obstructions::
+
+    [INFO FLW-0923] 8 M6 obstructions over the partitions removed after the power grid
+    [INFO FLW-0981] 56 M6 obstructions over the partitions outside their reserved bands
+
+A script on ``floorplan.odb`` compared the obstructions with the bands of ``check_m6_bands.py``. For each
+of the eight instances (R0 and MY), the seven obstructions and six bands tile the partition's height with
+no overlap.
+
+Synthesis, placement and the tree repeat route 12 to the picosecond (placed -27.8 ps setup at SS and
+-46.9 ps hold at FF; tree -90.9 and +4.8 ps).
+
+Global route
+------------
+
+``make top-final`` on 4 threads from 23:19. The global route took 42 min (route 12: 1 h 26 min) and ended
+without overflow. Its congestion report::
+
+    M2 17.4%   M3 49.0%   M4 11.9%   M5 41.0%   M6 9.6%   M7 22.1%
+    total wire 2,953,727 um (route 12: 2,950,453 um)
+
+Setup before repair read -86.7 ps at SS (route 12: -86.1 ps). Slew repair found 792 violations (332
+cells resized, 246 buffers). Setup repair with the 30 ps margin worked on 432 endpoints and ended at
++30.5 ps on the estimate. Hold repair with 25 ps of margin started on 2,013 endpoints and inserted 1,024
+hold buffers (route 12: 2,147), and 114 of them were then moved beside their loads
+(``FLW-0931``). After the incremental route, ``build/dgb_top/grt_timing.rpt``::
+
+    slow  setup WNS     11.1 ps  TNS          0.0 ps
+    slow  hold  WNS     49.3 ps  TNS          0.0 ps
+    fast  setup WNS    209.1 ps  TNS          0.0 ps
+    fast  hold  WNS     14.0 ps  TNS          0.0 ps
+    slew violations 43, capacitance violations 0
+
+Route 12 read -76.3 ps of setup on 4 port inputs and +24.0 ps of hold here. No endpoint misses setup or
+hold on the estimate. Hold at FF keeps 14.0 ps, 10 ps less than route 12, whose sign-off lost 16.1 ps of
+it, so hold at FF is the item to watch in sign-off. The 43 slew pins on the estimate were not broken
+down.
+
+The step's picture of the placement density (``runs/img/top_route_13_grt.png``, ``layout_image.tcl`` with
+``DGB_IMAGE_DENSITY=1`` on ``grt.odb``):
+
+.. image:: img/top_route_13_grt.png
+   :width: 240
+
+Detailed route
+--------------
+
+``make top-final`` went on into detailed routing (14 threads, 14 heaps) at 01:15.
