@@ -23,18 +23,18 @@ dgb_channel_eco,bench_read_bytes_per_ns,272.05
 dgb_channel_eco,bench_read_latency_cycles,10
 dgb_channel_eco,bench_retry_loop_cycles,7
 dgb_channel_eco,bench_write_bytes_per_ns,272.05
-dgb_channel_eco,cell_area_um2,5416.22
+dgb_channel_eco,cell_area_um2,5423.48
 dgb_channel_eco,core_area_um2,12017.2
 dgb_channel_eco,die_area_um2,12525.3
 dgb_channel_eco,excepted_endpoints,0
 dgb_channel_eco,exceptions,4
-dgb_channel_eco,hold_slack_ns,0.005138
+dgb_channel_eco,hold_slack_ns,0.005166
 dgb_channel_eco,period_ns,0.941
-dgb_channel_eco,power_mw,48.6175
-dgb_channel_eco,setup_slack_ns,0.011958
-dgb_channel_eco,synth_cells,30882
+dgb_channel_eco,power_mw,48.6255
+dgb_channel_eco,setup_slack_ns,0.007462
+dgb_channel_eco,synth_cells,30864
 dgb_channel_eco,timed_endpoints,27198
-dgb_channel_eco,wire_length_um,212171
+dgb_channel_eco,wire_length_um,213159
 dgb_top,bench_align_fifo_depth,2
 dgb_top,bench_cycles,4074
 dgb_top,bench_read_bytes_per_ns,272.05
