@@ -50,9 +50,9 @@ Stage
 -----
 
 ``make channel-late-eco`` on 6 threads, from 23:39 to 01:14, beside the top's run: compare 49 s, patch
-1,605 s, extract 24 s, timing 3,894 s, final report and GDS 108 s. The compare step found 112 changed
-endpoints (the 96 of the replay start and the 32 ``ring_valid`` inputs, 16 of them undecided by the miter
-and patched) and 16 added. The patch copied 1,345 cells and removed 1,162. The timing rounds
+1,605 s, extract 24 s, timing 3,894 s, final report and GDS 108 s. The compare step listed 128 endpoints: the
+96 of the replay start in ``channel_eco_02`` (64 changed, 16 left undecided by the miter and patched as
+changed, 16 added) and the 32 ``ring_valid`` inputs, changed. The patch copied 1,345 cells and removed 1,162. The timing rounds
 (``eco_timing.txt``), in ps::
 
     routed:  slow setup -54.5, fast hold -25.2
