@@ -121,6 +121,11 @@ Closed:
   trunk net annotated. The PHY strips' supply has a wide M5 pair each, and the own IR check passes
   (1.68% on VDD).
 
+- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_03.rst`), with the replay
+  start and the EDC check queue's valid clear, repairs in up to three rounds and meets setup (+7.5 ps at
+  SS) and hold (+5.2 ps at FF) on the flow's extraction. Its sign-off gives `SIGNOFF PASS dgb_channel_eco`
+  (29 passed, drc, lvs, routing, slack, frozen, bench and mutants among them).
+
 Open (each in `signoff/pending` with its figure):
 - Top, routed in `runs/top_route_12.rst` and signed off before any timing ECO. The global route assigns
   layers by resistance for the worst 20% of nets and repairs hold with 25 ps of margin. On the same tree
@@ -144,10 +149,6 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing across both levels (`runs/top_route_12.rst`): setup -116.3 ps at the top on the port
   inputs and spine paths above. Hold at FF is met everywhere: +2.5 ps at the top, +3.7 ps across the
   boundary (route 11: -6.8 ps) and +4.1 ps inside. The level skew is within 47 ps at SS and FF.
-- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_02.rst`) repairs in up to
-  three rounds and meets setup (+12.0 ps at SS) and hold (+5.1 ps at FF) on the flow's extraction. Its
-  sign-off gives `SIGNOFF PASS dgb_channel_eco` (29 passed, drc, lvs, routing, slack and frozen among
-  them).
 - The top with the ECO'd partition (`make top-eco`, `runs/top_late_eco_01.rst`) relinks the eight
   instances, and the new views call for no timing stage. Sign-off without drc fails lvs on 4 shorts. In
   each, a sideband wire of the top crosses a partition on an M6 track outside the reserved bands, and the
