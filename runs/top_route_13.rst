@@ -76,4 +76,39 @@ The step's picture of the placement density (``runs/img/top_route_13_grt.png``, 
 Detailed route
 --------------
 
-``make top-final`` went on into detailed routing (14 threads, 14 heaps) at 01:15.
+``make top-final`` went on into detailed routing (14 threads, 14 heaps) at 01:15. The router took
+1 h 27 min at 48.9 GB peak (route 12: 2 h 33 min at 45.9 GB), and stopped with 2 violations::
+
+    violations after each iteration   23,399   2,202   1,329   272   246   ...   12   6   5   ...   2
+    iteration 0: 32 min; iteration 1: 33 min; iterations 2 to 64: 22 min, with 2 left from the 22nd on
+    wire 2,765,945 um, 932,908 vias (route 12: 2,765,717 um, 935,916 vias)
+
+The two are shorts against the abstract of ``u_channel0`` at its spine edge (``5_route_drc.rpt``)::
+
+    Short  inst:u_channel0 net:net51238  (84.2670, 107.8080) - (84.2750, 107.8320) on M4
+    Short  inst:u_channel0 net:net24923  (84.3560, 63.9550) - (84.3600, 64.0430) on M5
+
+``u_channel0`` spans x 5.456 to 84.620 um (MY), so both lie 0.26 to 0.35 um inside its spine edge. Both nets
+are spine nets between station cells at x 86.8 to 87.3 um: ``net51238`` from a repeater (``wire51239``,
+BUFx2) to ``g_spine[0].u_station1``'s ``dfi_wrdata_out[6]`` register, ``net24923`` between two BUFx6f
+repeaters. The router took a vertical track in the strip that the abstract leaves open along its pin edge,
+and 40 further iterations did not move them. Route 12 had none. Neither was mended in this run.
+
+The routed top (``runs/img/top_route_13.png``, ``layout_image.tcl`` with ``DGB_IMAGE_ROUTING=1`` on
+``final.odb``). The sideband wires on M6 (cyan) cross each partition in its six bands:
+
+.. image:: img/top_route_13.png
+   :width: 240
+
+``make top-final`` took 3 h 39 min from synthesis to the GDS (23:19 to 03:02).
+
+Own checks on this layout
+-------------------------
+
+``make top-m6-bands`` on the DEF that sign-off exported (``build/signoff/dgb_top_r13/layout/final.def``)::
+
+    M6BANDS 8 partitions, height 158.22 um; top M6 over them: 925 segments and 804 vias in the bands,
+    0 segments and 0 vias outside on 0 nets
+    M6BANDS: PASS
+
+Route 12 had 979 segments and 1,322 vias outside the bands.

@@ -19,11 +19,13 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 ## Targets and results
 
 Figures come from the runs named. The partition's come from the frozen RTL of commit `2e07a34` (its RTL
-last changed in `a82bfda`). The top's latest come from commit `6514ec2`, whose global route assigns layers by
-resistance; its RTL is that of `b55b029`, whose station RTL registers each data clock gate's enable a stage
-ahead. The latest runs are `runs/channel_route_04.rst` (flow of commit `ca9a315`) and
-`runs/top_route_12.rst` (flow of commit `6514ec2`, before any timing ECO of the top). The partition is signed off (`SIGNOFF PASS`) on its PHY-edge budget of 534 ps. The top stays open
-on the items listed under Status.
+last changed in `a82bfda`), and those of its late ECO from the patches in `eco/` as of commit `3bac783`
+(`runs/channel_eco_03.rst`). The top's latest come from commit `2218a0b` (`runs/top_route_13.rst`), whose
+flow keeps the top's M6 wires over the partitions to their bands, moves the hold buffers of the global
+route's repair beside their loads and repairs setup there with a 30 ps margin; its RTL is that of
+`b55b029`. Its sign-off figures still come from `runs/top_route_12.rst` (flow of commit `6514ec2`), the
+last top signed off in full. The partition and its late ECO are signed off (`SIGNOFF PASS`). The top stays
+open on the items listed under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,10 +34,10 @@ on the items listed under Status.
 | Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 | `runs/top_route_09.rst` |
 | Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
 | Top timing after the clock tree, placement parasitics | slack >= 0 | setup -90.9 ps at SS (a shift path that the flow's SDC times at the core period), hold +4.8 ps at FF (-6.3 and +3.7 ps in `top_route_10`) | `runs/top_route_11.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | before repair setup -86.1 ps at SS with layers by resistance (-163.5 ps without, same tree database); after all repair setup -76.3 ps (4 port inputs behind a hold buffer, no register-to-register miss), hold +24.0 ps at FF. Route 11: setup -37.7 ps, hold +9.6 ps | `runs/top_route_12.rst`, `runs/top_route_11.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after all repair setup +11.1 ps at SS and hold +14.0 ps at FF, with the setup margin of 30 ps and the hold buffers moved beside their loads (route 12: -76.3 ps on 4 port inputs behind a hold buffer, +24.0 ps); before repair -86.7 ps | `runs/top_route_13.rst`, `runs/top_route_12.rst` |
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow; detailed routing clean after 6 iterations, 2 h 33 min on 14 threads at 45.9 GB (route 11: 1 h 14 min); sign-off drc and lvs pass | `runs/top_route_12.rst` |
+| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow in 42 min; detailed routing in 1 h 27 min on 14 threads at 48.9 GB left 2 shorts against `u_channel0`'s abstract at its spine edge, not yet mended (route 12: clean, sign-off drc and lvs pass) | `runs/top_route_13.rst`, `runs/top_route_12.rst` |
 | Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +72.7 ps, top -116.3 ps (82 endpoints), shift mode met; hold at FF met: inside +4.1 ps, across +3.7 ps, top +2.5 ps (route 11: -6.8 ps across, -20.8 ps at the top); level skew -11.5 to +7.2 ps at SS, -9.2 to -6.0 ps at FF | `runs/top_route_12.rst` |
 | Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -117.9 ps at SS on 86 endpoints (sideband inputs behind a hold buffer at the port end; spine read data -35.2 ps), output setup -20.4 ps; hold met at every corner (+7.9 ps at FF); 32 slew pins at SS; before any timing ECO. Route 11: setup -130.2 ps on 308 endpoints, hold -11.0 ps | `runs/top_route_12.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,985 flip-flops, on the routed database; four-state reset simulation passes at both levels | `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_route_12.rst` |
