@@ -62,3 +62,5 @@ top_route_12,dgb_top,sign-off (routed; drc not yet recorded),extracted,-117.9,-9
 top_route_12,dgb_top,flat timing across both levels,extracted,-116.3,-941.8,2.5,,,,,,
 top_late_eco_01,dgb_top,sign-off without drc (ECO'd partition relinked; lvs 4 shorts),extracted,-117.9,-970.2,7.9,,,15577.0,94782,,
 channel_eco_03,dgb_channel,late ECO sign-off (queue mend),extracted,7.5,0.0,5.2,,,5423.5,,,
+top_route_13,dgb_top,global route (repaired),global route,11.1,0.0,14.0,0,,,,,
+top_route_13,dgb_top,sign-off in part (routed; lvs 1 short; drc not run),extracted,-55.1,-421.8,9.1,,,,,,

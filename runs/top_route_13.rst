@@ -112,3 +112,39 @@ Own checks on this layout
     M6BANDS: PASS
 
 Route 12 had 979 segments and 1,322 vias outside the bands.
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/dgb_top.toml --only lock,macros,routing,lvs,corners,parasitics,slack,clocks,electrical,levels
+-j 8 --out build/signoff/dgb_top_r13`` (signoff 1.6d), from 03:02, with the pending rows of route 12::
+
+    PASS  lock parasitics corners macros
+    OPEN  electrical   11 of 13 items passed
+          slew/func/SS: 26 pins over; worst g_spine[2].u_station0/_0591_/Y 0.4165 ns (at most 0.32)
+          (the same in shift; TT and FF pass, where route 12 had 4 and 2 pins)
+    FAIL  slack        29 of 31 items passed
+          setup/func/SS: -0.05505 ns, g_spine[6].u_station1/u_dfi/dfi_rddata_out[15] to
+          g_spine[6].u_station0/dfi_rddata_out[15]; 22 of 32178 endpoints miss, by 0.4218 ns in all
+          pending/output_setup/func/SS: nothing fails under the row: remove the row
+    FAIL  lvs          6 of 7 items passed
+          shorts: 1 shorts: channel_rddata[1904] to net24923
+
+Worst slack in each mode and corner, from ``timing/MODE/CORNER``, in ps::
+
+    mode   corner   setup    hold       route 12: setup   hold
+    func   SS       -55.1    +38.0                -117.9    +28.5
+    func   TT      +123.8    +21.0                 +66.1    +18.5
+    func   FF      +196.0     +9.1                +153.5     +7.9
+    shift  SS     +6449.8    +38.0               +6365.1    +28.5
+
+The sideband inputs, ``dfi_wrdata_en`` and the sideband outputs no longer miss setup, and hold passes at every
+corner. The 22 endpoints left are station-to-station paths of channel 6 (read data from station 1 to station
+0, -55.1 to -34.8 ps, and write data the other way, -34.7 ps). The worst is 892 ps of data through nine
+BUFx12 repeaters, launched at 526.3 ps on the router's clock-gate tap (five BUFx2 pads after the trunk) and
+captured at 457.5 ps on the DFI band's gate tap: 68.8 ps of the miss is the skew between the two taps.
+
+The lvs short is the M5 router violation of ``net24923``. The M4 one of ``net51238`` does not show in lvs.
+clocks, routing and levels had not ended when this record was written. drc and the other checks were not
+run on this layout, nor flat timing, the scan flush, the four-state simulation or the top with the ECO'd
+partition.

@@ -39,7 +39,7 @@ open on the items listed under Status.
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
 | Top routing | M2 to M7, no overflow before detailed routing | global route without overflow in 42 min; detailed routing in 1 h 27 min on 14 threads at 48.9 GB left 2 shorts against `u_channel0`'s abstract at its spine edge, not yet mended (route 12: clean, sign-off drc and lvs pass) | `runs/top_route_13.rst`, `runs/top_route_12.rst` |
 | Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +72.7 ps, top -116.3 ps (82 endpoints), shift mode met; hold at FF met: inside +4.1 ps, across +3.7 ps, top +2.5 ps (route 11: -6.8 ps across, -20.8 ps at the top); level skew -11.5 to +7.2 ps at SS, -9.2 to -6.0 ps at FF | `runs/top_route_12.rst` |
-| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | setup -117.9 ps at SS on 86 endpoints (sideband inputs behind a hold buffer at the port end; spine read data -35.2 ps), output setup -20.4 ps; hold met at every corner (+7.9 ps at FF); 32 slew pins at SS; before any timing ECO. Route 11: setup -130.2 ps on 308 endpoints, hold -11.0 ps | `runs/top_route_12.rst` |
+| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | route 13, sign-off in part: setup -55.1 ps at SS on 22 endpoints (station-to-station data of channel 6), output setup met, hold met at every corner (+9.1 ps at FF), 26 slew pins at SS. Route 12, in full: setup -117.9 ps on 86 endpoints, output setup -20.4 ps, hold +7.9 ps at FF, 32 slew pins at SS | `runs/top_route_13.rst`, `runs/top_route_12.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 63,985 flip-flops, on the routed database; four-state reset simulation passes at both levels | `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_route_12.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
@@ -129,35 +129,37 @@ Closed:
   (29 passed, drc, lvs, routing, slack, frozen, bench and mutants among them).
 
 Open (each in `signoff/pending` with its figure):
-- Top, routed in `runs/top_route_12.rst` and signed off before any timing ECO. The global route assigns
-  layers by resistance for the worst 20% of nets and repairs hold with 25 ps of margin. On the same tree
-  database, setup before repair read -86.1 ps, against -163.5 ps with route 11's flow. Detailed routing
-  then took 2 h 33 min, against 1 h 14 min.
-  - Sign-off: hold passes at every corner (+7.9 ps at FF; route 11: -11.0 ps).
-  - Setup at SS is -117.9 ps on 86 endpoints (route 11: -130.2 ps on 308). The worst are sideband and
-    `dfi_wrdata_en` inputs whose hold delay stands at the port end; `phy_sb_rx_data[22]`'s BUFx2 hold
-    buffer drives 50.9 fF across the partition with 419 ps of slew.
-  - The spine read data, route 11's whole miss, is at -35.2 ps; the router links are at -16.0 ps.
-  - Output setup is -20.4 ps at `phy_sb_tx_valid[2]`.
-  - 32 pins are over the slew limit at SS.
-  - The next flow change holds each long port input's own nets from hold repair, so that its delay goes
-    beside the loads. It is written but has not reached a routed layout.
+- Top, routed in `runs/top_route_13.rst` with its M6 wires kept to the partitions' bands, the global
+  route's hold buffers beside their loads and a 30 ps setup margin at global route. Global route took
+  42 min and detailed routing 1 h 27 min. Sign-off ran in part on this layout (slack, electrical, lvs and
+  six more; not drc):
+  - Hold passes at every corner (+9.1 ps at FF, +38.0 ps at SS).
+  - Setup at SS is -55.1 ps on 22 endpoints (route 12: -117.9 ps on 86). All are station-to-station
+    data of channel 6. On the worst, the launch on the router's clock-gate tap arrives 68.8 ps after the
+    capture on the DFI band's gate tap. The sideband inputs and outputs and `dfi_wrdata_en` now meet
+    setup.
+  - 26 pins are over the slew limit at SS, none at TT and FF (route 12: 32, 4 and 2).
+  - lvs finds 1 short (`channel_rddata[1904]` to `net24923`). Detailed routing left two shorts against
+    `u_channel0`'s abstract at its spine edge, and this is one of them. A scripted repair of the two nets
+    on the routed database has not been written.
+  - The top's M6 wires over the partitions all lie in the bands (`make top-m6-bands` PASS; route 12 had
+    979 segments outside).
+  - Route 12 (`runs/top_route_12.rst`) remains the last top signed off in full.
 - The timing ECO on the routed top (`flow/dgb_top/timing_eco.tcl`, class 6) has had two tries
   (`runs/top_eco_01.rst`). The first ran out of memory in the router. The second ended with 132
   violations after a restart of the whole route. Its third form, which routes again the nets of every
   cell within 5 um of a changed one, has not run. `TOP_TIMING_ECO` stays 0.
 - Top IR drop in sign-off 4.76% and 4.52% against 2%, open as a tool item and tried again on
   `runs/top_route_12.rst` with signoff 1.6d (`make top-ir` stands in: 1.76% and 1.14%).
-- Flat timing across both levels (`runs/top_route_12.rst`): setup -116.3 ps at the top on the port
-  inputs and spine paths above. Hold at FF is met everywhere: +2.5 ps at the top, +3.7 ps across the
+- Flat timing across both levels (`runs/top_route_12.rst`, not yet run on route 13): setup -116.3 ps at
+  the top on the port inputs and spine paths of route 12. Hold at FF is met everywhere: +2.5 ps at the top, +3.7 ps across the
   boundary (route 11: -6.8 ps) and +4.1 ps inside. The level skew is within 47 ps at SS and FF.
-- The top with the ECO'd partition (`make top-eco`, `runs/top_late_eco_01.rst`) relinks the eight
-  instances, and the new views call for no timing stage. Sign-off without drc fails lvs on 4 shorts. In
-  each, a sideband wire of the top crosses a partition on an M6 track outside the reserved bands, and the
-  ECO's reroute put a partition wire on that track. The top's router takes any M6 track that the frozen
-  partition left free: 979 of its 1,691 M6 segments over the partitions lie outside the bands (`make top-m6-bands`). The top
-  must keep to the bands and be routed again. Hand-off from the ECO'd databases and release 1.0 wait for
-  that.
+- The top with the ECO'd partition (`make top-eco`) was last relinked onto route 12's top
+  (`runs/top_late_eco_01.rst`), whose sideband wires crossed the partitions on M6 tracks outside the
+  reserved bands. Sign-off without drc failed lvs on 4 shorts against the ECO's rerouted partition wires.
+  Route 13 keeps to the bands, but the ECO'd partition of `runs/channel_eco_03.rst` has not yet been
+  relinked onto it. Hand-off from the ECO'd databases (and the clock figures of `doc/integration.rst`
+  that come from it) and release 1.0 wait for that.
 - The project's own checks on the ECO'd design (`make top-eco-scan-flush`, `make eco-targets`, `make top-eco-ir`)
   have not run, since they need the ECO'd databases. The four-state simulation passes on the delivered
   RTL at both levels (`make eco-xcheck`).
