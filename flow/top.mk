@@ -129,13 +129,18 @@ TOP_DETAIL_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) NUM_C
 	$(if $(filter 64,$(TOP_ROUTE_ITERATIONS)),,SKIP_ANTENNA_REPAIR_POST_DRT=1)
 TOP_DETAIL_ENV = env MALLOC_ARENA_MAX=$(TOP_DETAIL_ARENAS)
 
-# The timing ECO routes the whole top again (the router's first iterations visit every region even when only
-# the changed nets lack wires), so a full route may go to its GDS without it: TOP_TIMING_ECO=0. The ECO
-# script gets through its repair, legalization and incremental global route, but on the routed top of
-# runs/top_route_10.rst its detailed route restarted once after DRT-1231 and ended with 132 violations, most
-# of them clock tree nets against the rails, at 47.6 GB (runs/top_eco_01.rst). The default therefore still
-# takes the full route to its GDS without it; TOP_TIMING_ECO=1 runs it.
-TOP_TIMING_ECO ?= 0
+# Timing ECO on the routed database (flow/dgb_top/timing_eco.tcl): LVT twins on paths below the setup
+# margin, stronger slew drivers and hold delay cells, with only the resized and added cells legalized. Their
+# nets, and the nets that the full route left with violations, are then routed with every other wire held
+# (flow/dgb_top/held_route.py), so that the router does not route the whole die again: on the routed top of
+# runs/top_route_10.rst, the full router's ECO route restarted after DRT-1231 and ended with 132 violations,
+# most of them clock tree nets against the rails (runs/top_eco_01.rst). TOP_TIMING_ECO=0 takes the full
+# route to its GDS without it.
+TOP_TIMING_ECO ?= 1
+TOP_ECO_SETUP_MARGIN ?= 30
+TOP_ECO_SLEW_LIMIT ?= 320
+TOP_ECO_SETTINGS = TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
+	DGB_ECO_ROUTE_DRC=$(TOP_WORK)/reports/asap7/dgb_top/base/5_route_drc.rpt
 
 $(TOP_STAMPS)/detail.sha: $(TOP_STAMPS)/route.sha FORCE
 	@mkdir -p $(dir $@)
@@ -152,11 +157,12 @@ $(TOP_DIR)/routed.odb: $(TOP_STAMPS)/detail.sha $(TOP_DIR)/grt.odb
 # Timing ECO on the routed database (flow/dgb_top/timing_eco.tcl), then the final report and the GDS with the
 # partitions' GDS merged in, in a flow variant of their own
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/timing_eco
-TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/report_timing.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/held_route.py \
+	flow/dgb_top/report_timing.tcl
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/detail.sha FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(TOP_ECO_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) TOP_TIMING_ECO=$(TOP_TIMING_ECO)'; } > $@.new
+	@{ sha256sum $(TOP_ECO_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) TOP_TIMING_ECO=$(TOP_TIMING_ECO) $(TOP_ECO_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha $(TOP_DIR)/routed.odb
@@ -172,8 +178,9 @@ else
 	$(TOP_ORFS) DGB_REPORT_ODB=6_final.odb DGB_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
 		DGB_REPORT_OUT=$(TOP_WORK)/routed_timing.rpt RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl) \
 		RUN_LOG_NAME_STEM=6_0_timing run
-	$(TOP_DETAIL_ENV) $(TOP_ORFS) $(TOP_ROUTE_SETTINGS) NUM_CORES=$(TOP_DETAIL_CORES) FLOW_VARIANT=timing_eco \
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) FLOW_VARIANT=timing_eco \
 		RUN_SCRIPT=$(abspath flow/dgb_top/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco run
+	$(call top_held_route,$(TOP_ECO_RESULTS),$(TOP_WORK)/reports/asap7/dgb_top/timing_eco,$(TOP_WORK)/logs/asap7/dgb_top/timing_eco)
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) FLOW_VARIANT=timing_eco do-6_report do-gds
 	$(TOP_ORFS) FLOW_VARIANT=timing_eco DGB_REPORT_ODB=6_final.odb DGB_REPORT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 		DGB_REPORT_OUT=$(TOP_WORK)/eco_timing.rpt RUN_SCRIPT=$(abspath flow/dgb_top/report_timing.tcl) \
@@ -181,6 +188,17 @@ else
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
 endif
+
+# Routing of an ECO's nets with every other wire held: 6_eco_edit.odb and 6_eco_nets.txt of the results
+# folder $(1) into its 6_1_fill.odb, the router's reports into $(2) and the log into $(3)
+define top_held_route
+	mkdir -p $(2) $(3)
+	env DGB_HELD_IN=$(1)/6_eco_edit.odb DGB_HELD_NETS=$(1)/6_eco_nets.txt DGB_HELD_OUT=$(1)/6_1_fill.odb \
+	  DGB_HELD_REPORTS=$(2) NUM_CORES=$(TOP_DETAIL_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  openroad -python -no_init -no_splash -threads $(TOP_DETAIL_CORES) $(abspath flow/dgb_top/held_route.py) \
+	  > $(3)/6_0_held_route.log 2>&1 || { grep 'FLW-096\|rror' $(3)/6_0_held_route.log | tail -20; exit 1; }
+	grep 'FLW-0960' $(3)/6_0_held_route.log
+endef
 
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb

@@ -41,7 +41,8 @@ RELINK_INPUTS = $(TOP_ECO_START_DB) \
 	$(CHANNEL_VIEWS)/dgb_channel_slow.lib $(CHANNEL_VIEWS)/dgb_channel_fast.lib \
 	flow/top_eco.mk flow/dgb_top/config.mk flow/dgb_top/route.mk $(TOP_SDC) \
 	flow/dgb_top/relink_partition.tcl flow/dgb_top/relinked_parasitics.tcl flow/dgb_top/report_timing.tcl \
-	flow/dgb_top/views_timing_call.awk flow/dgb_top/timing_eco.tcl flow/dgb_top/pre_final_report.tcl scripts/eco_changes.tcl
+	flow/dgb_top/views_timing_call.awk flow/dgb_top/timing_eco.tcl flow/dgb_top/held_route.py flow/dgb_top/pre_final_report.tcl \
+	scripts/eco_changes.tcl
 
 $(TOP_ECO_STAMPS)/top.sha: channel-eco-views $(TOP_ECO_FROZEN_TARGET) FORCE
 	@mkdir -p $(dir $@)
@@ -88,11 +89,13 @@ top-eco-steps:
 	cp $(RELINK_RESULTS)/6_final.gds $(TOP_ECO_DIR)/final.gds
 	cp $(RELINK_RESULTS)/6_final.odb $(TOP_ECO_DIR)/final.odb
 
-# Hold, slew and capacitance repair on the routed top with the new views, as top.mk's timing ECO runs it
+# Setup, slew and hold repair on the routed top with the new views, as top.mk's timing ECO runs it
 top-eco-timing-repair:
 	cat $(TOP_ECO_WORK)/timing_call.txt
-	$(TOP_DETAIL_ENV) $(call top_eco_orfs,$(CHANNEL_ECO_VIEWS)) $(TOP_ROUTE_SETTINGS) NUM_CORES=$(TOP_DETAIL_CORES) \
+	$(call top_eco_orfs,$(CHANNEL_ECO_VIEWS)) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) \
+		DGB_ECO_ROUTE_DRC=$(TOP_WORK)/reports/asap7/dgb_top/timing_eco/held_route_drc.rpt \
 		RUN_SCRIPT=$(abspath flow/dgb_top/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco run
+	$(call top_held_route,$(RELINK_RESULTS),$(TOP_ECO_WORK)/reports/asap7/dgb_top/$(TOP_ECO_VARIANT),$(TOP_ECO_WORK)/logs/asap7/dgb_top/$(TOP_ECO_VARIANT))
 
 top-eco-timing-skip:
 	@echo "the new partition views leave the top's hold, slew and capacitance misses as they were: no timing stage"

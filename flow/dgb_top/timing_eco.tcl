@@ -1,10 +1,11 @@
 # Late timing fixes on the routed top, ahead of its final report and GDS
-# The repair after global routing leaves hold misses at FF on port and partition paths into the stations, and
-# slew misses on the station-to-station spine wires, that only the extracted layout shows. Setup repair
-# can't run here: the routed database has no global route, and the resizer stopped with RSZ-0074 on the
-# first net that it changed (runs/top_route_06.rst). Slew is repaired by repair_design, and hold by delay
-# cells at the failing pins where setup allows; only the changed cells move and only their nets are routed
-# again.
+# What the extracted layout misses: setup on the long station-to-station spine paths, slew at station outputs
+# that drive a port across the DFI band, and any hold miss at FF. Setup is mended by swapping the RVT cells on
+# each path below the margin to their LVT twins, which have the same footprint and pins, so that no wire
+# changes. Slew is mended by a stronger or faster twin of the driver, and hold by delay cells at the failing
+# pins where setup allows. Only the resized and new cells move. This script writes the edited database and
+# the list of nets to route: those of the resized and new cells, and the nets that the full route left with
+# violations (DGB_ECO_ROUTE_DRC). flow/dgb_top/held_route.py then routes them with every other wire held.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -15,14 +16,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics and constraints
-# The incremental route starts first, and the extracted parasitics go over placement estimates: a net that
-# the repair changes is then estimated from placement. With the extracted parasitics read before the
-# incremental route started, repair_design stopped with EST-0104. The SDC is read after the parasitics,
-# since the port budgets count from the routed tree's mean clock arrival, and the flow's written SDC holds a
-# reference pin chosen at the tree step.
+# Nets that the ECO makes are estimated from placement; every other net keeps its extracted wire. The SDC is
+# read after the parasitics, since the port budgets count from the routed tree's mean clock arrival, and the
+# flow's written SDC holds a reference pin chosen at the tree step.
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
@@ -51,11 +48,138 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+proc dgb_usable { cell_name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $cell_name] } {
+      return 0
+    }
+  }
+  return 1
+}
+proc dgb_width { cell_name } {
+  return [[[ord::get_db] findMaster $cell_name] getWidth]
+}
+
+# Setup
+# Every RVT cell on a path below the margin at SS becomes its LVT twin, in rounds until no path below the
+# margin has one left. On route 13 the misses were station-to-station paths of channels 6 and 7 across the
+# die's height: about 590 um through ten BUFx12 repeaters, with the launch and capture taps on separate
+# trunk branches, so that 5% derating of the clock costs about 69 ps (runs/top_route_13.rst).
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+set swapped 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [$pin instance]
+      set cell [get_property $inst ref_name]
+      if { ![string match *_ASAP7_75t_R $cell] } {
+        continue
+      }
+      regsub {_R$} $cell {_L} twin
+      set twin_cell [get_lib_cells -quiet */$twin]
+      if { $twin_cell eq "" || ![dgb_usable $twin] || [dgb_width $twin] != [dgb_width $cell] } {
+        continue
+      }
+      replace_cell $inst [lindex $twin_cell 0]
+      incr count
+    }
+  }
+  incr swapped $count
+  if { $count == 0 } {
+    break
+  }
+}
+utl::info FLW 956 "$swapped cells on paths below $setup_margin ps of setup at SS swapped to their LVT twins"
+dgb_eco_report "after setup swaps"
 
 # Slew
-# Most misses are station outputs (INVx1) on 100 um of spine wire. The margin is half the flow's, since only
-# the nets that the repair makes are estimated; every other net keeps its extracted wire.
-repair_design -slew_margin 10 -cap_margin 10
+# Each driver of a pin over its limit is replaced by the first LVT cell of its function, in order of width and
+# then of drive, from its own width up, whose pins on that net all keep 10% below the limit. On route 13 the
+# misses were INVx1 station outputs that drive a DFI port across the band, 20 to 26 fF (runs/top_route_13.rst).
+proc dgb_slew_violators { } {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [string match "*VIOLATED*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+proc dgb_net_slew { net } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set slew [get_property $port slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set slew_target [expr { 0.9 * $::env(TOP_ECO_SLEW_LIMIT) }]
+set resized 0
+set unmended {}
+set tried [dict create]
+foreach name [dgb_slew_violators] {
+  if { [llength [get_pins -quiet $name]] } {
+    set net [get_nets -of_objects [get_pins $name]]
+  } else {
+    set net [get_nets -of_objects [get_ports $name]]
+  }
+  set driver ""
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set driver [$pin instance]
+  }
+  if { $driver eq "" || [dict exists $tried [get_full_name $driver]] } {
+    continue
+  }
+  dict set tried [get_full_name $driver] 1
+  if { [[sta::sta_to_db_net $net] isDoNotTouch] } {
+    lappend unmended $name
+    continue
+  }
+  set cell [get_property $driver ref_name]
+  # Cells of the same name stem (INVx1 to INVx2, INVx3, ...) and the same function, in LVT
+  set candidates {}
+  set own [lindex [get_lib_cells */$cell] 0]
+  regsub {x[0-9]+[a-z]*_ASAP7_75t_[A-Z]+$} $cell {} stem
+  foreach equiv [get_lib_cells -quiet */${stem}x*_ASAP7_75t_L] {
+    set equiv_name [get_name $equiv]
+    if { [sta::equiv_cells $own $equiv] && [dgb_usable $equiv_name] && [dgb_width $equiv_name] >= [dgb_width $cell] } {
+      lappend candidates [list [dgb_width $equiv_name] [get_property $equiv area] $equiv_name]
+    }
+  }
+  set done 0
+  foreach candidate [lsort -integer -index 0 [lsort -real -index 1 [lsort -unique -index 2 $candidates]]] {
+    set choice [lindex $candidate 2]
+    replace_cell $driver [lindex [get_lib_cells */$choice] 0]
+    if { [dgb_net_slew $net] <= $slew_target } {
+      set done 1
+      break
+    }
+  }
+  if { $done } {
+    incr resized
+  } else {
+    replace_cell $driver [lindex [get_lib_cells */$cell] 0]
+    lappend unmended $name
+  }
+}
+utl::info FLW 957 "$resized slew drivers replaced; not mended: [llength $unmended] [lrange $unmended 0 9]"
 dgb_eco_report "after slew repair"
 
 # Hold
@@ -64,7 +188,7 @@ dgb_eco_report "after slew repair"
 # a station register, so that one or two cells suffice for most pins. Pins on nets that must not be touched
 # (the PHY lane nets) are left out.
 set hold_target 5.0
-set setup_margin 30.0
+# (setup_margin is that of the swaps above)
 set hold_cells {
   HB1xp67_ASAP7_75t_L 7.0 10.0
   HB2xp67_ASAP7_75t_L 14.0 26.0
@@ -120,12 +244,20 @@ foreach pin $hold_pins {
 utl::info FLW 952 "[llength $hold_pins] pins below $hold_target ps of hold, $padded padded with $hold_count delay cells"
 dgb_eco_report "after hold padding"
 
-# Legalize the new and resized cells, every other cell locked
+# Legalize the new and resized cells, every other cell locked; an LVT twin keeps its place
 set changed [dict create]
+set twins 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+  set master [$inst getMaster]
+  if { ![dict exists $masters $name] } {
     dict set changed $name $inst
+  } elseif { [dict get $masters $name] ne [$master getName] } {
+    if { [dgb_width [dict get $masters $name]] != [$master getWidth] } {
+      dict set changed $name $inst
+    } else {
+      incr twins
+    }
   }
 }
 set locked {}
@@ -140,7 +272,9 @@ dict for {name inst} $changed {
   set_placement_padding -instances [get_cells $name] -left 1 -right 1
   dict set locations $name [$inst getLocation]
 }
-detailed_placement
+if { [dict size $changed] } {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -157,115 +291,49 @@ dict for {name inst} $changed {
     set farthest_name $name
   }
 }
-utl::info FLW 953 [format "%d cells added or resized, the farthest moved %.1f um (%s)" \
-  [dict size $changed] $farthest $farthest_name]
+utl::info FLW 953 [format "%d cells added or resized, the farthest moved %.1f um (%s); %d LVT twins in place" \
+  [dict size $changed] $farthest $farthest_name $twins]
 dgb_eco_report "after legalization"
 
-# Every net on a changed cell is routed again, and every signal net of a cell within 5 um of one. On the
-# routed top of top_route_10, with only the changed cells' nets routed again, the router stopped in its
-# third iteration with DRT-1231 on a pin whose access the old wires around a new cell had taken, and the
-# restart of the whole route ended with 132 violations (runs/top_eco_01.rst). The clock nets keep their
-# wires.
+# Nets to route: every signal net on an added or resized cell, and every net that the full route left with a
+# violation. An LVT twin has the same pins, so its nets keep their wires.
 set touched [dict create]
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
 set changed_nets [dict size $touched]
-set reach [expr { 5 * $dbu }]
-set bin_size [expr { 10 * $dbu }]
-set near_bins [dict create]
-dict for {name inst} $changed {
-  set box [$inst getBBox]
-  set area [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-    [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
-  lassign $area x0 y0 x1 y1
-  for { set bin_x [expr { $x0 / $bin_size }] } { $bin_x <= $x1 / $bin_size } { incr bin_x } {
-    for { set bin_y [expr { $y0 / $bin_size }] } { $bin_y <= $y1 / $bin_size } { incr bin_y } {
-      dict lappend near_bins "$bin_x $bin_y" $area
+set drc_nets 0
+set report [open $::env(DGB_ECO_ROUTE_DRC)]
+foreach line [split [read $report] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 958 "net $name of the route's violation report is not in the database"
+    }
+    if { [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] } {
+      dict set touched [$net getName] 1
+      incr drc_nets
     }
   }
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set near 0
-  for { set bin_x [expr { [$box xMin] / $bin_size }] } { !$near && $bin_x <= [$box xMax] / $bin_size } { incr bin_x } {
-    for { set bin_y [expr { [$box yMin] / $bin_size }] } { !$near && $bin_y <= [$box yMax] / $bin_size } { incr bin_y } {
-      if { ![dict exists $near_bins "$bin_x $bin_y"] } {
-        continue
-      }
-      foreach area [dict get $near_bins "$bin_x $bin_y"] {
-        lassign $area x0 y0 x1 y1
-        if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-  if { $near } {
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
+close $report
+utl::info FLW 954 "[dict size $touched] nets to route: $changed_nets on added or resized cells, $drc_nets with violations of the full route"
+set nets_file [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $nets_file $name
 }
-utl::info FLW 954 "[dict size $touched] nets routed again: $changed_nets on changed cells, the rest on $neighbours cells within 5 um"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-# Detailed route
-# The router can stop with DRT-1231 on a pin of a cell that the ECO did not touch, whose access the old
-# wires around a new cell had taken (runs/channel_route_02.rst). The nets of that cell then lose their
-# wires too, and the route starts again; they keep their guides from the full route.
-set attempt 1
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { $attempt >= 4 || ![llength $blocked] } {
-    error $message
-  }
-  foreach {line pin_name} $blocked {
-    set inst [$block findInst [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]]
-    if { $inst eq "NULL" } {
-      error $message
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::info FLW 955 "attempt $attempt: $pin_name had no access point, its cell's nets are routed again"
-  }
-  incr attempt
-}
+close $nets_file
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_eco_edit.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
