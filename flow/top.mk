@@ -7,6 +7,8 @@ TOP_DIR := build/dgb_top
 TOP_WORK := $(abspath $(TOP_DIR))
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/base
 TOP_STAMPS := $(TOP_DIR)/stamps
+# Threads of the top's flow. The value is part of every stage's stamp, so that another one reruns the top
+# from synthesis; that holds for targets that build the top first, such as make top-eco, too.
 TOP_CORES ?= 4
 
 # Partition views and RTL; make can be given others while the partition or the RTL is not ready.
@@ -56,7 +58,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-congestion top-check-floorplan
-.PHONY: top-early top-clean top-image top-image-routed FORCE
+.PHONY: top-early top-clean top-image top-image-routed top-image-eco FORCE
 
 $(TOP_STAMPS)/synth.sha: FORCE
 	$(call top_stamp,$(TOP_SYNTH_INPUTS))
@@ -218,6 +220,14 @@ top-image: $(TOP_DIR)/placed.odb
 top-image-routed: $(TOP_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen DGB_IMAGE_DB=$(TOP_DIR)/final.odb DGB_IMAGE_OUT=runs/img/top_route.png \
 	  DGB_IMAGE_ROUTING=1 openroad -gui -no_init -no_splash -exit flow/dgb_top/layout_image.tcl
+
+# Picture of the nets that the timing ECO routed, in a window of the routed top (TOP_IMAGE_AREA, in um)
+TOP_IMAGE_AREA ?= 78 50 96 115
+TOP_IMAGE_OUT ?= runs/img/top_eco.png
+top-image-eco: $(TOP_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DGB_IMAGE_DB=$(TOP_DIR)/final.odb DGB_IMAGE_OUT=$(TOP_IMAGE_OUT) \
+	  DGB_IMAGE_ROUTING=1 DGB_IMAGE_AREA="$(TOP_IMAGE_AREA)" DGB_IMAGE_HIGHLIGHT=$(TOP_ECO_RESULTS)/6_eco_nets.txt \
+	  openroad -gui -no_init -no_splash -exit flow/dgb_top/layout_image.tcl
 
 # Global route of the placed top, to read the congestion of the spine and the DFI band
 top-congestion: $(TOP_DIR)/placed.odb
