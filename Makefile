@@ -32,7 +32,8 @@ bench:
 # four-state reset simulation, scan flush through the top's chains, flat timing across the levels with the
 # clock skew between them, each level's cell count, threshold voltage shares and utilization, and the top's
 # IR drop with each partition's current spread along its supply pins, and the top's M6 wires over the partitions
-# kept to their reserved bands. Then the late ECO of the partition, the top with the ECO'd partition,
+# kept to their reserved bands, and a design rule check of the nets that the top's timing ECO routed. Then
+# the late ECO of the partition, the top with the ECO'd partition,
 # sign-off of both, and the same own checks on the ECO'd design and its patched RTL.
 # Every step runs, and the target fails if any of them did.
 signoff:
@@ -46,6 +47,7 @@ signoff:
 	$(MAKE) targets || status=1; \
 	$(MAKE) top-ir || status=1; \
 	$(MAKE) top-m6-bands || status=1; \
+	$(MAKE) top-route-check || status=1; \
 	$(MAKE) -k channel-late-eco channel-eco-signoff channel-eco-views top-eco top-eco-signoff || status=1; \
 	$(MAKE) top-eco-flat-timing || status=1; \
 	$(MAKE) top-eco-scan-flush || status=1; \

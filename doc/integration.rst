@@ -15,11 +15,14 @@ The partition is handed over as well, for flat timing of the block and for
 teams that place the channel on its own. Its views describe the same master
 that is placed eight times inside the top.
 
-The partition is signed off (``SIGNOFF PASS``, ``runs/channel_route_03.rst``).
-The top is routed and has its GDS, but it is not signed off: setup, hold, slew,
-port register skew and the tool's IR item are open (``runs/top_route_08.rst``,
-and the weaknesses at the end of these notes). The views are those of the
-databases before the late ECO.
+The partition and its late ECO are signed off (``SIGNOFF PASS``,
+``runs/channel_route_04.rst``, ``runs/channel_eco_03.rst``). The top, with the
+ECO'd partition, is routed and has its GDS, and it meets setup, hold, slew,
+clocks and lvs in sign-off, but it is not signed off: routing and drc fail on
+10 spacing markers of its timing ECO's wires, and the tool's IR item is open
+(``runs/top_eco_02.rst``, and the weaknesses at the end of these notes). The
+views are those of the delivered databases, the ECO'd partition and the top with
+it (``make handoff-eco``).
 
 Hand-off views
 --------------
@@ -152,30 +155,32 @@ To the chip the block is therefore one large clock sink. Its mean insertion at
 the registers is what the chip's tree must allow for when it balances ``clk``
 against the controller's and the PHYs' registers. The figures below are
 arrivals from ``clk`` in the functional mode, with the SDC's ``BUFx4`` driving
-``clk``, sign-off's parasitics and no derate (``make handoff-report`` on
-``build/dgb_top/final.odb``, ``build/handoff/reports/dgb_top_clock_*.txt``).
+``clk``, sign-off's parasitics and no derate (``make handoff-eco-report`` on
+``build/dgb_top_eco/final.odb``, the top of ``runs/top_eco_02.rst`` with the
+partition of ``runs/channel_eco_03.rst``; ``build/handoff/reports/dgb_top_clock_*.txt``).
 Port registers are the registers right behind each input and ahead of each
 output. The partition pins' arrival is that of the PHY lane registers less the
-partition's mean insertion from its views (204.7, 159.4 and 133.9 ps).
+partition's mean insertion from its views (206.1, 160.5 and 135.0 ps).
 
 ====================================================  ==============  ==============  ==============
 Arrival at (ps)                                       SS              TT              FF
 ====================================================  ==============  ==============  ==============
-every register of the top, mean                       739.9           574.2           479.8
-top port registers, fewest to latest                  726.2 to 815.5  561.0 to 642.9  466.1 to 544.1
-station clock gates behind ``dfi_wrdata_en``          from 641.9      from 503.5      from 424.1
-partition clock pins                                  499.9 to 517.1  387.3 to 398.3  312.6 to 336.6
-partition alone, its registers, mean                  225.5           170.3           139.9
-partition alone, its port registers                   223.2 to 250.3  163.0 to 195.7  129.8 to 165.5
+every register of the top, mean                       494.7           382.1           317.4
+top port registers, fewest to latest                  457.3 to 533.8  355.2 to 408.9  296.5 to 344.5
+station clock gates behind ``dfi_wrdata_en``          from 457.3      from 355.2      from 296.5
+partition clock pins                                  305.1 to 325.3  237.5 to 246.2  198.3 to 201.3
+partition alone, its registers, mean                  226.2           171.2           140.8
+partition alone, its port registers                   221.4 to 273.2  163.4 to 218.1  130.7 to 188.1
 ====================================================  ==============  ==============  ==============
 
 Sign-off measures the skew of the port registers against the mean, midway
-between early and late arrival: 60.5 ps at SS, 56.6 ps at TT and 53.9 ps at FF
-for the top, against 47.05 ps (``runs/top_route_08.rst``), and 20.5 ps for the
-partition (its sign-off run in ``runs/top_route_08.rst``). Flat timing of both levels finds the partitions' registers 54.7 to
-71.2 ps ahead of the top's mean at SS and 46.2 to 65.8 ps at FF
-(``runs/top_route_08.rst``), so the balance above is coarser than the plan's
-47 ps.
+between early and late arrival: 27.6 ps at SS, 17.8 ps at TT and 19.6 ps at FF
+for the top, and 37.8, 39.6 and 41.1 ps for the ECO'd partition, all within the
+plan's 47.05 ps (sign-off of ``dgb_top`` in ``runs/top_eco_02.rst`` and of
+``dgb_channel_eco`` in ``runs/channel_eco_03.rst``). Flat timing of both levels
+finds each partition's registers -12.3 to +7.0 ps from the top's mean at SS and
+-9.4 to -6.7 ps at FF, within the 47 ps (``scripts/flat_timing.sh`` on the
+frozen levels' sign-off layouts, ``runs/top_eco_02.rst``).
 
 Port budgets
 ------------
@@ -183,7 +188,7 @@ Port budgets
 Every port delay counts from the mean clock arrival at the level's own
 registers, set in the SDC with ``-reference_pin`` at the register nearest that
 mean at each corner (``at_mean_arrival`` of sign-off's ``sdc.tcl``). At the top
-that mean is 739.9 ps after ``clk`` at SS. All minimum delays are 0 ps. The
+that mean is 495.2 ps after ``clk`` at SS in sign-off. All minimum delays are 0 ps. The
 top's budgets are the specification's outside delays at the subsystem edge, and
 the top keeps the rest of the period less the 28 ps setup uncertainty. The
 partition's follow *Physically Aware Synthesis and Hierarchical Design*,
@@ -255,29 +260,32 @@ retry RAM.
 Level        Share                     At 0.70 V   Measured                                            Run
 ===========  ========================  ==========  ==================================================  ==========================
 dgb_channel  1%, M6 pins to cells      7 mV        0.84%                                               ``runs/channel_route_03``
-dgb_top      2%, bumps to partition    14 mV       1.71% VDD, 1.20% VSS (``make top-ir``); sign-off    ``runs/top_route_08``
-             pins and top cells                    reads 4.06% and 4.45% with each partition's
-                                                   current fed at one point of each strap
+dgb_top      2%, bumps to partition    14 mV       1.74% VDD, 1.15% VSS (``make top-eco-ir``);         ``runs/top_eco_02``
+             pins and top cells                    sign-off reads 4.77% and 4.54% with each
+                                                   partition's current fed at one point of each
+                                                   strap
 ===========  ========================  ==========  ==================================================  ==========================
 
-Sign-off puts the block's power at 439.0 mW at TT on the workload run, of
-which 386.8 mW are the eight partitions at 48.35 mW each
-(``runs/signoff.csv``, ``runs/top_route_08.rst``).
+Sign-off of the top with the frozen partition puts the block's power at
+439.2 mW at TT on the workload run, with each partition at 48.46 mW of its own
+run (``runs/signoff.csv``, ``runs/top_eco_02.rst``). The ECO'd partition's run
+reads 48.63 mW; the total of the top with it was not recorded.
 
 Scan and test modes
 -------------------
 
 The block has full scan on ASAP7's ``SDFH`` flops, which have only an inverted
-output, so every chain inverts at each flop. There are 72 chains, 63,969 flops
-in all (``make top-scan-flush`` on the database of ``runs/top_route_08.rst``):
+output, so every chain inverts at each flop. There are 72 chains, 64,049 flops
+in all (``make top-eco-scan-flush`` on the delivered databases of
+``runs/top_eco_02.rst``):
 
 =========================  ==================================================  ==========
 Chains                     Registers                                           Length
 =========================  ==================================================  ==========
-8c to 8c + 7 (c 0 to 7)    chain 0 to 7 of ``u_channel<c>``, with a plain      792 or 793
-                           register of the top at each end beside the ports
-64 to 71                   the top's stations and router                       1,655 or
-                                                                               1,656
+8c to 8c + 7 (c 0 to 7)    chain 0 to 7 of ``u_channel<c>``, with a plain      792 to 794,
+                           register of the top at each end beside the ports    and 799
+64 to 71                   the top's stations and router                       1,657 or
+                                                                               1,658
 =========================  ==================================================  ==========
 
 ===========  ===========  =============  =============  =====================================================
@@ -295,14 +303,14 @@ RAMs are not on the chains, and the block has no memory test.
 Known weaknesses
 ----------------
 
-- The top is not signed off. On ``runs/top_route_11.rst`` setup misses by 130.2 ps at SS on the read
-  data from station 1 to station 0 of channels 6 and 7, across up to 740 um of spine wire. Hold misses by
-  11.0 ps at FF on sideband inputs into station 1, and 7 pins exceed the 320 ps slew limit at SS. All
-  figures are before any timing ECO on the routed top.
+- The top is not signed off. Its timing ECO (``runs/top_eco_02.rst``) left 10 spacing markers between
+  5 of its routed nets and their neighbours, near the DFI ports on the south edge, which sign-off's
+  routing and drc items find. Its setup margin at SS is 29.9 ps, on the read data from station 1 to
+  station 0 of channels 6 and 7 across about 590 um of spine wire, now on LVT repeaters.
 - The partitions' timing views hold each arc's longest delay, and the top reads them for hold as well.
   The top's SDC therefore derates the partition's arcs by 0.85 on the early side. An integrator who
   times the block on its hand-off Liberty should keep that derate, or time hold flat.
-- The block's clock insertion is about 600 ps at SS, which the chip's tree has
+- The block's clock insertion is about 495 ps at SS, which the chip's tree has
   to absorb, and every port path pays 5% variation on all of it.
 - Each partition's configuration link moves at most one word every second
   cycle, and the router waits without limit for a PHY sideband answer, so a

@@ -142,3 +142,16 @@ handoff-report:
 	  || exit 1; \
 	done
 	cat $(HANDOFF_REPORTS)/*_pins.txt $(HANDOFF_REPORTS)/*_clock_*.txt
+
+# Hand-off of the delivered design: the partition of the late ECO and the top with it, each with its own
+# sign-off run's netlist and parasitics
+HANDOFF_ECO_VARS = HANDOFF_CHANNEL_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_CHANNEL_VIEWS=$(ECO_WORK)/views \
+	HANDOFF_CHANNEL_PARASITICS=build/signoff/dgb_channel_eco/parasitics HANDOFF_TOP_DB=build/dgb_top_eco/final.odb \
+	HANDOFF_TOP_GDS=build/dgb_top_eco/final.gds HANDOFF_TOP_SIGNOFF=build/signoff/dgb_top_eco
+
+.PHONY: handoff-eco handoff-eco-report
+handoff-eco:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO_VARS)
+
+handoff-eco-report:
+	$(MAKE) --no-print-directory handoff-report $(HANDOFF_ECO_VARS)

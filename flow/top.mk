@@ -58,7 +58,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-congestion top-check-floorplan
-.PHONY: top-early top-clean top-image top-image-routed top-image-eco FORCE
+.PHONY: top-early top-clean top-image top-image-routed top-image-eco top-route-check FORCE
 
 $(TOP_STAMPS)/synth.sha: FORCE
 	$(call top_stamp,$(TOP_SYNTH_INPUTS))
@@ -201,6 +201,22 @@ define top_held_route
 	  > $(3)/6_0_held_route.log 2>&1 || { grep 'FLW-096\|rror' $(3)/6_0_held_route.log | tail -20; exit 1; }
 	grep 'FLW-0960' $(3)/6_0_held_route.log
 endef
+
+# Design rule check of the nets that the timing ECO routed, in the final database, with the checker that
+# sign-off's routing item runs (flow/dgb_top/held_check.tcl); fails on any marker on those nets
+TOP_ROUTE_CHECK_DB ?= $(TOP_DIR)/final.odb
+TOP_ROUTE_CHECK_NETS ?= $(TOP_ECO_RESULTS)/6_eco_nets.txt
+TOP_ROUTE_CHECK_WORK ?= build/verif/route_check
+top-route-check:
+	mkdir -p $(TOP_ROUTE_CHECK_WORK)
+	DGB_HELD_OUT=$(TOP_ROUTE_CHECK_DB) DGB_HELD_NETS=$(TOP_ROUTE_CHECK_NETS) DGB_HELD_CHECK=$(TOP_ROUTE_CHECK_WORK)/check.rpt \
+	  DGB_HELD_MARKER_NETS=$(TOP_ROUTE_CHECK_WORK)/marker_nets.txt \
+	  openroad -no_init -no_splash -threads 8 -exit flow/dgb_top/held_check.tcl > $(TOP_ROUTE_CHECK_WORK)/check.log 2>&1 \
+	  || { grep 'FLW-09\|rror' $(TOP_ROUTE_CHECK_WORK)/check.log; exit 1; }
+	grep 'FLW-0965' $(TOP_ROUTE_CHECK_WORK)/check.log
+	count=$$(sed -n 's/^HELD_CHECK //p' $(TOP_ROUTE_CHECK_WORK)/check.log); \
+	  [ -n "$$count" ] || { echo "top-route-check: no HELD_CHECK line"; exit 1; }; \
+	  if [ "$$count" -eq 0 ]; then echo "top-route-check: PASS"; else echo "top-route-check: FAIL, $$count markers on the ECO's nets"; exit 1; fi
 
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb

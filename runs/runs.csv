@@ -64,3 +64,7 @@ top_late_eco_01,dgb_top,sign-off without drc (ECO'd partition relinked; lvs 4 sh
 channel_eco_03,dgb_channel,late ECO sign-off (queue mend),extracted,7.5,0.0,5.2,,,5423.5,,,
 top_route_13,dgb_top,global route (repaired),global route,11.1,0.0,14.0,0,,,,,
 top_route_13,dgb_top,sign-off in part (routed; lvs 1 short; drc not run),extracted,-55.1,-421.8,9.1,,,,,,
+top_eco_02,dgb_top,timing ECO on the routed top (flow's extraction),extracted,30.1,0.0,9.1,,,,,,
+top_eco_02,dgb_top,sign-off (routing and drc fail on 10 markers of the held route),extracted,29.9,0.0,9.1,,10,15577.5,94785,13.2,0.0
+top_eco_02,dgb_top_eco,sign-off (drc fails on the same markers; routing not run to its end),extracted,29.9,0.0,9.1,,10,15577.5,94785,13.2,0.0
+top_eco_02,dgb_top,flat timing across both frozen levels,extracted,30.1,0.0,4.1,,,,,,

@@ -41,16 +41,16 @@ dgb_top,bench_read_bytes_per_ns,272.05
 dgb_top,bench_read_latency_cycles,10
 dgb_top,bench_retry_loop_cycles,7
 dgb_top,bench_write_bytes_per_ns,272.05
-dgb_top,cell_area_um2,15577
+dgb_top,cell_area_um2,15577.5
 dgb_top,core_area_um2,226253
 dgb_top,die_area_um2,227796
 dgb_top,excepted_endpoints,0
 dgb_top,exceptions,4
-dgb_top,hold_slack_ns,0.007857
+dgb_top,hold_slack_ns,0.00912
 dgb_top,period_ns,0.941
-dgb_top,power_mw,439.182
+dgb_top,power_mw,439.179
 dgb_top,read_latency_beyond_fifo_cycles,8
-dgb_top,setup_slack_ns,-0.117945
+dgb_top,setup_slack_ns,0.029921
 dgb_top,synth_cells,40559
 dgb_top,timed_endpoints,74408
-dgb_top,wire_length_um,2.76572e+06
+dgb_top,wire_length_um,2.76551e+06
