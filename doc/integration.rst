@@ -178,9 +178,9 @@ between early and late arrival: 27.6 ps at SS, 17.8 ps at TT and 19.6 ps at FF
 for the top, and 37.8, 39.6 and 41.1 ps for the ECO'd partition, all within the
 plan's 47.05 ps (sign-off of ``dgb_top`` in ``runs/top_eco_02.rst`` and of
 ``dgb_channel_eco`` in ``runs/channel_eco_03.rst``). Flat timing of both levels
-finds each partition's registers -12.3 to +7.0 ps from the top's mean at SS and
--9.4 to -6.7 ps at FF, within the 47 ps (``scripts/flat_timing.sh`` on the
-frozen levels' sign-off layouts, ``runs/top_eco_02.rst``).
+finds each ECO'd partition's registers -11.6 to +7.8 ps from the top's mean at
+SS and -8.9 to -6.2 ps at FF, within the 47 ps (``make top-eco-flat-timing`` on
+the sign-off layouts of both ECO'd levels, ``runs/top_eco_02.rst``).
 
 Port budgets
 ------------

@@ -175,7 +175,13 @@ What was tried against it, in this session:
 
 The layout of this record is therefore the first form of the stage, as committed in ``42701e2``, with the
 10 markers open in ``signoff/pending``. ``make top-final`` was run once more on that flow from 09:07 to
-restore the build folder after the trials.
+09:33 to restore the build folder after the trials. It wrote a final database byte for byte equal to the
+one signed off (SHA-256 ``2dba9ede8a9c76d7...`` for both). ``make top-route-check`` on it::
+
+    top-route-check: FAIL, 56 markers on the ECO's nets
+
+The count is of report lines over the 18 nets' boxes, which overlap, so a marker can count more than once;
+they name the same 10 places as sign-off.
 
 Own checks on these layouts
 ---------------------------
@@ -198,7 +204,10 @@ Check                                  Result
                                        top, +72.4 ps across, +37.7 ps inside; hold at SS +37.8, +30.7 and
                                        +26.5 ps; hold at FF +5.0, +6.9 and +4.1 ps; level skew -12.3 to
                                        +7.0 ps at SS and -9.4 to -6.7 ps at FF
-``make top-eco-flat-timing``           see below
+``make top-eco-flat-timing``           PASS on the ECO'd levels' sign-off layouts: setup at SS +29.4 ps at the
+                                       top, +69.3 ps across, +15.2 ps inside; hold at SS +35.6, +30.8 and
+                                       +26.0 ps; hold at FF +5.5, +6.9 and +5.2 ps; shift mode met; level skew
+                                       -11.6 to +7.8 ps at SS and -8.9 to -6.2 ps at FF
 =====================================  ===========================================================================
 
 ``make handoff-eco`` wrote the hand-off views from the ECO'd databases (``HANDOFF PASS: 22 views``), and

@@ -38,9 +38,9 @@ ECO'd partition stay open on the items listed under Status.
 | Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
 | Top routing | M2 to M7, no overflow before detailed routing | global route without overflow in 42 min; detailed routing in 1 h 27 min on 14 threads at 48.9 GB left 2 shorts against `u_channel0`'s abstract at its spine edge; the timing ECO routed those 2 nets and its 16 others with every other wire held, 0 violations; sign-off lvs passes | `runs/top_route_13.rst`, `runs/top_eco_02.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | extracted, both levels: setup at SS inside partitions +37.7 ps, across the boundary +72.7 ps, top -116.3 ps (82 endpoints), shift mode met; hold at FF met: inside +4.1 ps, across +3.7 ps, top +2.5 ps (route 11: -6.8 ps across, -20.8 ps at the top); level skew -11.5 to +7.2 ps at SS, -9.2 to -6.0 ps at FF | `runs/top_route_12.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | ECO'd levels, extracted: setup at SS +29.4 ps at the top, +69.3 ps across the boundary, +15.2 ps inside; hold at SS +35.6, +30.8 and +26.0 ps; hold at FF +5.5, +6.9 and +5.2 ps; shift mode met; level skew -11.6 to +7.8 ps at SS, -8.9 to -6.2 ps at FF. Frozen levels: setup +30.1 ps at the top, hold at FF +5.0 ps at the top | `runs/top_eco_02.rst` |
 | Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | after the timing ECO, in sign-off of the top and of the top with the ECO'd partition: setup +29.9 ps at SS, hold +38.3, +20.0 and +9.1 ps at SS, TT and FF, shift mode met, no slew or capacitance miss (route 13 before the ECO: setup -55.1 ps on 22 endpoints, 26 slew pins at SS) | `runs/top_eco_02.rst`, `runs/top_route_13.rst` |
-| Scan shift through every chain | all 72 top chains | 72 chains, 63,985 flip-flops, on the routed database; four-state reset simulation passes at both levels | `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_route_12.rst` |
+| Scan shift through every chain | all 72 top chains | 72 chains, 64,049 flip-flops with the ECO'd partition (63,985 frozen), on the routed databases; four-state reset simulation passes at both levels | `make top-eco-scan-flush`, `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_eco_02.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
@@ -52,7 +52,7 @@ ECO'd partition stay open on the items listed under Status.
 | SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_08.rst` |
 | Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
 | Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.76% VDD, 1.14% VSS with each partition's current along its supply pins (`make top-ir`), 4.76% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_route_12.rst` |
+| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.73% VDD, 1.14% VSS (1.74% and 1.15% with the ECO'd partition) with each partition's current along its supply pins (`make top-ir`, `make top-eco-ir`), 4.76% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_eco_02.rst` |
 | Partition clock slew at TT | <= 60 ps | 36.1 ps after the timing ECO splits every leaf over 60 um (61.89 ps in `runs/top_route_09.rst`) | `runs/channel_route_04.rst` |
 | Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
@@ -136,7 +136,8 @@ Closed:
   frozen (ECO'd top) and 20 more groups pass. The two router shorts are gone.
 - Own checks on both tops: scan flush through all 72 chains (63,985 flip-flops; 64,049 with the ECO'd
   partition), M6 bands, cell and Vt targets, own IR check (1.73%/1.14% and 1.74%/1.15%), four-state
-  simulation, and flat timing of the frozen levels at SS and FF (`runs/top_eco_02.rst`).
+  simulation, and flat timing of both the frozen and the ECO'd levels, setup at SS and hold at SS and FF
+  (`runs/top_eco_02.rst`).
 - Hand-off from the ECO'd databases (`make handoff-eco`, `make handoff-eco-report`), with the clock figures
   of `doc/integration.rst` read from it.
 
@@ -148,7 +149,6 @@ Open (each in `signoff/pending` with its figure):
   (`runs/top_eco_02.rst`).
 - Top IR drop in sign-off: 4.76% and 4.52% (4.77% and 4.54% with the ECO'd partition) against 2%, open as a
   tool item, tried again with signoff 1.6d on both. `make top-ir` and `make top-eco-ir` stand in.
-- Flat timing of the ECO'd levels: see `signoff/pending`.
 - Release 1.0 waits for the items above.
 
 ## Known weaknesses
