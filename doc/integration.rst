@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Mundilfari-DGB is delivered as one hard block, ``dgb_top``, 303.2 x 734.56 um in
+Mundilfari-DGB is delivered as one hard block, ``dgb_top``, 310.112 x 734.56 um in
 ASAP7, with its eight channel partitions (``dgb_channel``, 79.164 x 158.22 um)
 placed and merged inside it. The memory controller connects on the south edge,
 the PHY of each channel on the west edge (even channels) or the east edge (odd
@@ -188,10 +188,14 @@ Port budgets
 Every port delay counts from the mean clock arrival at the level's own
 registers, set in the SDC with ``-reference_pin`` at the register nearest that
 mean at each corner (``at_mean_arrival`` of sign-off's ``sdc.tcl``). At the top
-that mean is 495.2 ps after ``clk`` at SS in sign-off. All minimum delays are 0 ps. The
-top's budgets are the specification's outside delays at the subsystem edge, and
-the top keeps the rest of the period less the 28 ps setup uncertainty. The
-partition's follow *Physically Aware Synthesis and Hierarchical Design*,
+that reference register, the one nearest the mean, is
+``g_spine[6].u_station0/dfi_rddata_out[162]``, and sign-off's arrival at it is
+495.2 ps after ``clk`` at SS, midway between its early and late arrival under
+the 5% derate (sign-off of ``dgb_top`` in ``runs/top_eco_02.rst``). This is
+not the 494.7 ps of *Clock*, which is the mean over every register without
+derate. All minimum delays are 0 ps. The top's budgets are the
+specification's outside delays at the subsystem edge, and the top keeps the
+rest of the period less the 28 ps setup uncertainty. The partition's follow *Physically Aware Synthesis and Hierarchical Design*,
 section 3, as derived in ``plan.rst`` (*Partition port budgets*).
 
 ===========  ==============================================  ============  ============  ========================================
@@ -259,7 +263,7 @@ retry RAM.
 ===========  ========================  ==========  ==================================================  ==========================
 Level        Share                     At 0.70 V   Measured                                            Run
 ===========  ========================  ==========  ==================================================  ==========================
-dgb_channel  1%, M6 pins to cells      7 mV        0.84%                                               ``runs/channel_route_03``
+dgb_channel  1%, M6 pins to cells      7 mV        0.82% VDD, 0.99% VSS in sign-off                    ``runs/channel_eco_03``
 dgb_top      2%, bumps to partition    14 mV       1.74% VDD, 1.15% VSS (``make top-eco-ir``);         ``runs/top_eco_02``
              pins and top cells                    sign-off reads 4.77% and 4.54% with each
                                                    partition's current fed at one point of each
@@ -310,8 +314,8 @@ Known weaknesses
 - The partitions' timing views hold each arc's longest delay, and the top reads them for hold as well.
   The top's SDC therefore derates the partition's arcs by 0.85 on the early side. An integrator who
   times the block on its hand-off Liberty should keep that derate, or time hold flat.
-- The block's clock insertion is about 495 ps at SS, which the chip's tree has
-  to absorb, and every port path pays 5% variation on all of it.
+- The chip's tree has to absorb the block's clock insertion (*Clock*), and
+  every port path pays 5% variation on all of it.
 - Each partition's configuration link moves at most one word every second
   cycle, and the router waits without limit for a PHY sideband answer, so a
   PHY that never answers blocks the ``cfg_`` link.

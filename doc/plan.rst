@@ -339,8 +339,9 @@ Clock tree
 Every register of the design, in the top and in the partitions, should see the
 clock edge at the same time, the target insertion delay ``T``. The partitions
 balance their own trees from their clock pins, with a mean insertion delay ``I``
-of 204.7 ps at SS and 133.9 ps at FF (``views/insertion_*.txt``), so each
-partition pin must see the clock ``I`` before ``T``. The top's own registers sit
+of about 205 ps at SS (the delivered partition's figure at each corner is in
+``integration.rst``, *Clock*), so each partition pin must see the clock ``I``
+before ``T``. The top's own registers sit
 in three places: station 0 of every channel in the DFI band at the south end,
 the station 1 strips beside each pair, and the router at the north end. The
 farthest of these from any single entry point sets ``T``.
@@ -382,12 +383,10 @@ partition insertion ``I``                           205
 
 The nearer taps and branches get delay buffers ahead of their tap buffers
 until every group's mean arrival meets the latest one at SS
-(``flow/dgb_top/clock_trunk.tcl``). Built, the groups met at about 600 ps at SS
-and 380 to 408 ps at FF (``runs/top_route_09.rst``), more than the estimate,
-since the band's local tree for its 4,300 gated registers sets ``T`` rather
-than the partitions of pairs 0 and 3, and the router's and the pair 3 taps need
-pads too. The same trunk with ``clk`` at the south edge reached 816 ps on the
-placement of ``runs/top_route_08.rst``.
+(``flow/dgb_top/clock_trunk.tcl``). On the built tree the band's local tree for
+its 4,300 gated registers sets ``T`` rather than the partitions of pairs 0 and
+3, and the router's and the pair 3 taps need pads too. The delivered top's
+insertion at each corner is in ``integration.rst`` (*Clock*).
 
 Delay buffers are cells, whose delay shrinks to about 0.6 of its SS value at
 FF, while the trunk's wire delay does not shrink. Groups with many delay

@@ -75,6 +75,9 @@ Sign-off
 Among the 29 are frozen (7 of 7), slack (36 of 36), electrical, routing, lvs, drc (3 of 3), equiv, gatesim,
 bench (14 of 14, with the new run), coverage and mutants (2 of 2; the three control survivors named in the
 README). ``runs/signoff.csv`` now holds setup +7.5 ps (was +12.0 ps) and hold +5.2 ps (was +5.1 ps).
+From its ``report.json``: ir 0.82% on VDD and 0.99% on VSS (limit 1%), clock slew at TT 35.0 ps (limit
+60 ps), port register skew 37.8, 39.6 and 41.1 ps at SS, TT and FF (limit 47.05 ps), coverage 98.3% of lines
+and 95.6% of branches, die 12,525 um2, retry loop 7 cycles.
 
 ==================  =====================  =====================
                     ``channel_eco_02``     this run

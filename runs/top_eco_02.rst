@@ -144,7 +144,14 @@ for both tops::
     shift  SS     +6466.3    +38.3
 
 The ir item reads 4.76% and 4.52% (``dgb_top``) and 4.77% and 4.54% (``dgb_top_eco``), the tool row's
-cause as before.
+cause as before. On 2026-12-25 ``signoff run signoff/dgb_top.toml --only ir`` ran once more on the same
+layout with the same build folder (signoff 1.6d, 941 s)::
+
+    OPEN  ir           0 of 2 items passed, 941 s
+            fail drop/VDD: 4.7551 % (at most 2), 33.3 mV at u_channel4 (46.491, 463.889)
+            fail drop/VSS: 4.5203 % (at most 2), 31.6 mV at u_channel0 (46.491, 135.122)
+
+The figures and the worst points equal those of the full sign-off run.
 
 routing and drc fail on the held route's wires. Sign-off's routing item found 10 markers, and drc found the
 same places in the GDS (``M3.S.6`` 5, ``M4.S.2`` 2)::
@@ -195,8 +202,10 @@ Check                                  Result
 ``make top-eco-scan-flush``            PASS: 72 chains, 64,049 flip-flops; chains of 792 (16), 793 (32), 794 (8),
                                        799 (8), 1,657 (7) and 1,658 (1): each partition's 8 new flops lengthen
                                        two of its chains, by 1 and by 6
-``make targets``, ``eco-targets``      PASS: top 94,785 cells, SLVT 0%, LVT 25,901; ECO'd partition 39,772
-                                       cells, SLVT 5.9%
+``make targets``, ``eco-targets``      PASS: top 94,785 cells, 13.2% of the free rows, SLVT 0%, LVT 25,901
+                                       (placed: 72,049 cells, 11.0%); frozen partition placed 30,886 cells,
+                                       44.1%, SLVT 6.8%, final 51.6%; ECO'd partition 39,772 cells, 52.0%,
+                                       SLVT 5.9%
 ``make top-ir``, ``top-eco-ir``        PASS: 1.73% and 1.14%; 1.74% and 1.15%
 ``make top-cells``                     94,785 cells: 21,156 hold buffers, 23,765 repair buffers, 858 clock tree
 ``make xcheck``                        PASS at both levels

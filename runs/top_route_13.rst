@@ -41,6 +41,14 @@ no overlap.
 Synthesis, placement and the tree repeat route 12 to the picosecond (placed -27.8 ps setup at SS and
 -46.9 ps hold at FF; tree -90.9 and +4.8 ps).
 
+The floorplan check (``scripts/check_top_floorplan.tcl``, as ``make top-check-floorplan`` runs it) on this
+run's ``placed.odb``, run on 2026-12-25 after the record was first written::
+
+    54 checks PASS, among them dfi_order (0 DFI ports out of channel and lane order), channels of
+    5.988 to 6.036 um between the pairs, and, for each partition, m6_free (38.3% of the height free
+    on M6), m6_grid and m6_sideband
+    0 floorplan checks failed
+
 Global route
 ------------
 

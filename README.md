@@ -18,51 +18,51 @@ column near the spine edge, the M6 straps between the bands kept free for the to
 
 ## Targets and results
 
-Figures come from the runs named. The partition's come from the frozen RTL of commit `2e07a34` (its RTL
-last changed in `a82bfda`), and those of its late ECO from the patches in `eco/` as of commit `3bac783`
-(`runs/channel_eco_03.rst`). The top's latest come from route 13 (flow of commit `2218a0b`,
-`runs/top_route_13.rst`), whose flow keeps the top's M6 wires over the partitions to their bands, moves the
-hold buffers of the global route's repair beside their loads and repairs setup there with a 30 ps margin,
-and from its timing ECO on the routed database (commit `42701e2`, `runs/top_eco_02.rst`); its RTL is that of
-`b55b029`. The partition and its late ECO are signed off (`SIGNOFF PASS`). The top and the top with the
-ECO'd partition stay open on the items listed under Status.
+Figures come from the runs named. The delivered design is the top of route 13 after its timing ECO on the
+routed database (`runs/top_route_13.rst`, `runs/top_eco_02.rst`; RTL of `b55b029`, flow of `42701e2`) with
+the partition of its late ECO in all eight places (`runs/channel_eco_03.rst`; the frozen RTL of `2e07a34` and
+the patches in `eco/` as of `3bac783`). Where a row also gives the frozen partition or the top before its ECO,
+it says so. A row that names an earlier run gives a stage that the delivered layout passed through without a
+new measurement, or a figure that later runs did not change. The partition and its late ECO are signed off
+(`SIGNOFF PASS`). The top and the top with the ECO'd partition stay open on the items listed under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +30.2 ps with the PHY-edge budget of 534 ps (+54.8 ps at 425 ps, `runs/channel_route_03.rst`) | `runs/channel_route_04.rst` |
-| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +2.6 ps after the timing ECO; +4.1 ps inside the partitions in flat timing | `runs/channel_route_04.rst`, `runs/top_route_10.rst` |
-| Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 | `runs/top_route_09.rst` |
-| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -17.7 ps, 3 endpoints, on the 303.2 x 734.56 um floorplan with station 0 in lanes | `runs/top_route_03.rst` |
-| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -90.9 ps at SS (a shift path that the flow's SDC times at the core period), hold +4.8 ps at FF (-6.3 and +3.7 ps in `top_route_10`) | `runs/top_route_11.rst` |
-| Top timing at global route, estimated parasitics | slack >= 0 | after all repair setup +11.1 ps at SS and hold +14.0 ps at FF, with the setup margin of 30 ps and the hold buffers moved beside their loads (route 12: -76.3 ps on 4 port inputs behind a hold buffer, +24.0 ps); before repair -86.7 ps | `runs/top_route_13.rst`, `runs/top_route_12.rst` |
-| Top clock, registers' arrival at SS after the tree | one edge for all registers | every top register within 581.3 to 618.4 ps at SS and 362.2 to 416.0 ps at FF; mean about 600 ps (812 ps in `top_route_08`) | `runs/top_route_09.rst` |
+| Core clock, partition setup at SS, extracted, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +7.5 ps with the PHY-edge budget of 534 ps; frozen partition +30.2 ps | `runs/channel_eco_03.rst`, `runs/channel_route_04.rst` |
+| Partition hold at FF, 10 ps uncertainty | slack >= 0 | +5.2 ps alone and +5.2 ps inside the partitions in flat timing; frozen partition +2.6 ps alone and +4.1 ps in flat timing | `runs/channel_eco_03.rst`, `runs/top_eco_02.rst` |
+| Partition outline | die at most 12,530 um2 | 79.164 x 158.22 um, 12,525 um2 (sign-off's goals item) | `runs/channel_eco_03.rst` |
+| Top setup at SS after placement, on the partition's views | within 5%, -47 ps | -27.8 ps on the 310.112 x 734.56 um floorplan | `runs/top_route_13.rst` |
+| Top timing after the clock tree, placement parasitics | slack >= 0 | setup -90.9 ps at SS (a shift path that the flow's SDC times at the core period), hold +4.8 ps at FF | `runs/top_route_13.rst` |
+| Top timing at global route, estimated parasitics | slack >= 0 | after all repair setup +11.1 ps at SS and hold +14.0 ps at FF, with the setup margin of 30 ps and the hold buffers moved beside their loads; before repair -86.7 ps | `runs/top_route_13.rst` |
+| Top clock, registers' arrival | one edge for all registers | port register skew against the mean 27.6, 17.8 and 19.6 ps at SS, TT and FF in sign-off (limit 47.05 ps); the block's insertion from `clk` is given in `doc/integration.rst`, *Clock* | `runs/top_eco_02.rst` |
 | Top outline | die at most 229,200 um2 | 310.112 x 734.56 um, 227,796 um2, with a 3.456 um port strip at each PHY edge | `runs/top_route_09.rst` |
-| Top routing | M2 to M7, no overflow before detailed routing | global route without overflow in 42 min; detailed routing in 1 h 27 min on 14 threads at 48.9 GB left 2 shorts against `u_channel0`'s abstract at its spine edge; the timing ECO routed those 2 nets and its 16 others with every other wire held, 0 violations; sign-off lvs passes | `runs/top_route_13.rst`, `runs/top_eco_02.rst` |
-| Flat timing across both levels | slack >= 0, level skew within 47 ps | ECO'd levels, extracted: setup at SS +29.4 ps at the top, +69.3 ps across the boundary, +15.2 ps inside; hold at SS +35.6, +30.8 and +26.0 ps; hold at FF +5.5, +6.9 and +5.2 ps; shift mode met; level skew -11.6 to +7.8 ps at SS, -8.9 to -6.2 ps at FF. Frozen levels: setup +30.1 ps at the top, hold at FF +5.0 ps at the top | `runs/top_eco_02.rst` |
-| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | after the timing ECO, in sign-off of the top and of the top with the ECO'd partition: setup +29.9 ps at SS, hold +38.3, +20.0 and +9.1 ps at SS, TT and FF, shift mode met, no slew or capacitance miss (route 13 before the ECO: setup -55.1 ps on 22 endpoints, 26 slew pins at SS) | `runs/top_eco_02.rst`, `runs/top_route_13.rst` |
+| Top routing | M2 to M7, no violation in sign-off's routing and drc | sign-off's routing and drc fail on 10 markers (5 M3 corner spacing, 5 M4 spacing and end-of-line) between 5 nets of the timing ECO's held route and their neighbours; lvs passes; global route without overflow | `runs/top_eco_02.rst`, `runs/top_route_13.rst` |
+| Flat timing across both levels | slack >= 0, level skew within 47 ps | setup at SS +29.4 ps at the top, +69.3 ps across the boundary, +15.2 ps inside; hold at SS +35.6, +30.8 and +26.0 ps; hold at FF +5.5, +6.9 and +5.2 ps; shift mode met; level skew -11.6 to +7.8 ps at SS, -8.9 to -6.2 ps at FF. Frozen levels: setup +30.1 ps at the top, hold at FF +5.0 ps at the top | `runs/top_eco_02.rst` |
+| Top timing, extracted, sign-off items | slack >= 0, clocks and slew in limits | in sign-off of the top and of the top with the ECO'd partition: setup +29.9 ps at SS, hold +38.3, +20.0 and +9.1 ps at SS, TT and FF, shift mode met, no slew or capacitance miss | `runs/top_eco_02.rst` |
 | Scan shift through every chain | all 72 top chains | 72 chains, 64,049 flip-flops with the ECO'd partition (63,985 frozen), on the routed databases; four-state reset simulation passes at both levels | `make top-eco-scan-flush`, `make top-scan-flush`, `scripts/xcheck.sh`, `runs/top_eco_02.rst` |
 | Write bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Read bandwidth, eight channels | >= 272 GB/s | 272.05 GB/s | bench `+test=workload` |
 | Retry loop, EDC at the partition pin to the first replayed burst | <= 8 cycles | 7 at every shift and slip run | bench `+test=retry` |
 | Read latency, earliest channel, minus FIFO depth | <= 9 cycles | 10 - 2 = 8 | bench `+test=align` |
-| Partition cells at synthesis | 31,000 planned, 62,000 ceiling (corrected after the first full-size synthesis, `runs/channel_synth_02.rst`) | 30,779 (FIFO depth 2) | `runs/channel_synth_02.rst` |
-| Top cells at synthesis | 41,000 planned, 82,000 ceiling (corrected after the first full-size synthesis, 40,447 cells in sign-off's size item, `runs/signoff.csv`) | 40,439 and the eight partitions | `runs/top_place_04.rst` |
-| Partition utilization | 46% placed | 46.1% placed, 52.7% after the ECO | `runs/channel_place_02.rst`, `runs/channel_route_03.rst` |
-| Top utilization | none; reported | 10.5% of the rows outside the partitions placed (58,730 cells), 12.4% routed (73,649 cells) | `make targets`, `runs/top_route_03.rst`, `runs/top_route_08.rst` |
-| SLVT share | <= 28% of cells | partition 6.8% placed, 5.6% final; top 0% placed and routed | `make targets`, `runs/top_route_08.rst` |
-| Partition routing | M1 to M6, one third of M6 kept free, DRC clean | 0 router violations, signoff drc and lvs pass | `runs/channel_route_02.rst` |
-| Channels between partitions | <= 10 um | 6 um in the top floorplan | `runs/top_place_01.rst` |
-| Static IR drop | 1% partition, 2% top | partition passes sign-off's ir item; top 1.73% VDD, 1.14% VSS (1.74% and 1.15% with the ECO'd partition) with each partition's current along its supply pins (`make top-ir`, `make top-eco-ir`), 4.76% and 4.52% in sign-off, which feeds it at one point a strap | `runs/channel_route_04.rst`, `runs/top_eco_02.rst` |
-| Partition clock slew at TT | <= 60 ps | 36.1 ps after the timing ECO splits every leaf over 60 um (61.89 ps in `runs/top_route_09.rst`) | `runs/channel_route_04.rst` |
-| Coverage over all runs | 90% lines and branches | partition 98.2% lines, 95.4% branches; top 98.3% lines, 95.0% branches | `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
+| Partition cells at synthesis | 31,000 planned, 62,000 ceiling (corrected after the first full-size synthesis, `runs/channel_synth_02.rst`) | 30,864 with the late ECO's patches; 30,779 frozen (FIFO depth 2) | `runs/channel_eco_03.rst`, `runs/channel_synth_02.rst` |
+| Top cells at synthesis | 41,000 planned, 82,000 ceiling (corrected after the first full-size synthesis, 40,447 cells in sign-off's size item, `runs/signoff.csv`) | 40,559 and the eight partitions | `runs/top_eco_02.rst` |
+| Partition utilization | 46% placed | 44.1% of the free rows placed; 52.0% final with the late ECO (51.6% frozen) | `make targets`, `make eco-targets`, `runs/top_eco_02.rst` |
+| Top utilization | none; reported | 11.0% of the rows outside the partitions placed (72,049 cells), 13.2% final (94,785 cells) | `make targets`, `runs/top_eco_02.rst` |
+| SLVT share | <= 28% of cells | partition 6.8% placed, 5.9% final with the late ECO; top 0% placed and final | `make targets`, `make eco-targets`, `runs/top_eco_02.rst` |
+| Partition routing | M1 to M6, one third of M6 kept free, DRC clean | sign-off's routing, drc and lvs pass | `runs/channel_eco_03.rst` |
+| Channels between partitions | <= 10 um | 5.988 to 6.036 um between the pairs (`make top-check-floorplan`) | `runs/top_route_13.rst` |
+| Static IR drop | 1% partition, 2% top | partition 0.82% VDD, 0.99% VSS in sign-off; top 1.74% VDD, 1.15% VSS with each partition's current along its supply pins (`make top-eco-ir`; 1.73% and 1.14% with the frozen partition, `make top-ir`), 4.77% and 4.54% in sign-off, which feeds it at one point a strap | `runs/channel_eco_03.rst`, `runs/top_eco_02.rst` |
+| Partition clock slew at TT | <= 60 ps | 35.0 ps, with every leaf over 60 um split by the frozen partition's timing ECO | `runs/channel_eco_03.rst` |
+| Coverage over all runs | 90% lines and branches | partition with the late ECO 98.3% lines, 95.6% branches (frozen 98.2% and 95.4%); top 98.3% lines, 95.0% branches | `runs/channel_eco_03.rst`, `runs/channel_route_03.rst`, `signoff run --only ...,coverage` on the frozen RTL |
 | Retry protocol model | no error | 5 configurations pass | `make model`, `doc/retry_model.rst` |
 
-The partition is 30,779 cells at synthesis against the estimate of 22,000, after the alignment
-FIFO depth was set to 2, the smallest accepted depth. The top is 40,439 cells against 14,000:
-13,368 of them are flip-flops of the spine stations, the router's link buffers and the chain ends.
-In the first count (39,084, `runs/top_place_01.rst`), 10,349 cells were the inverters behind the
-flops' inverted outputs; this count was not broken down again. Both levels remain under
-the sign-off size check of 1.5 times their locked ceilings.
+The partition is 30,779 cells at synthesis against the estimate of 22,000, with the alignment
+FIFO depth at 2, the smallest accepted depth, and 30,864 with the late ECO. The top is 40,559 cells
+against 14,000. Of the 40,439 cells of `runs/top_place_04.rst`, on the RTL before `b55b029`, 13,368 were
+flip-flops of the spine stations, the router's link buffers and the chain ends; the delivered netlist's
+count was not broken down. In the first count (39,084, `runs/top_place_01.rst`), 10,349 cells were the
+inverters behind the flops' inverted outputs. Both levels remain under the sign-off size check of 1.5
+times their locked ceilings.
 
 ## RTL freeze
 
@@ -86,58 +86,37 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
   (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
 - Retry protocol model-checked in Murphi before its RTL (`make model`).
-- RTL of both levels at full size; the self-checking testbench passes all nine runs at both
-  levels (`signoff run ... --only lock,design,bench`).
-- Partition routed to GDS on its PHY-edge budget of 534 ps, timing ECO on the routed database, and
-  `SIGNOFF PASS` (28 items, among them drc, lvs, ir, equiv, gatesim, corners, electrical, coverage and
-  mutants, `runs/channel_route_04.rst`). Its timing views are written one corner a session.
-- Top placed on the signed-off partition's views within 5% of the period (-17.7 ps, 3 endpoints,
-  `runs/top_route_03.rst`), with station 0 of each channel in a lane of the spine's width in the DFI
-  band. The floorplan check passes in full. Its global route ends without overflow after 12 rounds
-  with M2 and M3 derated by half, and repair on the route's parasitics leaves setup at -13.4 ps at SS.
-- Top routed to the end without router violations (7 iterations, 1 h 20 min on 14 threads), GDS, and a
-  full `signoff run` before the timing ECO (`runs/top_route_08.rst`, `make top-final TOP_TIMING_ECO=0`):
-  24 items pass, among them drc (on the 459 of 2,294 windows that the command draws), lvs, equiv,
-  gatesim, levels and goals, and `runs/signoff.csv` holds the top's figures. Its verdict is SIGNOFF FAIL:
-  routing failed only on its stale pending row, now removed, and slack, clocks, electrical and ir stay
-  open. The partition abstract closed
-  below M6 but for its pin edges, with the sideband ports in the free M6 bands, removed the seven M5
-  shorts of `runs/top_route_06.rst`.
-- The repair after global routing runs without buffer removal and gate cloning: with them the
-  incremental route stopped with GRT-0228 on every recent placement (`runs/top_route_08.rst`).
-- Flat timing across both levels in both modes on the extracted layouts, setup at SS and hold at FF.
-  Hold at SS, which `scripts/flat_timing.sh` also checks, has not yet run on a layout.
-- RTL freeze at `2e07a34`, with coverage at both levels in CI.
-- Scan shift through all 72 chains of the top with the partition's netlist linked
-  (`make top-scan-flush`): 63,969 flip-flops on chains, as many as in the netlists, on the
-  routed database of `runs/top_route_08.rst`.
-
-- Top clock distribution from the floorplan (`runs/top_route_09.rst`): `clk` on the west edge at
-  mid-height, a `BUFx24` trunk with a tap at each station group, separate local trees for the clock
-  gates, the partitions' pins fed early by their insertion delay. Every top register reads 581 to 618 ps
-  at SS after the tree (773 to 861 ps before). A strip of rows at each PHY edge holds a buffer for each
-  of the 5,000 PHY lane ports; `rst_n` has a designed buffer tree in the DFI band.
-- Late ECO function (`eco/`, `make eco-bench`), its models and review.
-- Top clocks in sign-off: port register skew and clock slew pass on `runs/top_route_10.rst`, with every
-  trunk net annotated. The PHY strips' supply has a wide M5 pair each, and the own IR check passes
-  (1.68% on VDD).
-
-- The late ECO on the partition (`make channel-late-eco`, `runs/channel_eco_03.rst`), with the replay
-  start and the EDC check queue's valid clear, repairs in up to three rounds and meets setup (+7.5 ps at
-  SS) and hold (+5.2 ps at FF) on the flow's extraction. Its sign-off gives `SIGNOFF PASS dgb_channel_eco`
-  (29 passed, drc, lvs, routing, slack, frozen, bench and mutants among them).
-
-- Top timing ECO on the routed database (`runs/top_eco_02.rst`, `make top-final` with `TOP_TIMING_ECO=1`,
-  now the default): 1,146 RVT cells on the station-to-station paths below 30 ps of setup became their LVT
-  twins, 25 slew drivers became LVT or stronger, and the 18 nets of the 8 resized cells and of the full
-  route's two shorts were routed with every other wire held (`flow/dgb_top/held_route.py`, 3.5 min).
-- Sign-off of the top after that ECO and of the top with the ECO'd partition relinked onto it
-  (`runs/top_eco_02.rst`): slack (setup +29.9 ps at SS, hold +9.1 ps at FF), electrical, lvs, clocks,
-  frozen (ECO'd top) and 20 more groups pass. The two router shorts are gone.
-- Own checks on both tops: scan flush through all 72 chains (63,985 flip-flops; 64,049 with the ECO'd
-  partition), M6 bands, cell and Vt targets, own IR check (1.73%/1.14% and 1.74%/1.15%), four-state
-  simulation, and flat timing of both the frozen and the ECO'd levels, setup at SS and hold at SS and FF
-  (`runs/top_eco_02.rst`).
+- RTL of both levels at full size, frozen at `2e07a34`, with coverage at both levels in CI. The
+  self-checking testbench passes all nine runs at both levels on the frozen RTL (`signoff run ...
+  --only lock,design,bench`) and all eleven on the delivered RTL (`make eco-bench`).
+- Late ECO function (`eco/`, `make eco-bench`, `make eco-cases`), its models and review.
+- Partition: the delivered partition of the late ECO (`make channel-late-eco`, `runs/channel_eco_03.rst`)
+  gives `SIGNOFF PASS dgb_channel_eco` (29 passed, among them drc, lvs, routing, ir, slack, clocks, frozen,
+  equiv, gatesim, bench and mutants), with setup +7.5 ps at SS and hold +5.2 ps at FF. The frozen partition
+  under it gives `SIGNOFF PASS dgb_channel` (29 passed, `runs/top_route_13.rst`). Its timing views are
+  written one corner a session.
+- Top layout (`runs/top_route_13.rst`, `runs/top_eco_02.rst`): placed on the partition's views within 5% of
+  the period, with station 0 of each channel in a lane of the spine's width in the DFI band, and the
+  floorplan check passing in full. The partition's abstract is closed below M6 but for its pin edges, and
+  the top's M6 wires over the partitions keep to the reserved bands. The repair after global routing runs
+  without buffer removal and gate cloning, which stopped the incremental route with GRT-0228
+  (`runs/top_route_08.rst`). The global route ends without overflow, and the timing ECO on the routed
+  database (`make top-final`, `TOP_TIMING_ECO=1` by default) turned 1,146 RVT cells on the
+  station-to-station paths below 30 ps of setup into their LVT twins, made 25 slew drivers LVT or
+  stronger, and routed the 18 nets of its 8 resized cells and of the full route's two shorts with every
+  other wire held (`flow/dgb_top/held_route.py`).
+- Top clock distribution from the floorplan: `clk` on the west edge at mid-height, a `BUFx24` trunk with a
+  tap at each station group, separate local trees for the clock gates, the partitions' pins fed early by
+  their insertion delay. The insertion at each corner is in `doc/integration.rst`, *Clock*. A strip of rows
+  at each PHY edge holds a buffer for each of the 5,000 PHY lane ports; `rst_n` has a designed buffer tree
+  in the DFI band. The PHY strips' supply has a wide M5 pair each.
+- Sign-off of the top and of the top with the ECO'd partition relinked onto it (`runs/top_eco_02.rst`): 26
+  and 25 groups pass, among them slack (setup +29.9 ps at SS, hold +9.1 ps at FF), electrical, lvs, clocks
+  and, on the ECO'd top, frozen.
+- Own checks on both tops (`runs/top_eco_02.rst`): scan flush through all 72 chains (63,985 flip-flops;
+  64,049 with the ECO'd partition), M6 bands, cell and Vt targets, own IR check (1.73%/1.14% and
+  1.74%/1.15%), four-state simulation, and flat timing of both the frozen and the ECO'd levels in both
+  modes, setup at SS and hold at SS and FF.
 - Hand-off from the ECO'd databases (`make handoff-eco`, `make handoff-eco-report`), with the clock figures
   of `doc/integration.rst` read from it.
 
@@ -148,7 +127,8 @@ Open (each in `signoff/pending` with its figure):
   ECO's nets and fails on them. Widening rounds and bloated held wires were tried and did not converge
   (`runs/top_eco_02.rst`).
 - Top IR drop in sign-off: 4.76% and 4.52% (4.77% and 4.54% with the ECO'd partition) against 2%, open as a
-  tool item, tried again with signoff 1.6d on both. `make top-ir` and `make top-eco-ir` stand in.
+  tool item. It was tried again with signoff 1.6d on both tops, and once more on the top alone with
+  `--only ir`, with the same figures (`runs/top_eco_02.rst`). `make top-ir` and `make top-eco-ir` stand in.
 - Release 1.0 waits for the items above.
 
 ## Known weaknesses
@@ -178,7 +158,8 @@ Open (each in `signoff/pending` with its figure):
 - The flow SDCs' exceptions on `scan_en` and `test_mode` (two cycles in the partition, ten at the top)
   rest on the tester's rule that one 100 MHz cycle passes without a clock pulse after either changes,
   which the scan flush testbench asserts. No timing check ties the routed `scan_en` wire to those
-  10 ns; on `top_route_08` it reached its last register 7.2 ns after the port.
+  10 ns. It was measured once, on `runs/top_route_08.rst`, where the wire reached its last register
+  7.2 ns after the port.
 - The stall at 46 unchecked bursts is never the deciding reason under traffic that keeps the
   honour window, so no bench run shows it alone. The bench checks the bound it protects (no kept
   or unchecked slot is ever overwritten) instead.
@@ -192,14 +173,15 @@ Open (each in `signoff/pending` with its figure):
   its ends are registered at the partition pins.
 - A word that moves on the `cfg_` or sideband links at either of the first two edges of `rst_n` is
   lost without a response, since the router's reset is registered twice.
-- The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. After the
-  timing ECO its worst hold slack is +2.6 ps alone and +4.1 ps inside the partitions in flat timing
-  (`runs/top_route_10.rst`).
-- The top has 21,149 hold buffers (`runs/top_route_12.rst`; 19,281 in `top_route_11`), mostly on port
-  inputs and on the boundary paths that the early derate of the partition's arcs now shows.
-- The clock's pads are balanced on placement parasitics only. On the global route the top's taps read 10
-  to 30 ps later than the partitions at SS; rebalancing them inside the incremental route stopped with
-  EST-0104 (`runs/top_route_09.rst`).
+- The partition keeps a hold margin of 10 ps; 15 ps ran its hold repair out of buffers. Its worst hold
+  slack at FF is +5.2 ps alone and +5.2 ps inside the partitions in flat timing (`runs/channel_eco_03.rst`,
+  `runs/top_eco_02.rst`).
+- The top has 21,156 hold buffers (`make top-cells`, `runs/top_eco_02.rst`), mostly on port inputs and on
+  the boundary paths that the early derate of the partition's arcs shows.
+- The clock's pads are balanced on placement parasitics only; rebalancing them inside the incremental
+  route stopped with EST-0104 (`runs/top_route_09.rst`). On the delivered layouts flat timing finds the
+  partitions' registers -11.6 to +7.8 ps from the top's mean at SS and -8.9 to -6.2 ps at FF
+  (`runs/top_eco_02.rst`).
 - With `CTRL.EDC_CHECK_EN` at 0, the testbench's reference model counts a burst as passed when it is
   sent, where the design counts it `EDC_LAT` cycles later, when its check would have been decided
   (`doc/interface.rst`). The bench still passes, because its stall check allows a window, but the
@@ -210,8 +192,8 @@ Open (each in `signoff/pending` with its figure):
 - CI runs the top's function checks alongside the partition's steps. In a fresh clone of `72aa66f`
   held to four cores on the shared machine, `make test` took 723 s this way against 1,034 s with every
   step in turn. The top's function checks (mutants most of it) took 479 s alone and 622 s alongside,
-  the partition's flow through global placement 274 s alone and 356 s alongside. On `cad0ec0` a fresh
-  clone (`.ci/run`, empty `HOME`) passed all seven steps in 9 min 14 s.
+  the partition's flow through global placement 274 s alone and 356 s alongside. The test command now
+  has ten steps; on `99937bf` a fresh clone (`.ci/run`, empty `HOME`) passed all ten in 1,241 s.
 
 ## Tools
 
@@ -281,8 +263,9 @@ database, whose nets the held route routes (`runs/top_eco_02.rst`); `TOP_TIMING_
 to its GDS without it. `TOP_CORES` is part of every stage's stamp, so another value reruns the top from
 synthesis, also through `make top-eco`, which builds the closed top first. Pass the same values to every target that reads the final database
 (`make top-signoff`, `make signoff`, `make top-image-routed`, `make top-scan-flush`), or it routes or
-runs the ECO again. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 43.9 GiB resident (`runs/top_route_08.rst`), so a
-machine with less than 48 GB needs fewer threads.
+runs the ECO again. Detailed routing of the top runs on 14 threads (`TOP_DETAIL_CORES`) and peaked at 48.9 GB
+(`runs/top_route_13.rst`) on a machine with 47 GiB of memory and 24 GiB of swap; a machine with less needs
+fewer threads.
 
 ## Late ECO: replay start and EDC check queue
 
@@ -334,8 +317,10 @@ extracted parasitics.
 | `make channel-eco-signoff` | sign-off under `signoff/dgb_channel_eco.toml`, with a `[frozen]` table against the frozen database |
 | `make channel-eco-views`, `make top-eco`, `make top-eco-signoff` | the ECO'd views, the closed top relinked onto them, and its sign-off under `signoff/dgb_top_eco.toml` |
 
-On `runs/channel_eco_01.rst` the stage added 1,263 cells and removed 1,106, and 28 sign-off items pass,
-among them frozen, drc, lvs, equiv and the retry-loop goal (7 cycles). Slack is still open.
+On `runs/channel_eco_03.rst`, the delivered partition, the stage added 1,405 cells and removed 1,162
+(`make channel-eco-changes`), and its sign-off gives `SIGNOFF PASS dgb_channel_eco`: 29 items pass, among
+them frozen, slack (setup +7.5 ps at SS, hold +5.2 ps at FF), drc, lvs, equiv, bench and the retry-loop goal
+(7 cycles).
 
 ## Layout of the repository
 
