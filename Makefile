@@ -8,7 +8,7 @@ BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir top-m6-bands m6-bands-cases
-.PHONY: xcheck eco-xcheck top-eco-scan-flush eco-targets top-eco-ir flat-timing-cases
+.PHONY: xcheck eco-xcheck top-eco-scan-flush eco-targets top-eco-ir flat-timing-cases held-route-cases
 
 all: signoff
 
@@ -123,6 +123,10 @@ top-m6-bands:
 m6-bands-cases:
 	python3 scripts/check_m6_bands.py tests/cases/m6_bands_good.def tests/cases/m6_bands_partition.lef
 	! python3 scripts/check_m6_bands.py tests/cases/m6_bands_bad.def tests/cases/m6_bands_partition.lef
+
+# the held route's two shape comparisons (flow/dgb_top/held_route.py): good wires pass, each bad input stops it
+held-route-cases:
+	openroad -python -no_init -no_splash tests/cases/held_route_bad_shapes.py
 
 # signoff's early checks on each level's placed database
 early: channel-early top-early

@@ -160,11 +160,13 @@ $(TOP_DIR)/routed.odb: $(TOP_STAMPS)/detail.sha $(TOP_DIR)/grt.odb
 # partitions' GDS merged in, in a flow variant of their own
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dgb_top/timing_eco
 TOP_ECO_INPUTS = $(TOP_STAMPS)/detail.sha flow/dgb_top/timing_eco.tcl flow/dgb_top/held_route.py \
-	flow/dgb_top/report_timing.tcl
+	flow/dgb_top/held_check.tcl flow/dgb_top/report_timing.tcl
+# Most rounds of the held route, each a route of the listed nets and a check of its result
+TOP_HELD_ROUNDS ?= 6
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/detail.sha FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(TOP_ECO_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) TOP_TIMING_ECO=$(TOP_TIMING_ECO) $(TOP_ECO_SETTINGS)'; } > $@.new
+	@{ sha256sum $(TOP_ECO_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) TOP_TIMING_ECO=$(TOP_TIMING_ECO) $(TOP_ECO_SETTINGS) TOP_HELD_ROUNDS=$(TOP_HELD_ROUNDS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha $(TOP_DIR)/routed.odb
@@ -191,15 +193,17 @@ else
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
 endif
 
-# Routing of an ECO's nets with every other wire held: 6_eco_edit.odb and 6_eco_nets.txt of the results
-# folder $(1) into its 6_1_fill.odb, the router's reports into $(2) and the log into $(3)
+# Routing of an ECO's nets with every other wire held, in rounds that each end with sign-off's checker on the
+# result: 6_eco_edit.odb and 6_eco_nets.txt of the results folder $(1) into its 6_1_fill.odb, the router's and
+# checker's reports into $(2) and the log into $(3)
 define top_held_route
 	mkdir -p $(2) $(3)
 	env DGB_HELD_IN=$(1)/6_eco_edit.odb DGB_HELD_NETS=$(1)/6_eco_nets.txt DGB_HELD_OUT=$(1)/6_1_fill.odb \
-	  DGB_HELD_REPORTS=$(2) NUM_CORES=$(TOP_DETAIL_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  DGB_HELD_REPORTS=$(2) DGB_HELD_ROUNDS=$(TOP_HELD_ROUNDS) \
+	  NUM_CORES=$(TOP_DETAIL_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  openroad -python -no_init -no_splash -threads $(TOP_DETAIL_CORES) $(abspath flow/dgb_top/held_route.py) \
 	  > $(3)/6_0_held_route.log 2>&1 || { grep 'FLW-096\|rror' $(3)/6_0_held_route.log | tail -20; exit 1; }
-	grep 'FLW-0960' $(3)/6_0_held_route.log
+	grep 'FLW-096[07]\|FLW-0965' $(3)/6_0_held_route.log
 endef
 
 # Design rule check of the nets that the timing ECO routed, in the final database, with the checker that

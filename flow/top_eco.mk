@@ -41,12 +41,13 @@ RELINK_INPUTS = $(TOP_ECO_START_DB) \
 	$(CHANNEL_VIEWS)/dgb_channel_slow.lib $(CHANNEL_VIEWS)/dgb_channel_fast.lib \
 	flow/top_eco.mk flow/dgb_top/config.mk flow/dgb_top/route.mk $(TOP_SDC) \
 	flow/dgb_top/relink_partition.tcl flow/dgb_top/relinked_parasitics.tcl flow/dgb_top/report_timing.tcl \
-	flow/dgb_top/views_timing_call.awk flow/dgb_top/timing_eco.tcl flow/dgb_top/held_route.py flow/dgb_top/pre_final_report.tcl \
+	flow/dgb_top/views_timing_call.awk flow/dgb_top/timing_eco.tcl flow/dgb_top/held_route.py flow/dgb_top/held_check.tcl \
+	flow/dgb_top/pre_final_report.tcl \
 	scripts/eco_changes.tcl
 
 $(TOP_ECO_STAMPS)/top.sha: channel-eco-views $(TOP_ECO_FROZEN_TARGET) FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(RELINK_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) $(TOP_ROUTE_SETTINGS) $(TOP_DETAIL_CORES) $(TOP_DETAIL_ENV) $(TOP_ECO_VARIANT)'; } > $@.new
+	@{ sha256sum $(RELINK_INPUTS) && echo '$(TOP_DONT_USE) $(TOP_CORES) $(TOP_ROUTE_SETTINGS) $(TOP_DETAIL_CORES) $(TOP_DETAIL_ENV) $(TOP_ECO_VARIANT) TOP_HELD_ROUNDS=$(TOP_HELD_ROUNDS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(TOP_ECO_DIR)/final.odb: $(TOP_ECO_STAMPS)/top.sha

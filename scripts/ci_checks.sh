@@ -68,6 +68,7 @@ step "top: early constraints" \
 
 step "top: lock, design, bench, coverage, mutants" finish "$function_top" build/ci/function_top.out
 step "own check: M6 band cases" make m6-bands-cases
+step "own check: held route shape comparisons on bad inputs" make held-route-cases
 
 # the delivered RTL, the frozen one with the patches in eco/
 step "delivered RTL: lock, design, bench at both levels" make eco-bench

@@ -3,7 +3,8 @@
 # end-of-line and spacing rules between its new wires and those shapes as it does between two routed nets:
 # on route 13 it reported 0 violations where sign-off's routing check, which runs the same checker on the
 # routed database, found 10 between the ECO's nets and their neighbours (runs/top_eco_02.rst). This runs that
-# checker on the box around the listed nets' terminals, 5 um wider, and writes the nets of each marker.
+# checker on the box around the listed nets' terminals, 2 um wider, and writes the nets of each marker.
+# held_route.py runs it after each of its rounds, and make top-route-check on the final database.
 #
 # Environment: DGB_HELD_OUT (database), DGB_HELD_NETS (nets routed), DGB_HELD_CHECK (report), and
 # DGB_HELD_MARKER_NETS (file: the nets named by the markers, one a line)

@@ -10,11 +10,25 @@
 # 3. Each routed net's wire is copied, opcode by opcode, into the database that is written, in which no
 #    other wire has changed. Both copies are compared shape by shape.
 #
+# The router does not apply the corner, end-of-line and some spacing rules between its wires and special
+# shapes as it does between two routed nets: on route 13 it reported 0 violations where sign-off's routing
+# check found 10 (runs/top_eco_02.rst). So the route runs in rounds. After each, flow/dgb_top/held_check.tcl
+# runs sign-off's checker on the written database around the listed nets; each marker that names a listed net
+# becomes a routing obstruction in the next round's scratch copy, one pitch wider than the marker on each
+# side and cut back from the listed nets' ports and partition pins, and every listed net is routed again
+# from the input. The rounds end when the checker finds no marker on a listed net, when a round repeats the
+# markers of the one before, or after DGB_HELD_ROUNDS rounds; the last round's database is kept, and any
+# marker left is reported for sign-off and make top-route-check to fail on.
+#
 # Environment: DGB_HELD_IN (database), DGB_HELD_NETS (file, one net name a line), DGB_HELD_OUT (database
-# written), DGB_HELD_REPORTS (folder of the router's reports), NUM_CORES, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, and DGB_HELD_END_ITER (last detailed route iteration, default 64).
+# written), DGB_HELD_REPORTS (folder of the router's and checker's reports), NUM_CORES, MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER, DGB_HELD_END_ITER (last detailed route iteration, default 64) and DGB_HELD_ROUNDS
+# (default 6). Each round runs in an openroad process of its own, with DGB_HELD_ROUND and DGB_HELD_OBS set.
 
 import os
+import re
+import shutil
+import subprocess
 import sys
 import time
 
@@ -133,7 +147,68 @@ def clear_access_points(block):
         odb.dbAccessPoint_destroy(point)
 
 
-def main():
+def terminal_boxes(block, routed_set, layer):
+    """Shapes on layer of the routed nets' ports and of their pins on blocks (partitions)."""
+    boxes = []
+    for name in routed_set:
+        net = block.findNet(name)
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    if box.getTechLayer().getName() == layer:
+                        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for iterm in net.getITerms():
+            if iterm.getInst().getMaster().isBlock():
+                bbox = iterm.getBBox()
+                boxes.append((bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()))
+    return boxes
+
+
+def subtract(box, cut):
+    """box minus cut, as up to four rectangles whose union is the difference."""
+    x0, y0, x1, y1 = box
+    c0, d0, c1, d1 = cut
+    if c0 >= x1 or c1 <= x0 or d0 >= y1 or d1 <= y0:
+        return [box]
+    pieces = [(x0, y0, min(x1, c0), y1), (max(x0, c1), y0, x1, y1),
+              (x0, y0, x1, min(y1, d0)), (x0, max(y0, d1), x1, y1)]
+    return [p for p in pieces if p[2] > p[0] and p[3] > p[1]]
+
+
+def add_obstructions(block, routed_set):
+    """Routing obstructions in the scratch copy at the places named in DGB_HELD_OBS (layer x0 y0 x1 y1 in
+    um), a pitch wider on each side, less the routed nets' terminals and a pitch around them."""
+    path = os.environ.get("DGB_HELD_OBS", "")
+    if not path:
+        return 0
+    tech = block.getTech()
+    count = 0
+    with open(path) as lines:
+        for line in lines:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5:
+                fail(f"obstruction line not understood: {line.strip()}")
+            layer = tech.findLayer(fields[0])
+            if layer is None:
+                fail(f"obstruction on unknown layer {fields[0]}")
+            pitch = layer.getPitch() or layer.getUpperLayer().getPitch()
+            dbu = tech.getDbUnitsPerMicron()
+            x0, y0, x1, y1 = (int(round(float(v) * dbu)) for v in fields[1:])
+            pieces = [(x0 - pitch, y0 - pitch, x1 + pitch, y1 + pitch)]
+            for (a, b, c, d) in terminal_boxes(block, routed_set, fields[0]):
+                keep = (a - pitch, b - pitch, c + pitch, d + pitch)
+                pieces = [piece for p in pieces for piece in subtract(p, keep)]
+            for (a, b, c, d) in pieces:
+                odb.dbObstruction_create(block, layer, a, b, c, d)
+                count += 1
+            if not pieces:
+                info(f"obstruction {line.strip()} lies on a routed net's terminal; not placed")
+    return count
+
+
+def route_round():
     start = time.time()
     in_db = os.environ["DGB_HELD_IN"]
     out_db = os.environ["DGB_HELD_OUT"]
@@ -173,6 +248,8 @@ def main():
         held_nets += 1
     info(f"{held_nets} nets held as special wiring ({held_shapes} shapes), {len(routed)} nets to route "
          f"({time.time() - start:.0f} s)")
+    obstructions = add_obstructions(scratch, routed_set)
+    info(f"{obstructions} routing obstructions added in the scratch copy")
 
     clear_access_points(scratch)
     if os.path.exists(f"{reports}/held_route_drc.rpt"):
@@ -212,4 +289,77 @@ def main():
     info(f"{len(routed)} wires and {new_vias} new vias copied into {out_db}, {violations} violations ({time.time() - start:.0f} s)")
 
 
-main()
+MARKER_BOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")
+
+
+def read_markers(report, routed_set):
+    """The markers of the checker's report that name a listed net: (layer, x0, y0, x1, y1, type, nets)."""
+    markers = set()
+    with open(report) as lines:
+        text = lines.read()
+    for part in re.split(r"(?=violation type:)", text):
+        if not part.strip():
+            continue
+        if not part.startswith("violation type:"):
+            fail(f"checker report text not understood: {part[:200]!r}")
+        names = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", part)}
+        if not names & routed_set:
+            continue
+        box = MARKER_BOX.search(part)
+        if box is None:
+            fail(f"checker marker without a box: {part[:300]!r}")
+        kind = part.splitlines()[0].split(":", 1)[1].strip()
+        markers.add((box.group(5), *box.group(1, 2, 3, 4), kind, " ".join(sorted(names))))
+    return markers
+
+
+def run(command, env):
+    info(" ".join(command))
+    status = subprocess.call(command, env=env)
+    if status:
+        fail(f"{os.path.basename(command[-1])} ended with status {status}")
+
+
+def main():
+    if os.environ.get("DGB_HELD_ROUND"):
+        route_round()
+        return
+    start = time.time()
+    reports = os.environ["DGB_HELD_REPORTS"]
+    rounds = int(os.environ.get("DGB_HELD_ROUNDS", "6"))
+    threads = os.environ.get("NUM_CORES", "4")
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        fail("openroad is not on PATH")
+    here = os.path.dirname(os.path.abspath(__file__))
+    with open(os.environ["DGB_HELD_NETS"]) as names:
+        routed_set = {line.strip().replace("\\", "") for line in names if line.strip()}
+    obstructions = []
+    previous = None
+    for round_number in range(1, rounds + 1):
+        obs_path = f"{reports}/held_obstructions_{round_number}.txt"
+        with open(obs_path, "w") as out:
+            out.writelines(" ".join(marker[:5]) + "\n" for marker in obstructions)
+        run([openroad, "-python", "-no_init", "-no_splash", "-threads", threads, os.path.abspath(__file__)],
+            dict(os.environ, DGB_HELD_ROUND=str(round_number), DGB_HELD_OBS=obs_path))
+        check = f"{reports}/held_check_{round_number}.rpt"
+        run([openroad, "-no_init", "-no_splash", "-threads", threads, "-exit", f"{here}/held_check.tcl"],
+            dict(os.environ, DGB_HELD_CHECK=check, DGB_HELD_MARKER_NETS=f"{reports}/held_marker_nets_{round_number}.txt"))
+        markers = read_markers(check, routed_set)
+        info(f"round {round_number}: {len(obstructions)} obstructions, {len(markers)} markers on listed nets "
+             f"({time.time() - start:.0f} s)")
+        for marker in sorted(markers):
+            info(f"  {marker[5]} on {marker[0]} at {marker[1]} {marker[2]} {marker[3]} {marker[4]} um: {marker[6]}")
+        if not markers:
+            info(f"clean after round {round_number}")
+            return
+        if markers == previous:
+            break
+        previous = markers
+        obstructions.extend(sorted(markers - set(obstructions)))
+    print(f"[WARNING FLW-0967] held route: {len(markers)} markers on listed nets after round {round_number}; "
+          "the last round's database is kept for sign-off to judge", flush=True)
+
+
+if __name__ == "__main__":
+    main()
