@@ -138,8 +138,10 @@ Open (each in `signoff/pending` with its figure):
   shapes: it reported 0 violations where sign-off's routing check found 10 (`runs/top_eco_02.rst`). Its
   global route has no timing, so the 18 nets moved from mostly M5 to M7 to mostly M2 to M4; the flow's and
   sign-off's timing of the result include that.
-- The held route's two shape comparisons (special boxes against the wire, and the copied wire against the
-  routed one) were not seen to fail on a bad input; its check of the net list was.
+- The held route's copy step relies on `dbWire.append`. In `make held-route-cases` it gave the same shapes
+  even into a database whose block vias had other ids or lacked the wire's via. So the copy comparison's
+  bad input is a copy step, put in by the test, that draws a segment 1 um short, not a fault that the
+  append was seen to make.
 - Of the nine mutants of the partition that survived the bench, six are now caught by directed
   checks (read-latency sweep, `test_mode` held during traffic, a read enable at the start of the
   datapath reset's read wait, a PHY burst right after `rst_n`). Two (the FIFO's held-entry count
@@ -242,6 +244,7 @@ Other targets:
 | `make top-cells` | the routed top's own cells by the flow step that made them, against its synthesized netlist |
 | `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins; `make top-eco-ir` on the top with the ECO'd partition's views and power |
 | `make top-route-check` | sign-off's routing checker (`drt::check_drc`) on a box around each net that the top's timing ECO routed, in the final database; fails on any marker on those nets |
+| `make held-route-cases` | the held route's two shape comparisons on good wires and on a bad input each (`tests/cases/held_route_bad_shapes.py`) |
 | `make handoff-eco`, `make handoff-eco-report` | hand-off views and their clock and pin reports from the delivered (ECO'd) databases |
 | `make top-m6-bands` | the top's M6 wires over the partitions, in and outside the partition's reserved M6 bands, from sign-off's exported DEF; `make m6-bands-cases` runs its two written cases |
 
@@ -259,7 +262,8 @@ Build results go to `build/`, which each stage reruns when the content of its in
 `TOP_ROUTE_ITERATIONS` (default 64) sets the top's last detailed routing iteration; with a lower value,
 as in `make top-final TOP_ROUTE_ITERATIONS=1`, the routed top goes to its GDS without antenna repair
 or the timing ECO. By default (`TOP_TIMING_ECO=1`) a full route goes through the timing ECO on the routed
-database, whose nets the held route routes (`runs/top_eco_02.rst`); `TOP_TIMING_ECO=0` takes the full route
+database, whose nets the held route routes in at most `TOP_HELD_ROUNDS` (default 6) rounds of route and
+check (`flow/dgb_top/held_route.py`); `TOP_TIMING_ECO=0` takes the full route
 to its GDS without it. `TOP_CORES` is part of every stage's stamp, so another value reruns the top from
 synthesis, also through `make top-eco`, which builds the closed top first. Pass the same values to every target that reads the final database
 (`make top-signoff`, `make signoff`, `make top-image-routed`, `make top-scan-flush`), or it routes or
