@@ -209,7 +209,7 @@ endef
 # Design rule check of the nets that the timing ECO routed, in the final database, with the checker that
 # sign-off's routing item runs (flow/dgb_top/held_check.tcl); fails on any marker on those nets
 TOP_ROUTE_CHECK_DB ?= $(TOP_DIR)/final.odb
-TOP_ROUTE_CHECK_NETS ?= $(TOP_ECO_RESULTS)/6_eco_nets.txt
+TOP_ROUTE_CHECK_NETS ?= $(TOP_WORK)/reports/asap7/dgb_top/timing_eco/held_nets.txt
 TOP_ROUTE_CHECK_WORK ?= build/verif/route_check
 top-route-check:
 	mkdir -p $(TOP_ROUTE_CHECK_WORK)

@@ -13,17 +13,20 @@
 # The router does not apply the corner, end-of-line and some spacing rules between its wires and special
 # shapes as it does between two routed nets: on route 13 it reported 0 violations where sign-off's routing
 # check found 10 (runs/top_eco_02.rst). So the route runs in rounds. After each, flow/dgb_top/held_check.tcl
-# runs sign-off's checker on the written database around the listed nets; each marker that names a listed net
-# becomes a routing obstruction in the next round's scratch copy, one pitch wider than the marker on each
-# side and cut back from the listed nets' ports and partition pins, and every listed net is routed again
-# from the input. The rounds end when the checker finds no marker on a listed net, when a round repeats the
-# markers of the one before, or after DGB_HELD_ROUNDS rounds; the last round's database is kept, and any
-# marker left is reported for sign-off and make top-route-check to fail on.
+# runs sign-off's checker on the written database around the listed nets. Each marker that names a listed
+# net becomes a routing obstruction in the next round's scratch copy, one pitch wider than the marker on each
+# side and cut back from the listed nets' ports and partition pins. A marker within a pitch of such a
+# terminal gets no obstruction, and its other signal nets join the list instead, so that the router sees
+# both sides. Every listed net is then routed again from the input. The rounds end when the checker finds
+# no marker on a listed net, when a round adds neither an obstruction nor a net, or after DGB_HELD_ROUNDS
+# rounds. The last round's database is kept, its list is written to held_nets.txt, and any marker left is
+# reported for sign-off and make top-route-check to fail on.
 #
 # Environment: DGB_HELD_IN (database), DGB_HELD_NETS (file, one net name a line), DGB_HELD_OUT (database
 # written), DGB_HELD_REPORTS (folder of the router's and checker's reports), NUM_CORES, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, DGB_HELD_END_ITER (last detailed route iteration, default 64) and DGB_HELD_ROUNDS
-# (default 6). Each round runs in an openroad process of its own, with DGB_HELD_ROUND and DGB_HELD_OBS set.
+# (default 6). Each round runs in an openroad process of its own, with DGB_HELD_ROUND, DGB_HELD_OBS and
+# DGB_HELD_UNPLACED set.
 
 import os
 import re
@@ -177,12 +180,14 @@ def subtract(box, cut):
 
 def add_obstructions(block, routed_set):
     """Routing obstructions in the scratch copy at the places named in DGB_HELD_OBS (layer x0 y0 x1 y1 in
-    um), a pitch wider on each side, less the routed nets' terminals and a pitch around them."""
+    um), a pitch wider on each side, less the routed nets' terminals and a pitch around them. A place within
+    a pitch of such a terminal gets none and is written to DGB_HELD_UNPLACED."""
     path = os.environ.get("DGB_HELD_OBS", "")
     if not path:
         return 0
     tech = block.getTech()
     count = 0
+    unplaced = open(os.environ["DGB_HELD_UNPLACED"], "w")
     with open(path) as lines:
         for line in lines:
             fields = line.split()
@@ -197,14 +202,20 @@ def add_obstructions(block, routed_set):
             dbu = tech.getDbUnitsPerMicron()
             x0, y0, x1, y1 = (int(round(float(v) * dbu)) for v in fields[1:])
             pieces = [(x0 - pitch, y0 - pitch, x1 + pitch, y1 + pitch)]
+            near_terminal = False
             for (a, b, c, d) in terminal_boxes(block, routed_set, fields[0]):
                 keep = (a - pitch, b - pitch, c + pitch, d + pitch)
+                if x0 <= keep[2] and x1 >= keep[0] and y0 <= keep[3] and y1 >= keep[1]:
+                    near_terminal = True
                 pieces = [piece for p in pieces for piece in subtract(p, keep)]
+            if near_terminal:
+                info(f"obstruction {line.strip()} lies within a pitch of a routed net's terminal; not placed")
+                unplaced.write(line)
+                continue
             for (a, b, c, d) in pieces:
                 odb.dbObstruction_create(block, layer, a, b, c, d)
                 count += 1
-            if not pieces:
-                info(f"obstruction {line.strip()} lies on a routed net's terminal; not placed")
+    unplaced.close()
     return count
 
 
@@ -333,32 +344,57 @@ def main():
         fail("openroad is not on PATH")
     here = os.path.dirname(os.path.abspath(__file__))
     with open(os.environ["DGB_HELD_NETS"]) as names:
-        routed_set = {line.strip().replace("\\", "") for line in names if line.strip()}
+        listed = [line.strip() for line in names if line.strip()]
+    routed_set = {name.replace("\\", "") for name in listed}
     obstructions = []
-    previous = None
     for round_number in range(1, rounds + 1):
+        nets_path = f"{reports}/held_nets_{round_number}.txt"
+        with open(nets_path, "w") as out:
+            out.writelines(name + "\n" for name in listed)
         obs_path = f"{reports}/held_obstructions_{round_number}.txt"
         with open(obs_path, "w") as out:
             out.writelines(" ".join(marker[:5]) + "\n" for marker in obstructions)
+        unplaced_path = f"{reports}/held_unplaced_{round_number}.txt"
         run([openroad, "-python", "-no_init", "-no_splash", "-threads", threads, os.path.abspath(__file__)],
-            dict(os.environ, DGB_HELD_ROUND=str(round_number), DGB_HELD_OBS=obs_path))
+            dict(os.environ, DGB_HELD_ROUND=str(round_number), DGB_HELD_NETS=nets_path, DGB_HELD_OBS=obs_path,
+                 DGB_HELD_UNPLACED=unplaced_path))
         check = f"{reports}/held_check_{round_number}.rpt"
+        marker_nets = f"{reports}/held_marker_nets_{round_number}.txt"
         run([openroad, "-no_init", "-no_splash", "-threads", threads, "-exit", f"{here}/held_check.tcl"],
-            dict(os.environ, DGB_HELD_CHECK=check, DGB_HELD_MARKER_NETS=f"{reports}/held_marker_nets_{round_number}.txt"))
+            dict(os.environ, DGB_HELD_NETS=nets_path, DGB_HELD_CHECK=check, DGB_HELD_MARKER_NETS=marker_nets))
         markers = read_markers(check, routed_set)
-        info(f"round {round_number}: {len(obstructions)} obstructions, {len(markers)} markers on listed nets "
-             f"({time.time() - start:.0f} s)")
+        info(f"round {round_number}: {len(listed)} nets, {len(obstructions)} obstructions, {len(markers)} markers "
+             f"on listed nets ({time.time() - start:.0f} s)")
         for marker in sorted(markers):
             info(f"  {marker[5]} on {marker[0]} at {marker[1]} {marker[2]} {marker[3]} {marker[4]} um: {marker[6]}")
         if not markers:
             info(f"clean after round {round_number}")
-            return
-        if markers == previous:
             break
-        previous = markers
-        obstructions.extend(sorted(markers - set(obstructions)))
-    print(f"[WARNING FLW-0967] held route: {len(markers)} markers on listed nets after round {round_number}; "
-          "the last round's database is kept for sign-off to judge", flush=True)
+
+        # An obstruction for each new marker, and where one could not be placed beside a routed net's
+        # terminal, the other signal nets of the marker join the route
+        placed = {" ".join(marker[:5]) for marker in obstructions}
+        new_obstructions = sorted(marker for marker in markers if " ".join(marker[:5]) not in placed)
+        with open(unplaced_path) as lines:
+            unplaced = {line.strip() for line in lines if line.strip()}
+        with open(marker_nets) as lines:
+            signal_nets = {line.strip().replace("\\", "") for line in lines if line.strip()}
+        partners = set()
+        for marker in markers:
+            if " ".join(marker[:5]) in unplaced:
+                partners |= (set(marker[6].split()) & signal_nets) - routed_set
+        if not new_obstructions and not partners:
+            break
+        obstructions.extend(new_obstructions)
+        listed.extend(sorted(partners))
+        routed_set |= partners
+        if partners:
+            info(f"nets joining the route: {' '.join(sorted(partners))}")
+    with open(f"{reports}/held_nets.txt", "w") as out:
+        out.writelines(name + "\n" for name in listed)
+    if markers:
+        print(f"[WARNING FLW-0967] held route: {len(markers)} markers on listed nets after round {round_number}; "
+              "the last round's database is kept for sign-off to judge", flush=True)
 
 
 if __name__ == "__main__":
