@@ -8,7 +8,7 @@ BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: all test ci model bench signoff early clean top-scan-flush targets top-cells top-ir top-m6-bands m6-bands-cases
-.PHONY: xcheck eco-xcheck top-eco-scan-flush eco-targets top-eco-ir flat-timing-cases held-route-cases
+.PHONY: xcheck eco-xcheck top-eco-scan-flush eco-targets top-eco-ir flat-timing-cases held-route-cases held-route-example
 
 all: signoff
 
@@ -127,6 +127,24 @@ m6-bands-cases:
 # the held route's two shape comparisons (flow/dgb_top/held_route.py): good wires pass, each bad input stops it
 held-route-cases:
 	openroad -python -no_init -no_splash tests/cases/held_route_bad_shapes.py
+
+# the held route's rounds on four nets of the flow's gcd design, routed on asap7 into build/held_gcd: passes
+# when the rounds end with no marker on those nets
+HELD_GCD := build/held_gcd
+HELD_GCD_FINAL := $(HELD_GCD)/results/asap7/gcd/base/6_final.odb
+HELD_GCD_ROUNDS ?= 4
+held-route-example:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(abspath $(HELD_GCD)) NUM_CORES=2 > $(HELD_GCD).log 2>&1 || { tail -20 $(HELD_GCD).log; exit 1; }
+	mkdir -p $(HELD_GCD)/held
+	env DGB_HELD_IN=$(HELD_GCD_FINAL) DGB_HELD_NETS=$(HELD_GCD)/held/nets.txt \
+	  openroad -python -no_init -no_splash tests/cases/held_route_gcd_nets.py 2>&1 | grep 'held route example'
+	env DGB_HELD_IN=$(HELD_GCD_FINAL) DGB_HELD_NETS=$(HELD_GCD)/held/nets.txt DGB_HELD_OUT=$(HELD_GCD)/held/out.odb \
+	  DGB_HELD_REPORTS=$(abspath $(HELD_GCD))/held DGB_HELD_ROUNDS=$(HELD_GCD_ROUNDS) NUM_CORES=2 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  openroad -python -no_init -no_splash -threads 2 flow/dgb_top/held_route.py > $(HELD_GCD)/held/route.log 2>&1 \
+	  || { grep 'FLW-096\|rror' $(HELD_GCD)/held/route.log | tail -20; exit 1; }
+	grep 'held route: round\|held route:   \|FLW-0967' $(HELD_GCD)/held/route.log
+	grep -q 'clean after round' $(HELD_GCD)/held/route.log
 
 # signoff's early checks on each level's placed database
 early: channel-early top-early

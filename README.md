@@ -125,7 +125,10 @@ Open (each in `signoff/pending` with its figure):
   the timing ECO's routed nets and held neighbours. The held route's router does not apply those rules
   against the special wiring that holds the other nets. `make top-route-check` runs sign-off's checker on the
   ECO's nets and fails on them. Widening rounds and bloated held wires were tried and did not converge
-  (`runs/top_eco_02.rst`).
+  (`runs/top_eco_02.rst`). The held route now runs in rounds of route and check, in which each marker
+  becomes a routing obstruction or, beside a port, brings its neighbour into the route. On the flow's gcd
+  example it cleared such a marker in its second round (`runs/held_route_gcd_01.rst`). It has not yet run on
+  the top, so `make top-final` no longer rebuilds the recorded final database byte for byte.
 - Top IR drop in sign-off: 4.76% and 4.52% (4.77% and 4.54% with the ECO'd partition) against 2%, open as a
   tool item. It was tried again with signoff 1.6d on both tops, and once more on the top alone with
   `--only ir`, with the same figures (`runs/top_eco_02.rst`). `make top-ir` and `make top-eco-ir` stand in.
@@ -135,7 +138,8 @@ Open (each in `signoff/pending` with its figure):
 
 - The held route of the top's timing ECO (`flow/dgb_top/held_route.py`) routes against the other nets as
   special wiring, and its router does not apply corner, end-of-line and some spacing rules against those
-  shapes: it reported 0 violations where sign-off's routing check found 10 (`runs/top_eco_02.rst`). Its
+  shapes: it reported 0 violations where sign-off's routing check found 10 (`runs/top_eco_02.rst`). The
+  rounds of route and check work around this, and how many rounds the top needs is not known. Its
   global route has no timing, so the 18 nets moved from mostly M5 to M7 to mostly M2 to M4; the flow's and
   sign-off's timing of the result include that.
 - The held route's copy step relies on `dbWire.append`. In `make held-route-cases` it gave the same shapes
@@ -245,6 +249,7 @@ Other targets:
 | `make top-ir` | static IR drop of the routed top with each partition's current spread along its supply pins; `make top-eco-ir` on the top with the ECO'd partition's views and power |
 | `make top-route-check` | sign-off's routing checker (`drt::check_drc`) on a box around each net that the top's timing ECO routed, in the final database; fails on any marker on those nets |
 | `make held-route-cases` | the held route's two shape comparisons on good wires and on a bad input each (`tests/cases/held_route_bad_shapes.py`) |
+| `make held-route-example` | the held route's rounds on four nets of the flow's gcd design, built on asap7 into `build/held_gcd` (about 5 minutes); fails unless the rounds end with no marker on those nets |
 | `make handoff-eco`, `make handoff-eco-report` | hand-off views and their clock and pin reports from the delivered (ECO'd) databases |
 | `make top-m6-bands` | the top's M6 wires over the partitions, in and outside the partition's reserved M6 bands, from sign-off's exported DEF; `make m6-bands-cases` runs its two written cases |
 
