@@ -1,5 +1,5 @@
 Channel ECO 03: the EDC check queue's valid clear
-================================================
+=================================================
 
 The late ECO now carries a second change of the partition's RTL, ``eco/retry_queue_rtl.patch``. In the
 frozen queue (``rtl/dgb_retry_queue.sv``) an entry's valid bit stayed set after the entry was read, until the

@@ -113,15 +113,15 @@ The script's repair and legalization, from its log::
 
 This time the detailed route ran to its end, but it was not clean:
 
-==========================================  =============  ===========  ==========
-Route                                       Iteration      Time         Violations
-==========================================  =============  ===========  ==========
-first attempt                               0              30 min 13 s  2,782
-first attempt                               1              24 min 52 s  148
-first attempt                               2              stopped      DRT-1231
-second attempt, after the retry             0              24 min 44 s  2,921
-second attempt                              1 to 64        about 25 min 280, 242, then 132 to the end
-==========================================  =============  ===========  ==========
+==========================================  =============  =============  ====================================
+Route                                       Iteration      Time           Violations
+==========================================  =============  =============  ====================================
+first attempt                               0              30 min 13 s    2,782
+first attempt                               1              24 min 52 s    148
+first attempt                               2              stopped        DRT-1231
+second attempt, after the retry             0              24 min 44 s    2,921
+second attempt                              1 to 64        about 25 min   280, 242, then 132 to the end
+==========================================  =============  =============  ====================================
 
 In the first attempt's iteration 2, the router stopped on a pin that the ECO had not touched::
 

@@ -1,5 +1,5 @@
 Top ECO 02: timing ECO on route 13's routed top, with every untouched wire held
-==============================================================================
+===============================================================================
 
 This run takes the routed top of ``runs/top_route_13.rst`` (``build/dgb_top/results/asap7/dgb_top/base``,
 flow of commit ``2218a0b``) through the new timing ECO stage of ``make top-final`` (commit ``42701e2``,

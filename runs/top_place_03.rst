@@ -52,20 +52,20 @@ and 10 ps of hold uncertainty (``flow/dgb_top/report_timing.tcl``)::
 The goal of -47 ps is missed. The violating endpoints at the slow corner, by the kind of path, and
 the run before for comparison:
 
-==========================================  =================  =================
+==========================================  ==================  =================
 Path                                        before (ps, count)  this run
-==========================================  =================  =================
-Partition ``scan_out`` to north ports       -316.9, 48         -529.9, 49
-Station 1 ``phy_train_ctrl`` to ports       -77.9, 14          -440.0, 48
-``top_reset_q`` to router and stations      -11.2, 5           -436.1, 123
-North ``scan_in`` ports to partitions       -172.7, 16         -202.6, 23
-Skid buffer ready in station 1              -176.0, 176        -131.9, 256
-``rst_n`` port to handshake registers       -372.8, 164        -32.5, 58
-Station 0 to station 1 (spine)              -48.4, 15          none
-Router to station 1                         -98.5, 26          none
-Station 0 to DFI output ports               -149.3, 182        none
-Sideband input ports to station 1           -162.7, 243        none
-==========================================  =================  =================
+==========================================  ==================  =================
+Partition ``scan_out`` to north ports       -316.9, 48          -529.9, 49
+Station 1 ``phy_train_ctrl`` to ports       -77.9, 14           -440.0, 48
+``top_reset_q`` to router and stations      -11.2, 5            -436.1, 123
+North ``scan_in`` ports to partitions       -172.7, 16          -202.6, 23
+Skid buffer ready in station 1              -176.0, 176         -131.9, 256
+``rst_n`` port to handshake registers       -372.8, 164         -32.5, 58
+Station 0 to station 1 (spine)              -48.4, 15           none
+Router to station 1                         -98.5, 26           none
+Station 0 to DFI output ports               -149.3, 182         none
+Sideband input ports to station 1           -162.7, 243         none
+==========================================  ==================  =================
 
 The spine itself closes: no path from station 0 to station 1, from station 1 to station 0, or
 between the router and a station fails, and the farthest pair needs no third station on this

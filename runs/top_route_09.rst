@@ -43,16 +43,14 @@ Clock trials on the old placement
 Before the run, the tree step ran three times in scratch flow variants on the placement of
 ``top_route_08`` (placement parasitics, clock wires on M5), mean arrival of each group's registers:
 
-=================================================  ==============  ==============  =============
-Trial                                              SS              FF              registers, SS
-=================================================  ==============  ==============  =============
-``top_route_08`` as built (tree builder's H-tree)  812.0 mean      480 mean        773.5 to 861.3
-trunk from ``clk`` at the south edge, one tap a     799.8 to 816   476 to 560
-group, 70 um repeaters
-``clk`` at mid-height, 100 um repeaters, gates      597.7 to 616.3  395 to 429      541.6 to 707.5
-lifted one tree level
-``clk`` at mid-height, separate taps for the gates  596.8 to 619.5  380 to 418      589.4 to 634.9
-=================================================  ==============  ==============  =============
+======================================================================  ==============  ==========  ==============
+Trial                                                                   SS              FF          registers, SS
+======================================================================  ==============  ==========  ==============
+``top_route_08`` as built (tree builder's H-tree)                       812.0 mean      480 mean    773.5 to 861.3
+trunk from ``clk`` at the south edge, one tap a group, 70 um repeaters  799.8 to 816    476 to 560
+``clk`` at mid-height, 100 um repeaters, gates lifted one tree level    597.7 to 616.3  395 to 429  541.6 to 707.5
+``clk`` at mid-height, separate taps for the gates                      596.8 to 619.5  380 to 418  589.4 to 634.9
+======================================================================  ==============  ==========  ==============
 
 From the south edge the trunk to the north pair and the router set the target at 816 ps, and at FF
 the band, whose delay was nearly all pad buffers, came 84 ps ahead of pair 3, since cell delay
@@ -100,13 +98,13 @@ top printed ``0 floorplan checks failed``, among them the new checks that every 
 a buffer in its strip, level with its partition pin. The reset tree took the 56 loads of ``rst_n``
 under eight lane buffers. Timing (``build/dgb_top/placed_timing.rpt``, ``cts_timing.rpt``), in ps:
 
-==========  ===============  ===============  ===============  ===============
+==========  ===============  ===============  ================  ================
 Stage       SS setup         FF hold          ``top_route_08``  ``top_route_08``
-                                              SS setup         FF hold
-==========  ===============  ===============  ===============  ===============
-placed      -0.7             -28.7            -1.8             -25.3
-tree        -9.8             +4.4             -124.4           -42.1
-==========  ===============  ===============  ===============  ===============
+                                              SS setup          FF hold
+==========  ===============  ===============  ================  ================
+placed      -0.7             -28.7            -1.8              -25.3
+tree        -9.8             +4.4             -124.4            -42.1
+==========  ===============  ===============  ================  ================
 
 The tree step's hold repair ended at +4.8 ps against its 15 ps margin, where ``top_route_08`` stopped
 at -42.3 ps. The trunk has 11 repeaters to the

@@ -1,5 +1,5 @@
 Top route 11: gate enables registered a stage ahead, boundary hold on the real partition delays
-==============================================================================================
+===============================================================================================
 
 .. image:: img/top_route_11.png
    :width: 200
@@ -135,7 +135,7 @@ Against ``top_route_10`` on the same items:
 ==================================  ==================================  ==================================
 Item                                ``top_route_10``                    ``top_route_11``
 ==================================  ==================================  ==================================
-setup at SS                         -67.3 ps, 103 endpoints (gate        -130.2 ps, 308 endpoints (station
+setup at SS                         -67.3 ps, 103 endpoints (gate       -130.2 ps, 308 endpoints (station
                                     enables)                            1 to station 0 read data)
 hold at FF                          -16.6 ps, 38 endpoints              -11.0 ps, 19 endpoints
 slew over 320 ps at SS              100 pins, worst 412.2 ps            7 pins, worst 383.5 ps

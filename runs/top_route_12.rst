@@ -1,5 +1,5 @@
 Top route 12: spine buses by resistance at global route, hold margin of 25 ps there
-==================================================================================
+===================================================================================
 
 This run rebuilds both levels from an empty build folder on commit ``6514ec2``. Against
 ``runs/top_route_11.rst`` the top's flow changes in its global-route step only:
@@ -176,6 +176,7 @@ Own checks on this layout
   Route 11 had 19,281 hold buffers and 93,075 cells. The 25 ps margin at global route added 1,868
   hold buffers.
 - ``bash scripts/flat_timing.sh`` on both levels' sign-off layouts:
+
   - func, SS: setup at the top -116.3 ps (82 endpoints, TNS -941.8 ps), across the boundary +72.7 ps, inside
     the partitions +37.7 ps. Shift mode is met.
   - func, FF: hold at the top +2.5 ps, across the boundary +3.7 ps (route 11: -6.8 ps), inside +4.1 ps,

@@ -1,5 +1,5 @@
 Top route 13: M6 kept to the partitions' bands, hold buffers beside their loads, setup margin at global route
-============================================================================================================
+=============================================================================================================
 
 This run rebuilds both levels from an empty build folder on commit ``2218a0b``. Against
 ``runs/top_route_12.rst`` the top's flow changes in three places, one for each open item of that route:
@@ -156,3 +156,19 @@ The lvs short is the M5 router violation of ``net24923``. The M4 one of ``net512
 clocks, routing and levels had not ended when this record was written. drc and the other checks were not
 run on this layout, nor flat timing, the scan flush, the four-state simulation or the top with the ECO'd
 partition.
+
+Rebuild from an empty build folder
+----------------------------------
+
+On 2026-12-25 the machine came up with an empty build folder, and ``make channel-views`` followed by ``make
+top-final`` ran again from commit ``128361a``, whose changes lie in the held route and do not reach the
+stages below. ``make channel-views`` took 2 h 3 min (11:12 to 13:14) beside a CI run. Its detailed route
+ended clean in its 6th iteration. ``signoff run signoff/dgb_channel.toml -j 3`` on the rebuilt partition
+gave the recorded figures::
+
+    setup_slack_ns=0.030242 hold_slack_ns=0.002649
+    SIGNOFF PASS dgb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's placement and tree repeated this record to the picosecond (placed -27.8 ps setup at SS and
+-46.9 ps hold at FF, tree -90.9 and +4.8 ps). Its global route had not ended at 15:10, when this paragraph
+was written.
