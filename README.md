@@ -199,7 +199,8 @@ Open (each in `signoff/pending` with its figure):
   held to four cores on the shared machine, `make test` took 723 s this way against 1,034 s with every
   step in turn. The top's function checks (mutants most of it) took 479 s alone and 622 s alongside,
   the partition's flow through global placement 274 s alone and 356 s alongside. The test command now
-  has ten steps; on `99937bf` a fresh clone (`.ci/run`, empty `HOME`) passed all ten in 1,241 s.
+  has eleven steps; on `aedc9be` a fresh clone (`.ci/run`, empty `HOME`) passed all eleven in 2,248 s,
+  beside a rebuild of both levels on the same machine, and on `99937bf` the ten steps of then took 1,241 s.
 
 ## Tools
 
