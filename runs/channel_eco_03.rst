@@ -89,5 +89,14 @@ hold at FF          +5.1 ps                +5.2 ps
 nets routed again   14,235                 14,303
 ==================  =====================  =====================
 
-Not run on this partition yet: its views in the top (``make top-eco``, which waits for the top of
-``runs/top_route_13.rst``), the top's sign-off with it, and flat timing across both ECO'd levels.
+Its views in the top (``make top-eco``), the top's sign-off with it and flat timing across both ECO'd
+levels were run afterwards, in ``runs/top_eco_02.rst``.
+
+On 2026-12-25 ``make channel-late-eco`` ran again on the partition rebuilt from an empty build folder
+(``runs/top_route_13.rst``), beside the top's flow: compare 96 s, patch 2,797 s, extract 41 s, timing
+7,457 s, final report and GDS 238 s. Its last timing round repeated this record's figures::
+
+    repaired slow: setup 7.5 ps, hold 21.0 ps, setup tns 0.0 ps
+    repaired fast: setup 181.8 ps, hold 5.2 ps, setup tns 0.0 ps
+
+Its sign-off was not run again.
